@@ -89,7 +89,8 @@
       "+test=reset_min",
       "+test=ready_phase",
       "+test=pages",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=lock_counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,7 +77,8 @@
       "+test=reset_min",
       "+test=ready_phase",
       "+test=pages",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=lock_counters"
     ],
     "instance": "dut.u_phy0"
   },

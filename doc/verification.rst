@@ -76,7 +76,8 @@ Towards our receiver the far end rewrites CA to the CR it received (after a
 set number of frames, or to a forced value) and recomputes the CRC. It can
 corrupt the CRC of chosen frames or of the frames announcing a new page,
 invert C in one odd frame or in a whole flip period with a good CRC, and
-replace block 0 so that the receiver loses lock. A new OH_SPACING is expected
+replace block 0, in a run of frames so that the receiver loses lock or in
+every second frame so that it never takes lock. A new OH_SPACING is expected
 on the wire from the next multiframe start.
 
 The receive side starts at a chosen block after a frame start (``skip``), waits
@@ -171,8 +172,8 @@ Runs
      - clamped ``phy2/3_tx_valid``, STATUS.ISOLATED, CAUSE 2, refused page writes with PHY 2 or 3 slots, every PHY 2 and 3 register refused then a PHY 0 access; leaving 200G: PHYs 0 and 1 undisturbed (no loss, no ALIGN_LOST), PHY 2 transmitting from the next multiframe start, PHYs 2 and 3 in the group, 400G traffic; CAUSE 6 with CFG_TIMEOUT
      - R10, 200G rules
    * - ``reset_alone``
-     - OH_SPACING 1: APB reset during a calendar write, APB reset on an idle bus, core reset in mid-traffic
-     - traffic undisturbed by the APB reset, access in the first cycle after each reset, refusal during the core reset, a core access in the first cycle after it refused and changing nothing, an access 16 cycles after it taken, reset values, CAUSE 5 before multiframe lock, memory kept, recovery
+     - OH_SPACING 1: APB reset during a calendar write, APB reset on an idle bus, core reset in mid-traffic with an APB reset inside it
+     - traffic undisturbed by the APB reset, access in the first cycle after each reset, refusal during the core reset (also in the first cycle after the APB reset inside it), a core access in the first cycle after it refused and changing nothing, an access 16 cycles after it taken, reset values, CAUSE 5 before multiframe lock, memory kept, recovery
      - reset rules
    * - ``reset_min``
      - random inputs with no reset, then both resets at their minimum length, each alone, the core reset from each ``clk`` cycle of an APB calendar write (alone and with the APB reset), the APB reset from each ``pclk`` cycle of one; traffic at OH_SPACING 1
@@ -183,13 +184,17 @@ Runs
      - transmit contract, no error blocks, no loss
      - R3, S2
    * - ``pages``
-     - OH_SPACING 2: four pages filled differently (invalid entries keep distinct client fields), read back, copies read back; refused writes; a second request and writes during a switch; a partial update of two slots then a switch; SWITCH.CANCEL while waiting for CA, then a late CA, then a new request; SWITCH.CANCEL after the transmit page changed; the DONE interrupt
-     - read-back, refusals change nothing, CAUSE 1, switch states 3 and 4, CANCELLED with CR kept on the requested page and no flip after the late CA, the later request completing, no effect of a late cancel, ``apb_irq``
+     - OH_SPACING 2: four pages filled differently (invalid entries keep distinct client fields), read back, copies read back; refused writes; a second request and writes during a switch; a partial update of two slots then a switch; SWITCH.CANCEL while waiting for CA, then a late CA, then a new request; SWITCH.CANCEL while checking and while loading; SWITCH.CANCEL after the transmit page changed; the DONE interrupt
+     - read-back, refusals change nothing, CAUSE 1, switch states 1 to 4, CANCELLED with CR kept on the requested page and no flip after the late CA, the later request completing, CANCELLED with CR and pages unchanged after a cancel while checking or loading, no effect of a late cancel, ``apb_irq``
      - S5, cancel rules
    * - ``lanes``
      - OH_SPACING 1, 16 clients x 5 slots, neighbours of different clients, two interleaved clients, one client on positions 1 and 2 of PHY 0; then the same calendar moved by one position
      - request and receive order, per-client order on the wire, no loss, clean counters
      - R1, S3
+   * - ``lock_counters``
+     - OH_SPACING 1 from reset with no calendar loaded: PHY 0 sees block 0 in every second frame for 24 frames, then in every frame; about 51,000 cycles of error blocks after alignment; then a calendar and traffic
+     - PHY 0 unlocked while it sees block 0 in every second frame, lock afterwards; TX_ERRORS and RX_DROPPED at 0xFFFF on every PHY, a read restarting a saturated counter; traffic and clean counters afterwards
+     - frame lock rule, saturating counters
 
 Refusal causes 3 and 4 are not made by any run. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no
@@ -217,6 +222,31 @@ them.
    * - ``tx_egress.sv``: ``push`` stuck at 1 in ``entry_write`` (PHY 0)
      - An entry is overwritten only when the FIFO holds eight pairs. PHY 0 pushes on its own ready delayed, so its fill stays at 3 or 4 under the 25-in-36 pacing
 
+Coverage
+--------
+
+All runs together cover 100% of the RTL lines at both levels, and 99.6% of
+the branches (521 of 523 at the top, 280 of 281 in ``dut.u_phy0``). Three
+pieces of logic are left out of the count, because no input reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Why no input reaches it
+   * - ``client_queue_rx.sv``: the queue, its reads and the error block of a queued word
+     - A block is queued only while its client's count is nonzero or a queued read is in flight. Both are 0 after reset and move only when a block is queued, so every block passes straight through
+   * - ``rx_gearbox.sv``: the restart on a marker in lane 1
+     - ``oh_rx`` marks lane 1 only behind an overhead block in lane 0 and moves that block down to lane 0
+   * - ``cal_switch.sv``: the ``default`` arms of the switch state
+     - The voted state takes only the five named codes; another code needs two of the three copies upset alike
+
+Two branches stay uncovered. The read of an unlisted partition offset
+(``phy_regs.sv``) is refused by the bridge, so only the partition's own
+register bus could reach it. CAUSE 4 (``cal_switch.sv``) needs a page entry
+with bad parity, which only power-up contents or an upset of the page macro
+can give.
+
 Rules the bench assumes
 -----------------------
 
@@ -237,8 +267,10 @@ Runtime
 -------
 
 The RTL simulates at about 15,000 cycles a second in Verilator with traffic
-on all four PHYs. The ten runs take about 364,000 cycles, from 18,300
-(``reset_alone``) to 66,490 (``switch_offsets``), and about 20 s together.
+on all four PHYs. The eleven runs take about 426,000 cycles, from 18,350
+(``reset_alone``) to 66,490 (``switch_offsets``), and about 30 s together.
+Most of ``lock_counters`` is the 51,000 cycles that the counters need to
+saturate.
 
 The SEU test (``tests/seu/run_seu.sh``) runs the bench unchanged as a
 submodule with ``+test=soak``, a run that is not part of sign-off. It upsets

@@ -82,3 +82,18 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "client_queue_rx"
+text = ["if (unread[c])", "if (enqueue)", "if (issue)", "if (read_macro)", "if (read_ready)", "read_ready ? ready_client : client", "ready_good ? ready_word"]
+reason = "a block is queued only while its client's count is nonzero or a queued read is in flight; both start at 0 after reset and move only when a block is queued, so every block passes straight through and the queue, its reads and its error block need a corrupted count"
+
+[[coverage.exclude]]
+module = "rx_gearbox"
+text = ["if (restart_second)"]
+reason = "oh_rx marks lane 1 only behind an overhead block in lane 0 and then moves that block down to lane 0, so no marker arrives with data_valid[1]"
+
+[[coverage.exclude]]
+module = "cal_switch"
+text = ["default: begin"]
+reason = "the voted switch state takes only the five named codes; an unused code needs two of the three copies upset alike"

@@ -378,6 +378,7 @@ package flexe_tb_pkg;
     int c_flip_odd;                          // odd frames whose C is inverted towards our receiver
     int c_flip_periods;                      // whole flip periods whose C is inverted
     int remove_frames;
+    int remove_alternate;                    // frames still to pass; block 0 is removed from the odd counts
     int r;                                   // OH_SPACING of the stream now
     int r_next;                              // taken at the next multiframe start
     int remove_after_change;                 // frames removed from the first frame at r_next
@@ -433,6 +434,7 @@ package flexe_tb_pkg;
       c_flip_odd = 0;
       c_flip_periods = 0;
       remove_frames = 0;
+      remove_alternate = 0;
       r = 1023;
       r_next = 1023;
       remove_after_change = 0;
@@ -697,9 +699,12 @@ package flexe_tb_pkg;
           entry.overhead = 1;
           case (position / interval)
             0: begin
+              bit drop;
               start_frame(block[63:0], port_cycle);
-              if (remove_frames > 0) begin
-                remove_frames--;
+              drop = remove_frames > 0 || remove_alternate % 2 == 1;
+              if (remove_frames > 0) remove_frames--;
+              if (remove_alternate > 0) remove_alternate--;
+              if (drop) begin
                 removed++;
                 entry.block = {SH_DATA, 64'h0};
               end else begin

@@ -48,6 +48,7 @@ package flexe_tb_run_pkg;
         "ready_phase": test_ready_phase();
         "pages": test_pages();
         "lanes": test_lanes();
+        "lock_counters": test_lock_counters();
         "soak": test_soak();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
@@ -1297,8 +1298,9 @@ package flexe_tb_run_pkg;
         fail($sformatf("STATUS read in the first cycle after the APB reset gives %h, error %0d", data, error));
       wait_cycles(500);
 
-      // core reset alone: an access during it, one in the first cycle after
-      // it and one 16 cycles after it
+      // core reset: an access during it, an APB reset inside it with an
+      // access in the first pclk cycle after that, then an access in the first
+      // clk cycle after the core reset and one 16 cycles after it
       open_loss();
       tx_order.reacquire = 1;
       rx_order.reacquire = 1;
@@ -1314,6 +1316,16 @@ package flexe_tb_run_pkg;
       wait_cycles(12);
       apb_read(REG_ID, data, 1);
       if (apb_last_wait > 4) fail($sformatf("APB access during the core reset waits %0d cycles", apb_last_wait));
+      @(posedge vif.pclk);
+      #0.1;
+      vif.presetn = 0;
+      repeat (4) @(posedge vif.pclk);
+      #0.1;
+      vif.presetn = 1;
+      apb_transfer(0, REG_ID, 32'h0, data, error, done, 1);
+      if (!done || !error) fail("ID read after an APB reset inside the core reset is not refused");
+      if (apb_last_wait > 4) fail($sformatf("APB access after an APB reset inside the core reset waits %0d cycles",
+                                            apb_last_wait));
       wait_cycles(8);
       @(posedge vif.clk);
       #0.1;
@@ -1654,6 +1666,30 @@ package flexe_tb_run_pkg;
       switch_pages(1);
       for (int n = 0; n < PHYS; n++) far_ends[n].ca_forced = 0;
 
+      // Cancel while the controller checks the pages, then while it loads the
+      // copies. CR has not moved yet, so it stays on the page in use.
+      for (int code = 1; code <= 2; code++) begin
+        target = 1 - cur_page;
+        prepare_target(target);
+        for (int n = 0; n < PHYS; n++) flips[n] = far_ends[n].flips;
+        apb_write(REG_SWITCH, 32'h1);
+        wait_switch_state(code, 2);
+        apb_write(REG_SWITCH, 32'h2);
+        wait_events(32'h7, events, 4);
+        if (!events[EV_CANCELLED] || events[EV_DONE] || events[EV_REFUSED])
+          fail($sformatf("cancel in switch state %0d ends with EVENTS %h", code, events));
+        tx_order.settle(cur_page);
+        rx_order.settle(cur_page);
+        expect_read(REG_STATUS, {30'h0, {2{1'(cur_page)}}}, 32'h1F);
+        wait_frames(3);
+        for (int n = 0; n < PHYS; n++) begin
+          if (far_ends[n].cr_last != 1'(cur_page))
+            fail($sformatf("PHY %0d sends CR %0d after a cancel in switch state %0d", n, far_ends[n].cr_last, code));
+          if (far_ends[n].flips != flips[n]) fail($sformatf("PHY %0d transmit flips after a cancel in switch state %0d", n, code));
+        end
+        steady = 1;
+      end
+
       // a cancel once pg_tx_sel has changed has no effect; interrupt on DONE
       apb_write(REG_IRQ_ENABLE, 32'h1);
       target = 1 - cur_page;
@@ -1696,6 +1732,67 @@ package flexe_tb_run_pkg;
       write_page(1, 0, "lanes_b");
       write_page(0, 0, "lanes_b");
       switch_pages();
+      wait_cycles(1500);
+      check_clients_served();
+      expect_clean_counters();
+    endtask
+
+    // FRAME HUNT AND SATURATED COUNTERS
+    // PHY 0 first sees block 0 in every second frame only, so it never finds
+    // two frame starts a frame apart and must stay unlocked while the others
+    // lock. With no calendar loaded, every data position is sent as the error
+    // block and dropped on receive, long enough for TX_ERRORS and RX_DROPPED
+    // to reach 0xFFFF on every PHY.
+
+    task test_lock_counters();
+      localparam int HUNT_FRAMES = 24;
+      localparam int FILL_CYCLES = 51000;    // 65,536 blocks at 25/36 x 2 x 20/21 blocks a cycle, and a margin
+      int skews[PHYS] = '{8, 12, 6, 10};
+      int skips[PHYS] = '{1, 2, 3, 4};
+      int phases[PHYS] = '{0, 9, 18, 27};
+      int lags[PHYS] = '{0, 1, 2, 1};
+      logic [31:0] status;
+      logic [31:0] data;
+      longint unsigned aligned_cycle;
+      longint unsigned read_cycle;
+      int samples;
+
+      configure_links(skews, skips, phases, lags);
+      far_ends[0].remove_alternate = HUNT_FRAMES;
+      start_up(1);
+      wait_lock(4'hE, 10);
+      samples = 0;
+      while (far_ends[0].remove_alternate > 0) begin
+        apb_read(REG_STATUS, status);
+        samples++;
+        if (status[8]) fail($sformatf("STATUS %h: PHY 0 locks with block 0 in every second frame only", status));
+        wait_cycles(32);
+      end
+      if (samples < 10) fail($sformatf("PHY 0 lock sampled %0d times only while it hunts", samples));
+      note($sformatf("PHY 0 stays unlocked over %0d frames of alternating block 0, %0d samples", HUNT_FRAMES, samples));
+      wait_lock(4'hF, 4);
+      wait_aligned(4);
+      aligned_cycle = cycle;
+
+      // the calendar for the traffic at the end is written while the counters fill
+      write_page(1, 1, "c16mix");
+      write_page(0, 1, "c16mix");
+      while (cycle < aligned_cycle + FILL_CYCLES) @(posedge vif.clk);
+      for (int n = 0; n < PHYS; n++) begin
+        expect_counter(n, TX_ERRORS, 16'hFFFF, "saturated TX_ERRORS");
+        expect_counter(n, RX_DROPPED, 16'hFFFF, "saturated RX_DROPPED");
+        if (n > 0) expect_counter(n, CRC_ERRORS, 0, "CRC_ERRORS");
+      end
+
+      // a read restarts a saturated counter from the events of its own cycle
+      read_cycle = cycle;
+      apb_read(phy_reg(0, TX_ERRORS), data);
+      apb_read(phy_reg(0, TX_ERRORS), data);
+      if (data == 0 || data > 32'(2 * (cycle - read_cycle)))
+        fail($sformatf("PHY 0 TX_ERRORS reads %0d in the read after a saturated one, within %0d cycles", data,
+                       cycle - read_cycle));
+
+      go_live();
       wait_cycles(1500);
       check_clients_served();
       expect_clean_counters();
