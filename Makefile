@@ -68,7 +68,7 @@ else \
 fi
 endef
 
-.PHONY: FORCE synth floorplan place place-phy place-shim views-phy ci-flow ci-early check-floorplan \
+.PHONY: FORCE synth floorplan place place-phy place-shim views-phy early-views-phy ci-flow ci-early check-floorplan \
 	check-tmr clean-flow
 .SECONDARY:
 .SECONDEXPANSION:
@@ -106,19 +106,26 @@ $(BUILD)/flexe_shim/place_func_200g.timing.txt: private stage_env = DESIGN=flexe
 	MACROS="$(flexe_shim_MACROS)" BLOCK_LIBS="$(flexe_shim_BLOCK_LIBS)"
 
 # PARTITION VIEWS
-# Until the partition is routed, the top places it from the abstract of its placement and times it by
-# models of that placement, one corner a session. The top's flow reads the SS model; sign-off reads all
-# three.
-$(BUILD)/flexe_phy/flexe_phy.lef: $(BUILD)/flexe_phy/place.odb flow/abstract.tcl FORCE
-	$(call stage,abstract,,$(stage_env) $(OPENROAD) flow/abstract.tcl)
+# The top places the partition from the abstract of its final layout and times it by models of that
+# layout, one corner a session. The top's flow reads the SS model; sign-off reads all three. The early
+# views come from the placed partition, so that the top's constraints can be checked before routing.
+phy_views = DESIGN=flexe_phy RESULTS=$(BUILD)/flexe_phy
 
-$(BUILD)/flexe_phy/flexe_phy_%.lib: $(BUILD)/flexe_phy/place.odb constraints/flexe_phy_model.sdc flow/timing_model.tcl \
-		flow/views.tcl FORCE
-	$(call stage,timing_model_$*,,CORNER=$* $(stage_env) $(TIMED) $(OPENROAD) flow/timing_model.tcl)
+$(BUILD)/flexe_phy/flexe_phy.lef: $(BUILD)/flexe_phy/final.odb flow/abstract.tcl FORCE
+	$(call stage,abstract,,$(phy_views) VIEW_STAGE=final VIEWS=$(@D) $(OPENROAD) flow/abstract.tcl)
 
-$(BUILD)/flexe_phy/flexe_phy_%.lib: private stage_env = DESIGN=flexe_phy RESULTS=$(BUILD)/flexe_phy \
-	MACROS="$(flexe_phy_MACROS)" BLOCK_LIBS=
-$(BUILD)/flexe_phy/flexe_phy.lef: private stage_env = DESIGN=flexe_phy RESULTS=$(BUILD)/flexe_phy
+$(BUILD)/flexe_phy/flexe_phy_%.lib: $(BUILD)/flexe_phy/final.odb $(BUILD)/flexe_phy/final.spef \
+		constraints/flexe_phy_model.sdc flow/timing_model.tcl flow/views.tcl FORCE
+	$(call stage,timing_model_$*,,CORNER=$* $(phy_views) MACROS="$(flexe_phy_MACROS)" BLOCK_LIBS= \
+		VIEW_STAGE=final VIEWS=$(@D) $(TIMED) $(OPENROAD) flow/timing_model.tcl)
+
+$(BUILD)/flexe_phy/early/flexe_phy.lef: $(BUILD)/flexe_phy/place.odb flow/abstract.tcl FORCE
+	$(call stage,abstract,,$(phy_views) VIEW_STAGE=place VIEWS=$(@D) $(OPENROAD) flow/abstract.tcl)
+
+$(BUILD)/flexe_phy/early/flexe_phy_%.lib: $(BUILD)/flexe_phy/place.odb constraints/flexe_phy_model.sdc \
+		flow/timing_model.tcl flow/views.tcl FORCE
+	$(call stage,timing_model_$*,,CORNER=$* $(phy_views) MACROS="$(flexe_phy_MACROS)" BLOCK_LIBS= \
+		VIEW_STAGE=place VIEWS=$(@D) $(TIMED) $(OPENROAD) flow/timing_model.tcl)
 
 synth: $(BUILD)/flexe_phy/synth.v
 floorplan: $(BUILD)/flexe_phy/floorplan.odb
@@ -126,6 +133,8 @@ place: $(BUILD)/flexe_phy/place.odb $(BUILD)/flexe_phy/place.png
 place-phy: place
 views-phy: $(BUILD)/flexe_phy/flexe_phy.lef $(BUILD)/flexe_phy/flexe_phy_ss.lib $(BUILD)/flexe_phy/flexe_phy_tt.lib \
 	$(BUILD)/flexe_phy/flexe_phy_ff.lib
+early-views-phy: $(BUILD)/flexe_phy/early/flexe_phy.lef $(BUILD)/flexe_phy/early/flexe_phy_ss.lib \
+	$(BUILD)/flexe_phy/early/flexe_phy_tt.lib $(BUILD)/flexe_phy/early/flexe_phy_ff.lib
 place-shim: $(BUILD)/flexe_shim/place.odb $(BUILD)/flexe_shim/place.png $(BUILD)/flexe_shim/place_func_200g.timing.txt
 
 # CHECKS
@@ -135,11 +144,11 @@ ci-flow: $(BUILD)/flexe_phy/global_place.odb
 
 # Constraints and taps of both levels before routing: the partition as placed, the top as synthesized
 # and timed through the partition's views.
-ci-early: $(BUILD)/flexe_phy/global_place.odb $(BUILD)/flexe_shim/synth.v views-phy
+ci-early: $(BUILD)/flexe_phy/global_place.odb $(BUILD)/flexe_shim/synth.v early-views-phy
 	$(SIGNOFF) run signoff/flexe_phy.toml -j $(THREADS) --early $(BUILD)/flexe_phy/global_place.odb \
 		--out build/signoff/early-flexe_phy
 	$(SIGNOFF) run signoff/flexe_shim.toml -j $(THREADS) --early $(BUILD)/flexe_shim/synth.v \
-		--out build/signoff/early-flexe_shim
+		-D phy_views=$(BUILD)/flexe_phy/early --out build/signoff/early-flexe_shim
 
 check-floorplan: $(BUILD)/flexe_phy/place.odb
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/flexe_phy/place.json
@@ -155,3 +164,5 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 include ci.mk
 include flow/backend.mk
+include flow/targets.mk
+include tests/scan/scan.mk

@@ -1,5 +1,5 @@
-read_db $::env(RESULTS)/place.odb
+read_db $::env(RESULTS)/$::env(VIEW_STAGE).odb
 
 # ABSTRACT
-# Until the partition is routed, the top sees the placed block: outline, pins and every layer it uses.
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/$::env(DESIGN).lef
+# The top sees the block's outline, pins and every layer that it uses.
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN).lef

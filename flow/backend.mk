@@ -1,20 +1,57 @@
-# BACK END OF THE PARTITION
-# Clock tree with setup and hold repair at SS and FF, then global and detailed routing, both on the
-# partition's own SDC. The top still reads the views of the placed partition.
-.PHONY: cts-phy route-phy
+# BACK END
+# Clock tree with setup and hold repair at SS and FF, global route with repair, detailed route, then
+# fill, extraction and the stream. Each stage saves its database and runs again only when its inputs
+# change. The top starts once the partition's final views exist.
+.PHONY: cts route final gds gds-phy gds-shim
 
-phy_backend_env = DESIGN=flexe_phy RESULTS=$(BUILD)/flexe_phy MACROS="$(flexe_phy_MACROS)" SDC=$(flexe_phy_SDC) \
-	SIGNAL_LAYERS=$(flexe_phy_LAYERS)
+backend_env = DESIGN=$* RESULTS=$(BUILD)/$* MACROS="$($*_MACROS)" SDC=$($*_SDC) SIGNAL_LAYERS=$($*_LAYERS) \
+	BLOCK_LIBS="$($*_BLOCK_LIBS)"
+backend_libs = $(foreach lib,$($*_BLOCK_LIBS),$(lib) $(subst _ss.lib,_ff.lib,$(lib)))
+backend_scripts = flow/corners.tcl flow/clock_report.tcl
 
-$(BUILD)/flexe_phy/cts.odb: $(BUILD)/flexe_phy/place.odb $(flexe_phy_SDC) flow/cts.tcl flow/corners.tcl \
-		flow/clock_report.tcl FORCE
-	$(call stage,cts,CLOCK_LAYERS,$(stage_env) $(TIMED) $(OPENROAD) flow/cts.tcl)
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$($$*_SDC) $$(backend_libs) flow/cts.tcl $(backend_scripts) FORCE
+	$(call stage,cts,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/flexe_phy/route.odb: $(BUILD)/flexe_phy/cts.odb $(flexe_phy_SDC) flow/route.tcl flow/corners.tcl \
-		flow/clock_report.tcl FORCE
-	$(call stage,route,CLOCK_LAYERS,$(stage_env) $(TIMED) $(OPENROAD) flow/route.tcl)
+$(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb $$($$*_SDC) $$(backend_libs) flow/global_route.tcl $(backend_scripts) FORCE
+	$(call stage,global_route,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/global_route.tcl)
 
-$(BUILD)/flexe_phy/cts.odb $(BUILD)/flexe_phy/route.odb: private stage_env = $(phy_backend_env)
+$(BUILD)/%/route.odb: $(BUILD)/%/global_route.odb $$($$*_SDC) $$(backend_libs) flow/route.tcl $(backend_scripts) FORCE
+	$(call stage,route,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/route.tcl)
 
-cts-phy: $(BUILD)/flexe_phy/cts.odb
-route-phy: $(BUILD)/flexe_phy/route.odb
+# The SPEF, DEF and netlist are written with the final database.
+$(BUILD)/%/final.spef $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	@test -f $@
+
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/finish.tcl $(backend_scripts) FORCE
+	$(call stage,final,,$(backend_env) $(TIMED) $(OPENROAD) flow/finish.tcl)
+
+# STREAM
+# The kit's stream script merges the cells' layouts into the DEF. The technology file lists every LEF
+# relative to the DEF's folder, as the script expects. The memories have no layout in the kit and stay
+# empty cells; the partition's own stream goes into the top's.
+kit = $(FLOW_HOME)/platforms/asap7
+kit_lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_gds = $(foreach vt,L R SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+flexe_phy_GDS =
+flexe_shim_GDS = $(BUILD)/flexe_phy/final.gds
+
+$(BUILD)/%/klayout.lyt: $(kit)/KLayout/asap7.lyt $$($$*_BLOCK_LEFS) FORCE
+	$(call stage,klayout,,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--reference-dir $(@D) --lef-files $(kit_lefs) $(foreach macro,$($*_MACROS),$(kit)/lef/$(macro).lef) \
+		$($*_BLOCK_LEFS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt $$($$*_GDS) FORCE
+	$(call stage,stream,,GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=$* \
+		-rd in_def=$(@D)/final.def -rd in_files="$(kit_gds) $($*_GDS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(@D)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/image.tcl FORCE
+	$(call stage,final_image,,QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final DESIGN=$* RESULTS=$(BUILD)/$* \
+		$(OPENROAD) flow/image.tcl)
+
+cts: $(BUILD)/flexe_phy/cts.odb
+route: $(BUILD)/flexe_phy/route.odb
+final: $(BUILD)/flexe_phy/final.odb
+gds-phy: $(BUILD)/flexe_phy/final.gds $(BUILD)/flexe_phy/final.png views-phy
+gds-shim: $(BUILD)/flexe_shim/final.gds $(BUILD)/flexe_shim/final.png
+gds: gds-phy gds-shim

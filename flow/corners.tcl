@@ -16,6 +16,9 @@ foreach corner {ss ff} {
   foreach macro $::env(MACROS) {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
+  foreach block_lib $::env(BLOCK_LIBS) {
+    read_liberty -corner $corner [string map [list _ss.lib _$corner.lib] $block_lib]
+  }
 }
 
 # CELLS KEPT FROM REPAIR

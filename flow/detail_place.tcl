@@ -37,11 +37,25 @@ proc join_fences {} {
   }
 }
 
+# INPUT BUFFERS
+# Each input gets a buffer of its own beside its pin, so that repair can drive its loads. Unbuffered, a
+# ten-bit strap input reached six loads across the block at 137 ps of slew, and scan_en fanned out to
+# every flop on one net. Outputs stay as they are, because a buffer at the pin cost 44 ps of the 161 ps
+# that the crossbar outputs have inside the partition.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+join_fences
+detailed_placement
+
 # ELECTRICAL REPAIR
+# Scan enable and test mode are held by case analysis in the functional SDC, which leaves their nets out
+# of repair: scan_en reached 5,152 pins on one net. They are repaired as free inputs, and held again
+# afterwards.
 repair_tie_fanout -separation 0.54 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.54 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 join_fences
 detailed_placement

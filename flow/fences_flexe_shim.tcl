@@ -116,3 +116,19 @@ foreach cell $enable_cells {
 fence clamp_enable INCLUSIVE [list [expr {$centre_x - $reach}] $band_bottom [expr {$centre_x + $reach}] \
   [expr {$band_bottom + $reach}]] $enable_cells
 puts "fences: clamp register, inverter and pass gates moved beside the calendar memories, [llength $stale] buffers removed"
+
+# BAND CLAMPS
+# The clamps of the other outputs of PHYs 2 and 3 stand directly above their partitions, where those
+# outputs leave them. Left free, the placer drew them west towards the receive crossbar, over PHY 1.
+set depth [expr {round(10.8 * $dbu)}]
+foreach index {2 3} {
+  set clamps {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_clamp${index}/*" [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      lappend clamps $inst
+    }
+  }
+  set box [[lindex $partitions $index] getBBox]
+  fence band_clamp_phy$index INCLUSIVE [list [$box xMin] $band_bottom [$box xMax] [expr {$band_bottom + $depth}]] $clamps
+  puts "fences: [llength $clamps] clamp cells in the band above [[lindex $partitions $index] getName]"
+}

@@ -152,7 +152,7 @@ foreach bterm [$block getBTerms] {
   }
   set name [string map {[ _ ] {}} $port]
   set buffer [sta::sta_to_db_inst [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $buffer_cell \
-    -buffer_name strip_$name -net_name strip_$name]]
+    -buffer_name strip_$name -net_name strip_${name}_net]]
   $buffer setPlacementStatus NONE
   incr buffered
 }

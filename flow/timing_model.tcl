@@ -1,20 +1,33 @@
 set results $::env(RESULTS)
-read_db $results/place.odb
+set view_stage $::env(VIEW_STAGE)
+read_db $results/$view_stage.odb
 source flow/views.tcl
 source $platform/setRC.tcl
-
 read_sdc constraints/flexe_phy_model.sdc
-estimate_parasitics -placement
+
+# PARASITICS
+# The routed block is timed on its extracted wires with its clock tree propagated, so that the model's
+# clock tree path gives the top the block's insertion delay.
+if {$view_stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $results/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set name $::env(DESIGN)_[string tolower $corner]
-write_timing_model -library_name $name -cell_name $::env(DESIGN) $results/$name.lib
+write_timing_model -library_name $name -cell_name $::env(DESIGN) $::env(VIEWS)/$name.lib
+if {$view_stage eq "final"} {
+  puts "timing model: $name"
+  exit
+}
 
 # CLOCK TREE PATH
-# The partition has no clock tree yet, and its own timing takes every register's clock as ideal. The
+# The placed partition has no clock tree, and its own timing takes every register's clock as ideal. The
 # model still carries a clock tree path through the unbuffered clock gates (408 ps at SS), which a top
 # with ideal clocks takes off every clock-to-output arc. The path is left out until the partition has
 # its tree.
-set channel [open $results/$name.lib]
+set channel [open $::env(VIEWS)/$name.lib]
 set lines [split [read $channel] \n]
 close $channel
 set kept {}
@@ -34,7 +47,7 @@ for {set i 0} {$i < [llength $lines]} {incr i} {
   }
   lappend kept $line
 }
-set channel [open $results/$name.lib w]
+set channel [open $::env(VIEWS)/$name.lib w]
 puts -nonewline $channel [join $kept \n]
 close $channel
 puts "timing model: $name, $skipped clock tree path arcs left out"

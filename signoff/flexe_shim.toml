@@ -2,6 +2,9 @@ include = "signoff/flexe_shim.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+phy_views = "build/flow/flexe_phy"
+
 [files]
 synth = "build/flow/flexe_shim/synth.v"
 odb = "build/flow/flexe_shim/final.odb"
@@ -45,8 +48,9 @@ sources.VDD_SW = [["M9", 247.44, 34.51], ["M9", 247.44, 84.51], ["M9", 297.44, 3
 
 [[macro]]
 name = "flexe_phy"
-lef = "build/flow/flexe_phy/flexe_phy.lef"
-lib = { SS = "build/flow/flexe_phy/flexe_phy_ss.lib", TT = "build/flow/flexe_phy/flexe_phy_tt.lib", FF = "build/flow/flexe_phy/flexe_phy_ff.lib" }
+lef = "$phy_views/flexe_phy.lef"
+gds = "build/flow/flexe_phy/final.gds"
+lib = { SS = "$phy_views/flexe_phy_ss.lib", TT = "$phy_views/flexe_phy_tt.lib", FF = "$phy_views/flexe_phy_ff.lib" }
 
 [[timing.port]]
 name = "scan_*"

@@ -1,0 +1,30 @@
+set results $::env(RESULTS)
+set stage final
+read_db $results/route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/clock_report.tcl
+
+# FILL
+# Plain fillers only: the kit's decap cells carry M1 shapes that can break spacing to routed wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+
+# TIMING ON EXTRACTED PARASITICS
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+read_spef -corner ss $results/final.spef
+read_spef -corner ff $results/final.spef
+report_stage "final"
+report_paths $results/final.timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final.electrical.txt

@@ -1,0 +1,31 @@
+set results $::env(RESULTS)
+set stage global_route
+read_db $results/cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/clock_report.tcl
+set_dont_use [get_lib_cells $dont_use]
+
+# GLOBAL ROUTE
+# At an adjustment of 0.3 the route used 22% of the resources and overflowed nowhere. The kit's usual 0.5
+# left overflow around the memories' pins after 100 extra iterations.
+pin_access
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.3
+global_route -congestion_report_file $results/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# REPAIR ON ROUTED WIRES
+# Hold keeps the margin of the tree stage, since flat timing at the top reads a block's hold a few ps worse.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 6
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/global_route_repair_congestion.rpt
+estimate_parasitics -global_routing
+report_stage "global route repair"
+report_paths $results/global_route.timing.txt
+write_db $results/global_route.odb
