@@ -7,35 +7,6 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# CLOCK PORT NETS
-# Placement repair buffers a long clock port net like data, as it did the top's. Those buffers are taken
-# out, so that the tree starts at the port.
-set removed 0
-foreach port {clk pclk} {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    continue
-  }
-  set net [$bterm getNet]
-  while {1} {
-    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-    set buffer [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
-      break
-    }
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr removed
-  }
-}
-puts "cts: $removed buffers taken off the clock port nets"
 set clock_net [$block findNet clk]
 
 # MEMORY CLOCK PINS
@@ -212,13 +183,12 @@ proc partition_arrival {pins insertion} {
   return $arrival
 }
 
-# A stage is a BUFx12 beside the root, fed from the clock port's net, that takes over the loads of one side.
-proc delay_stage {name x y loads} {
-  set port_net [[ord::get_db_block] findNet clk]
+# A stage is a BUFx12 fed from the tree's source net that takes over the loads of one side.
+proc delay_stage {name x y source loads} {
   foreach iterm $loads {
     $iterm disconnect
   }
-  set net [new_buffer $name $x $y $port_net]
+  set net [new_buffer $name $x $y $source]
   foreach iterm $loads {
     $iterm connect $net
   }
@@ -228,10 +198,22 @@ proc delay_stage {name x y loads} {
 
 if {[llength $partition_pins]} {
   set insertion [tree_insertion [lindex $::env(BLOCK_LIBS) 0]]
+
+  # The tree's repair buffers the long net from the port to the root. The trunk and the stages start
+  # where those buffers end, beside the tree's roots.
+  set source $clock_net
+  while {1} {
+    set loads [lmap iterm [$source getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [string match clkbuf* [$buffer getName]]} {
+      break
+    }
+    set source [[$buffer findITerm Y] getNet]
+  }
   set register_side {}
   set root_x 0
   set root_y 0
-  foreach iterm [$clock_net getITerms] {
+  foreach iterm [$source getITerms] {
     if {[$iterm isInputSignal]} {
       lappend register_side $iterm
       lassign [[$iterm getInst] getLocation] root_x root_y
@@ -247,7 +229,7 @@ if {[llength $partition_pins]} {
     set trunk_y [expr {max($trunk_y, $y)}]
   }
   set trunk_x [expr {$trunk_x / [llength $ordered]}]
-  set trunk [new_buffer clkbuf_partition_trunk $trunk_x $trunk_y $clock_net]
+  set trunk [new_buffer clkbuf_partition_trunk $trunk_x $trunk_y $source]
   set partition_side [[$block findInst clkbuf_partition_trunk] findITerm A]
   set pair 0
   foreach {west east} $ordered {
@@ -270,9 +252,9 @@ if {[llength $partition_pins]} {
   set stages 0
   while {abs($registers - $partitions) > 12.0 && $stages < 12} {
     if {$registers < $partitions} {
-      set register_side [list [delay_stage clkbuf_delay_$stages $root_x $root_y $register_side]]
+      set register_side [list [delay_stage clkbuf_delay_$stages $root_x $root_y $source $register_side]]
     } else {
-      set partition_side [delay_stage clkbuf_delay_$stages $trunk_x $trunk_y [list $partition_side]]
+      set partition_side [delay_stage clkbuf_delay_$stages $trunk_x $trunk_y $source [list $partition_side]]
     }
     incr stages
     set partitions [partition_arrival $partition_pins $insertion]
