@@ -166,3 +166,4 @@ include ci.mk
 include flow/backend.mk
 include flow/targets.mk
 include tests/scan/scan.mk
+include tests/xsim/xsim.mk

@@ -85,14 +85,14 @@ run, script or flow run that covers it.
      - medium
      - Enable is the register AND NOT ``test_mode``, held by case analysis
        in ``shift``. Scan runs with VDD_SW on.
-     - ``make scan-sim`` (not written yet: the scan flush simulation comes with the routed netlists)
+     - ``make scan-flush``: the chains of PHYs 2 and 3 come out at the top after exactly their partition lengths
    * - R10
      - In 200G mode a read of a PHY 2 register waits for a clamped
        ``cfg_ack``. APB hangs and only a core reset clears it.
      - medium
      - Accesses to an isolated partition end at once with ``apb_pslverr``.
        Every ``cfg_ack`` wait ends the same way after 16 cycles.
-     - ``+test=mode200g``; ``make domain-off`` on the routed netlist is not written yet
+     - ``+test=mode200g``; ``make domain-off``
    * - R11
      - Throughput window undefined. A 4,000-cycle window reads 5554 with
        nothing lost, and counting from reset loses the pipeline fill.

@@ -31,7 +31,7 @@ Both clocks must run through their resets, because every flop is reset
 synchronously. The resets may be released in either order.
 
 A core reset alone stops traffic and returns every ``clk`` register to its
-reset value, with page A in use and ``CTRL.MODE_200G`` at 0. Memory contents
+reset value, with page A in use and ``CTRL.MODE_200G`` at 1. Memory contents
 are kept. While it lasts, an APB transfer ends at once with ``apb_pslverr``
 and no PCS or client-bus output is valid. An APB reset alone leaves traffic
 running. A transfer that was in flight in the core finishes there and its
@@ -94,18 +94,16 @@ Power and isolation of PHYs 2 and 3
 -----------------------------------
 
 VDD and VDD_SW are separate rails, and VSS is common. The clamps on every
-output of PHYs 2 and 3 are enabled by ``CTRL.MODE_200G``. Because that bit
-resets to 0, VDD_SW must be on while ``rst_n`` is low and must stay on until
-``STATUS.ISOLATED`` reads 1. This holds for every core reset, including one
-in 200G operation.
+output of PHYs 2 and 3 are enabled by ``CTRL.MODE_200G``. That bit resets to
+1, so PHYs 2 and 3 are clamped and held in reset from every core reset on,
+and VDD_SW may be off during and after a reset.
 
 Power-up of the chip:
 
-1. Switch on VDD and VDD_SW. Start ``clk`` and ``pclk`` with ``rst_n`` and
-   ``presetn`` low, and hold them for their minimum lengths.
-2. Release both resets.
-3. On a 200G board, write ``CTRL.MODE_200G`` = 1 as the first core register
-   write, wait for ``STATUS.ISOLATED`` = 1 and switch VDD_SW off.
+1. Switch on VDD, and VDD_SW on a 400G board. Start ``clk`` and ``pclk`` with
+   ``rst_n`` and ``presetn`` low, and hold them for their minimum lengths.
+2. Release both resets. PHYs 2 and 3 stay clamped and in reset.
+3. On a 400G board, follow the steps from 200G to 400G below.
 
 Going from 400G to 200G:
 

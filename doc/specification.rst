@@ -219,8 +219,13 @@ are in the verification plan. A Python reference model (``model/``) gives
 the expected order of client requests and received clients for each calendar
 used, and the testbench compares against it. Own scripts cover SEU injection into each TMR copy (``make seu``), the count
 of TMR copies in the netlist (``make check-tmr``) and the floorplan and scan
-targets of the placed partition (``make check-floorplan``). The scan shift
-through every chain, the four-state reset check, the domain-off netlist
-simulation, flat timing across the hierarchy, skew and insertion delay need
-the routed netlists and are not written yet. The review of the plan and what covers each finding is
-in the design review.
+targets of the placed partition (``make check-floorplan``). On the final
+databases, ``make scan-flush`` shifts a pattern through every chain of both
+levels at 10 ns, ``make reset-x`` checks in Icarus that no control output is
+unknown after reset, ``make domain-off`` replays a 200G run on the top's
+netlist with the outputs of PHYs 2 and 3 unknown, ``make check-targets``
+measures the threshold mix, utilization and top floorplan, and
+``make flat-timing`` and ``make clock-check`` time both levels flat and
+measure the clock trees. Each has a ``-bad`` target that must see it fail on
+a spoiled input. The review of the plan and what covers each finding is in
+the design review.
