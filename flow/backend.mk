@@ -7,7 +7,7 @@
 backend_env = DESIGN=$* RESULTS=$(BUILD)/$* MACROS="$($*_MACROS)" SDC=$($*_SDC) SIGNAL_LAYERS=$($*_LAYERS) \
 	BLOCK_LIBS="$($*_BLOCK_LIBS)"
 backend_libs = $(foreach lib,$($*_BLOCK_LIBS),$(lib) $(subst _ss.lib,_ff.lib,$(lib)))
-backend_scripts = flow/corners.tcl flow/clock_report.tcl
+backend_scripts = flow/corners.tcl flow/clock_report.tcl flow/fences.tcl
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$($$*_SDC) $$(backend_libs) flow/cts.tcl $(backend_scripts) FORCE
 	$(call stage,cts,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/cts.tcl)

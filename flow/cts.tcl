@@ -2,6 +2,7 @@ set results $::env(RESULTS)
 set stage cts
 read_db $results/place.odb
 source flow/corners.tcl
+source flow/fences.tcl
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
@@ -262,6 +263,10 @@ if {[llength $partition_pins]} {
   }
   puts [format "cts: %d delay stages, partition registers at %.1f ps, top registers at %.1f ps" $stages \
     $partitions $registers]
+
+  # The tree builder left leaves of the top whose sinks lie 150 um apart, at 130 ps of slew. Their wires
+  # are buffered like the port's.
+  repair_clock_nets -max_wire_length 60
 }
 
 # LEGALIZATION OF THE TREE
@@ -278,9 +283,10 @@ report_paths $results/cts_tree.timing.txt
 
 # TIMING REPAIR AT SS AND FF
 # Hold keeps 6 ps in hand, since a block's hold read 4 to 6 ps worse in flat timing at the top.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 6
 global_connect
+join_fences
 detailed_placement
 estimate_parasitics -placement
 report_stage "repair"

@@ -10,39 +10,16 @@ utl::teeStringBegin
 read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
 
-# FENCES
-# Repair puts a new buffer beside the loads that it drives. One that lands in an exclusive fence joins it,
-# so that legalization keeps it there.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "EXCLUSIVE"} {
-      continue
-    }
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-          continue
-        }
-        set cell [$inst getBBox]
-        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-        }
-      }
-    }
-  }
-}
+source flow/fences.tcl
 
 # INPUT BUFFERS
 # Each input gets a buffer of its own beside its pin, so that repair can drive its loads. Unbuffered, a
 # ten-bit strap input reached six loads across the block at 137 ps of slew, and scan_en fanned out to
 # every flop on one net. Outputs stay as they are, because a buffer at the pin cost 44 ps of the 161 ps
-# that the crossbar outputs have inside the partition.
+# that the crossbar outputs have inside the partition. The top's PHY inputs keep their strip buffers, which
+# buffer_ports leaves alone.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+
 join_fences
 detailed_placement
 
@@ -61,8 +38,10 @@ join_fences
 detailed_placement
 
 # SETUP REPAIR AT SS
+# Gates are not cloned: a clone of a clock gate of the top's crossbar took four of its registers, 137 um
+# apart, off the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 global_connect
 join_fences
 detailed_placement

@@ -7,8 +7,9 @@ read_sdc $::env(SDC)
 source flow/clock_report.tcl
 
 # FILL
-# Plain fillers only: the kit's decap cells carry M1 shapes that can break spacing to routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only: the kit's decap cells carry M1 shapes that can break spacing to routed wires. Each
+# gap takes the threshold flavour of its neighbours.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement
 

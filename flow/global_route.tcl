@@ -2,6 +2,7 @@ set results $::env(RESULTS)
 set stage global_route
 read_db $results/cts.odb
 source flow/corners.tcl
+source flow/fences.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/clock_report.tcl
@@ -20,9 +21,10 @@ report_stage "global route"
 # Hold keeps the margin of the tree stage, since flat timing at the top reads a block's hold a few ps worse.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 6
 global_connect
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
