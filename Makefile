@@ -90,7 +90,7 @@ $(BUILD)/%/global_place.odb: $(BUILD)/%/grid.odb $$($$*_SDC) $$($$*_BLOCK_LIBS) 
 	$(call stage,global_place,PLACE_DENSITY CLOCK_LAYERS,$(stage_env) $(TIMED) $(OPENROAD) flow/global_place.tcl)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb $$($$*_SDC) $$($$*_BLOCK_LIBS) flow/detail_place.tcl \
-		flow/views.tcl flow/trace.tcl flow/report.tcl FORCE
+		flow/fences.tcl flow/views.tcl flow/trace.tcl flow/report.tcl FORCE
 	$(call stage,place,CLOCK_LAYERS,$(stage_env) $(TIMED) $(OPENROAD) flow/detail_place.tcl)
 
 # The layout picture is drawn off screen.
@@ -167,3 +167,4 @@ include flow/backend.mk
 include flow/targets.mk
 include tests/scan/scan.mk
 include tests/xsim/xsim.mk
+include flow/signoff_checks.mk

@@ -52,12 +52,24 @@ set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # TEST
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+# The top's eighth chain, from scan_in[7] to scan_out[7], is made of pclk registers, so its ports count from
+# pclk. Counted from clk, the chain's input reached its first register through the core's clock latency.
+set core_chains {}
+for {set index 0} {$index < 40} {incr index} {
+  if {$index != 7} {
+    lappend core_chains $index
+  }
+}
+set test_inputs [get_ports [concat scan_en test_mode [lmap index $core_chains {format "scan_in\[%d\]" $index}]]]
+set test_outputs [get_ports [lmap index $core_chains {format "scan_out\[%d\]" $index}]]
 set_input_delay {*}$core -max 400 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 400 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
+set_input_delay {*}$apb -max 400 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 400 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # Both resets are asynchronous at the pins and reach only the first stage of their reset synchronizers.

@@ -119,7 +119,8 @@ puts "fences: clamp register, inverter and pass gates moved beside the calendar 
 
 # BAND CLAMPS
 # The clamps of the other outputs of PHYs 2 and 3 stand directly above their partitions, where those
-# outputs leave them. Left free, the placer drew them west towards the receive crossbar, over PHY 1.
+# outputs leave them. Left free, the placer drew them west towards the receive crossbar, over PHY 1. Their
+# fences start above the clamp enable's, since a cell can't be legalized where two fences overlap.
 set depth [expr {round(10.8 * $dbu)}]
 foreach index {2 3} {
   set clamps {}
@@ -129,6 +130,7 @@ foreach index {2 3} {
     }
   }
   set box [[lindex $partitions $index] getBBox]
-  fence band_clamp_phy$index INCLUSIVE [list [$box xMin] $band_bottom [$box xMax] [expr {$band_bottom + $depth}]] $clamps
+  fence band_clamp_phy$index INCLUSIVE [list [$box xMin] [expr {$band_bottom + $reach}] [$box xMax] \
+    [expr {$band_bottom + $reach + $depth}]] $clamps
   puts "fences: [llength $clamps] clamp cells in the band above [[lindex $partitions $index] getName]"
 }

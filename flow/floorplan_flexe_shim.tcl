@@ -53,7 +53,10 @@ odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 
 set pitch [snap [expr {$partition_width + $channel}] 0.216]
 set core_width [snap [expr {3 * $pitch + $partition_width + 0.1}] 0.54]
-set band [snap [expr {max(($cell_area + $memory_area) / $::env(CORE_UTILIZATION) / $core_width, 42.0 + 2 * 2.16)}] 2.16]
+# The band is at least 64.8 um high, so that 20 um of rows stand above the calendar memories (42 um) for
+# the crossbar's east-west wires. A band of 47.5 um left them 3.2 um at the middle of the die, and global
+# routing overflowed by 7,240 there.
+set band [snap [expr {max(($cell_area + $memory_area) / $::env(CORE_UTILIZATION) / $core_width, 64.8)}] 2.16]
 set core_height [snap [expr {$strip + $partition_height + $band}] 0.54]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -71,11 +74,13 @@ foreach inst $partitions index {0 1 2 3} {
 }
 
 # CALENDAR PAGES
-# The two page memories stand back to back at the middle of the band, between the crossbar halves.
+# The two page memories stand back to back at the middle of the band, between the crossbar halves, with
+# their pins facing outwards. Facing each other across 4.3 um, their 150 pins overflowed the global route
+# in that gap.
 set macro_halo $::env(MACRO_HALO)
 set pages [instances fakeram7_256x32 *]
 set pages_y [expr {$margin + $strip + $partition_height + 2.16}]
-foreach inst $pages orient {MY R0} side {-1 0} {
+foreach inst $pages orient {R0 MY} side {-1 0} {
   set width [um [[$inst getMaster] getWidth]]
   set x [expr {$margin + [snap [expr {$core_width / 2 + $side * $width + (2 * $side + 1) * 2.16}] $site_width]}]
   place_macro -macro_name [$inst getName] -location [list $x $pages_y] -orientation $orient
@@ -120,14 +125,17 @@ proc bus {name width} {
   return $bits
 }
 
+# A pin runs along its layer's direction and crosses the other layer's tracks. Drawn 0.024 um wide on the
+# west edge, an M4 pin held no M5 track, and the router found no access to any of the 137.
 proc spread {pins layer from to edge} {
   set count [llength $pins]
   set pitch [expr {($to - $from) / $count}]
+  set size [expr {$edge eq "north" ? {0.024 0.24} : {0.24 0.072}}]
   foreach pin $pins index [lsearch -all $pins *] {
     set position [expr {$from + ($index + 0.5) * $pitch}]
     set location [dict get [list north [list $position $::die_height] west [list 0 $position] \
       east [list $::die_width $position]] $edge]
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.024 0.24} -force_to_die_boundary
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
   }
 }
 
