@@ -33,14 +33,26 @@ platform.
      - ``detail_place.tcl``
      - ``place.odb``
      - electrical and setup repair at SS, legalization
-   * - clock tree (partition)
+   * - clock tree
      - ``cts.tcl``, ``corners.tcl``
      - ``cts.odb``
-     - clock tree, setup repair at SS, hold repair at SS and FF
-   * - routing (partition)
-     - ``route.tcl``, ``corners.tcl``
+     - clock tree, memory clock pins, partition trunk (top), setup repair at SS, hold repair at SS and FF
+   * - global route
+     - ``global_route.tcl``
+     - ``global_route.odb``
+     - global route, repair of setup, hold and slew on the routed wires, incremental route
+   * - detailed route
+     - ``route.tcl``
      - ``route.odb``
-     - global route, antenna check, detailed route, extraction
+     - detailed route, antenna check
+   * - finish
+     - ``finish.tcl``
+     - ``final.odb``
+     - fill, DEF, netlist, extraction (``final.spef``), timing at SS and FF
+   * - stream
+     - the kit's ``def2stream.py``
+     - ``final.gds``
+     - cell layouts merged into the DEF, the partition's into the top's
 
 ``report.tcl`` ends the two placement stages. It prints WNS and TNS at SS and writes the layout's facts to
 ``STAGE.json``, which ``check_floorplan.py`` holds to the targets below. Three more steps serve the top:
@@ -61,12 +73,16 @@ out bit for bit the same stops the rebuild there.
      - Builds
    * - ``place-phy`` (``place``)
      - the partition through detailed placement, with its layout picture
-   * - ``cts-phy``, ``route-phy``
-     - the partition's clock tree and its routing (``flow/backend.mk``)
+   * - ``gds-phy``
+     - the partition to GDS with its final picture and views (``flow/backend.mk``)
    * - ``views-phy``
-     - the partition's abstract LEF and its timing models at SS, TT and FF
+     - the routed partition's abstract LEF and its timing models at SS, TT and FF
+   * - ``early-views-phy``
+     - the same views of the placed partition, for the early check of the top in CI
    * - ``place-shim``
      - the top through detailed placement, its picture and its ``func_200g`` timing
+   * - ``gds-shim``, ``gds``
+     - the top to GDS on the routed partition's views; both levels
    * - ``ci-flow``
      - the partition through global placement and ``check_floorplan.py``
    * - ``ci-early``
@@ -239,13 +255,20 @@ fanout, legalizes, repairs setup at SS and legalizes again.
 The paths nearest to failing are the flop-to-pin outputs (``grp_rx_avail``, ``xb_rx_data``, ``oh_rx_cr``),
 which have 161 ps inside the partition. Synthesis took 30 s, the floorplan 25 s and the grid 37 s.
 
-Clock tree of the partition
----------------------------
+Back end of the partition
+-------------------------
 
-``cts.tcl`` builds the clock tree of ``flexe_phy`` on ``place.odb`` (``make cts-phy``) and ``route.tcl`` routes
-the result (``make route-phy``). Both load SS and FF in one session through ``corners.tcl``, with the
-memories' one view read at both corners.
+``cts.tcl``, ``global_route.tcl``, ``route.tcl`` and ``finish.tcl`` take ``place.odb`` to ``final.odb``
+(``make gds-phy``). Each loads SS and FF in one session through ``corners.tcl``, with the memories' one
+view read at both corners, and saves its database.
 
+- Placement buffers every input with a BUFx4 at its pin (``buffer_ports``). Before that, the ten
+  ``oh_spacing`` inputs drove six loads each across the block at 137 ps of slew. Outputs keep their
+  flop-driven nets, because a buffer at the pin cost 44 ps of the 161 ps that a crossbar output has inside
+  the partition.
+- ``scan_en`` and ``test_mode`` are repaired with their case analysis lifted and set again afterwards.
+  Held at 0, their nets were left out of repair, and ``scan_en`` reached 5,152 pins on one net, which the
+  global router could not spread. Repair put 433 buffers on it.
 - The tree is built of BUFx12 LVT alone, root included. Sinks are clustered 20 to a leaf buffer within
   30 um, and clock wires route on M4 to M6. Their estimate uses M5's resistance of 19 ohm/um, because the
   platform's clock default of 51 ohm/um describes no layer that the tree uses.
@@ -253,11 +276,20 @@ memories' one view read at both corners.
   builder would otherwise give them a macro tree of their own, clocked apart from the flops. Afterwards
   each memory gets a BUFx12 of its own beside the nearest ungated register leaf, driven from the same
   branch, so it is clocked at leaf level. We first hung the pins on the leaf itself. A leaf with two
-  register files then carried 100 fF, reached 143 ps of slew and clocked its 20 flops 50 ps late, and
-  hold at SS was -103 ps.
+  register files then carried 100 fF, reached 143 ps of slew and clocked its 20 flops 50 ps late.
 - The SDC is then read again with ``clock_tree_built`` set, so the port budgets count from the registers'
   mean clock arrival. Setup is repaired at SS, then hold at SS and FF with 6 ps in hand (flat timing at
   the top reads a block's hold a few ps worse), and the cells are legalized again.
+- Global routing uses an adjustment of 0.3 on M2 to M6. The kit's usual 0.5 left overflow around the
+  memories' pins after 100 extra iterations. On the routed wires, slew, setup and hold are repaired again
+  and the changed nets are routed incrementally.
+- Detailed routing runs on eight threads. ``check_antennas`` follows; the kit has no antenna rules.
+- ``finish.tcl`` fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
+  that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
+  parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one
+  SPEF.
+- The kit's ``def2stream.py`` merges the cells' layouts into the DEF. Its technology file lists every LEF
+  relative to the DEF's folder. The memories have no layout in the kit and stay empty cells.
 
 The 30 clock gates are sinks of the upper tree and are clocked about 110 ps ahead of the mean, since their
 gated branches are balanced at the flops. The enable paths therefore lose that time. Before repair the
@@ -268,67 +300,9 @@ Most hold buffers sit on short register-to-register paths, above all scan-in pin
 previous flop of a chain (1,155 buffer chains) and flop data inputs (911). A further 344 chains stand in
 front of memory inputs, whose hold time is about 50 ps.
 
-.. list-table:: Clock tree and global route of ``flexe_phy`` (``make cts-phy route-phy``)
-   :header-rows: 1
-
-   * - Figure
-     - Placement
-     - Clock tree
-     - Global route
-   * - parasitics
-     - placement
-     - placement
-     - global routes
-   * - setup WNS / TNS at SS (ps)
-     - 0.0 / 0
-     - -12.7 / -26
-     - -19.1 / -143
-   * - hold WNS at SS / FF (ps)
-     - -6.6 / -9.5
-     - +14.2 / +3.3
-     - +7.1 / -3.1
-   * - register insertion at SS, mean (ps)
-     - --
-     - 260 to 296 (278)
-     - 265 to 307 (286)
-   * - register skew at SS / FF (ps)
-     - --
-     - 35.8 / 20.2
-     - 41.5 / 24.7
-   * - memory clock arrival at SS (ps)
-     - --
-     - 278 to 307
-     - 284 to 314
-   * - clock pin slew at SS, worst (ps)
-     - --
-     - 57.5
-     - 58.9
-   * - tree buffers / hold buffers
-     - --
-     - 437 / 3,362
-     - 437 / 3,362
-   * - cells (taps aside) / cell area with taps (um2)
-     - 22,046 / 3,549
-     - 25,848 / 3,897
-     - 25,848 / 3,897
-   * - utilization
-     - 56.2%
-     - 59.4%
-     - 59.4%
-   * - overflow / wire length (um)
-     - --
-     - --
-     - 0 (24% of resources used) / 205,930
-
-The worst setup endpoints after the tree are three registers of ``u_tx/u_req`` behind the ``oh_spacing``
-strap input. Its port net drives six loads with no buffer and switches with 136 ps of slew at SS, so a
-port buffer in the placement stage is the fix. The hold figures of the placement column are with ideal
-clocks and no hold repair. Nothing is repaired after global routing.
-
-Detailed routing (``route.tcl``, eight threads) has not finished yet. Its first pass took 18 minutes and
-10.7 GB and left 8,191 markers, most of them on M2. The script then writes ``route.odb``, extracts
-parasitics with the kit's rules and reports timing at SS and FF, and runs ``check_antennas`` last,
-since on the global routes that check had not ended after five minutes.
+The figures of each stage are in run phy-route-2 (``runs/phy_route_2.rst``). On extracted parasitics
+the partition ends at +4.8 ps of setup at SS and -4.9 ps of hold at FF, with three router markers
+between stacked deskew memories, which the floorplan must separate by one 2.16 um step.
 
 Port budgets of the partition
 -----------------------------
@@ -379,24 +353,21 @@ the inside share in each row.
 Partition views
 ---------------
 
-The top places and times each partition from views of the placed partition (``make views-phy``). They
-stand in for the routed partition's views until it exists, so top timing through a partition is an
-estimate on ideal clocks and placement parasitics.
+The top places and times each partition from views of its final layout (``make views-phy``), and CI's
+early check of the top reads the same views written from the placed partition (``make early-views-phy``).
 
-- ``flexe_phy.lef`` is the abstract of ``place.odb`` (``abstract.tcl``): outline, pins, the M6 supply pins,
+- ``flexe_phy.lef`` is the abstract of the database (``abstract.tcl``): outline, pins, the M6 supply pins,
   and M1 to M6 blocked over the whole block.
 - ``flexe_phy_ss.lib``, ``_tt.lib`` and ``_ff.lib`` come from ``write_timing_model`` (``timing_model.tcl``),
   one corner a session, because with several corners loaded every view takes the slow clock-to-output.
-  The top's flow reads the SS model and sign-off reads all three. The memories have only a typical view,
-  which every corner reads.
+  The final views are timed on the extracted SPEF with the tree propagated, so their clock tree path
+  gives the top the partition's insertion delay (233.8 ps at SS).
 - The models are written from ``flexe_phy_model.sdc``, which holds the clock alone. ``write_timing_model``
   sets port delays, loads and derates aside, but it counts an input's driving cell into every arc, so the
-  file sets none. The top applies its own drivers, loads, uncertainty and 5% derates to the model's arcs.
-- The partition has no clock tree yet, and its own timing takes every register's clock as ideal. The model
-  still measured a clock tree path of 408 ps at SS through the unbuffered clock gates, and a top with ideal
-  clocks subtracts that path from every clock-to-output arc: partition outputs then arrived 280 ps before
-  the clock edge and the top read 130 ps of slack that it did not have. ``timing_model.tcl`` therefore
-  leaves the clock tree path arcs out until the partition has its tree.
+  file sets none.
+- The placed partition has no tree, and its model measured a clock tree path of 408 ps through the
+  unbuffered clock gates, which a top with ideal clocks subtracts from every clock-to-output arc. The early
+  views therefore leave the clock tree path arcs out.
 
 Top floorplan
 -------------
@@ -410,7 +381,7 @@ the south edge, PHY 0 at the west, with the band of top logic north of them.
 
    pitch  = partition width + 5.4 um channel, rounded up to 0.216 um
    width  = 3 x pitch + partition width, rounded up to 0.54 um
-   band   = max(top cell and memory area / 0.56 / width, 42 um memory + 2 x 2.16 um), rounded up to 2.16 um
+   band   = max(top cell and memory area / 0.56 / width, 64.8 um), rounded up to 2.16 um
    height = 8.1 um strip + partition height + band
    die    = core + 2.16 um on every side
 
@@ -428,13 +399,13 @@ the south edge, PHY 0 at the west, with the band of top logic north of them.
    * - partition, placed four times
      - 109.08 x 109.08 um, on a 114.48 um pitch
    * - strip, partitions, band
-     - 8.10 + 109.08 + 47.52 um
+     - 8.10 + 109.08 + 64.80 um
    * - core
-     - 453.06 x 164.70 um
+     - 453.06 x 181.98 um
    * - die
-     - 457.38 x 169.02 um
+     - 457.38 x 186.30 um
 
-The band is set by the memories' height, not by the cells, which fill only 13% of it. A place_macro of a
+The band is set by routing, not by the cells, which fill only 10% of it: it leaves 20 um of rows above the calendar memories for the crossbar's east-west wires. A place_macro of a
 partition snaps it to the M5 pin tracks, so all three channels come out at 5.40 um. PHY 0 stands against
 the west core edge, and PHY 3 ends 0.54 um short of the east one, so every channel is well under the
 10 um allowed. Rows narrower than two channels (10.8 um) are removed after the keep-outs are cut: a channel
@@ -579,15 +550,15 @@ different rails stand at least 18.75 um apart. ``bumps.toml`` lists them as sign
    * - VDD
      - 27
      - 28.69 to 428.69
-     - 34.51, 84.51, 134.51
+     - 43.15, 93.15, 143.15
    * - VSS
      - 36
      - 41.19 to 441.19
-     - 9.51, 59.51, 109.51, 159.51
+     - 18.15, 68.15, 118.15, 168.15
    * - VDD_SW
      - 10
      - 247.44 to 447.44
-     - 34.51, 84.51
+     - 43.15, 93.15
 
 ``check_power_grid`` finds all three nets connected. Static IR drop has not been analysed yet.
 
@@ -653,6 +624,28 @@ clamp enable (+2.3 ps), then the crossbar's lane select and the triplicated hand
 ``cal_switch`` (+6 ps). Synthesis took 28 s, the
 floorplan 11 s and the grid 111 s. The ``func_200g`` figures come from ``mode_timing.tcl``, in a session
 of its own.
+
+Clock tree of the top
+---------------------
+
+The top's tree is built by the same script. Three things differ.
+
+- The partitions' clock pins are taken off ``clk`` before the tree, like the memories' pins. Left on, the
+  tree builder put them on its macro tree and balanced the register tree against their models with a
+  chain of delay buffers. With the partition's placed view, whose clock pin carried the whole unbuffered
+  clock net (2.2 pF) and no clock tree path, that chain grew to 5 ns.
+- After the tree a trunk feeds the partitions: a BUFx12 at the middle of their four clock pins, driven
+  from the net that drives the tree's roots, and one BUFx12 between each pair of partitions, which drives
+  their two pins. The four pins then arrive within 4 ps of each other.
+- A partition's registers are clocked at its pin arrival plus the clock tree path of its timing model
+  (282 ps at SS). BUFx12 stages go in ahead of whichever side is early, the register tree's roots or the
+  trunk, one at a time, until the mean arrival of the top's registers and that of the partitions'
+  registers meet within 12 ps at SS.
+- The tree builder's leaves can take sinks 150 um apart, so ``repair_clock_nets`` buffers every clock
+  wire longer than 60 um once the trunk is in.
+
+Setup repair clones no gate in any stage: a clone of a crossbar clock gate in the top's placement took
+four of its registers, 137 um apart, off the tree.
 
 Flow check
 ----------

@@ -49,6 +49,36 @@ did not measure it.
      - --
      - 3,897 + 2,623 macros
      - ``phy_route_1.rst``
+   * - phy-route-2
+     - 113434a
+     - final database, GDS and views
+     - +4.8
+     - 0
+     - +12.3 (SS), -4.9 (FF)
+     - 0
+     - 3 markers
+     - 3,978 + 2,623 macros
+     - ``phy_route_2.rst``
+   * - phy-signoff-1
+     - 113434a
+     - whole ``signoff run`` of the partition
+     - +3.5
+     - 0
+     - -4.9 (FF)
+     - --
+     - 3 markers
+     - 3,978 + 2,623 macros
+     - ``phy_route_2.rst``, ``signoff/pending``
+   * - shim-route-1
+     - c20d868
+     - clock tree and global route
+     - -60.9 (tree)
+     - -169.5 (tree)
+     - +6.0 (SS), +5.8 (FF) (tree)
+     - 0
+     - --
+     - --
+     - ``shim_route_1.rst``
    * - shim-place-1
      - 4d8bc1a
      - detailed placement

@@ -90,3 +90,18 @@ reason = "a block is queued only while its client's count is nonzero or a queued
 module = "rx_gearbox"
 text = ["if (restart_second)"]
 reason = "oh_rx marks lane 1 only behind an overhead block in lane 0 and then moves that block down to lane 0, so no marker arrives with data_valid[1]"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register bus is word-addressed: the two low address bits select no register"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[28]", "cfg_wdata[29]"]
+reason = "bits 5:4 of each byte of a page copy word are reserved and not stored (the write data is masked with 0xCFCFCFCF)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "nothing inside the partition depends on test mode; the port keeps the four instances' pin list that of the interface, and the top's clamps read the top's test_mode"

@@ -42,9 +42,9 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties the
 
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 28.69, 34.51], ["M9", 28.69, 84.51], ["M9", 28.69, 134.51], ["M9", 78.69, 34.51], ["M9", 78.69, 84.51], ["M9", 78.69, 134.51], ["M9", 128.69, 34.51], ["M9", 128.69, 84.51], ["M9", 128.69, 134.51], ["M9", 178.69, 34.51], ["M9", 178.69, 84.51], ["M9", 178.69, 134.51], ["M9", 228.69, 34.51], ["M9", 228.69, 84.51], ["M9", 228.69, 134.51], ["M9", 278.69, 34.51], ["M9", 278.69, 84.51], ["M9", 278.69, 134.51], ["M9", 328.69, 34.51], ["M9", 328.69, 84.51], ["M9", 328.69, 134.51], ["M9", 378.69, 34.51], ["M9", 378.69, 84.51], ["M9", 378.69, 134.51], ["M9", 428.69, 34.51], ["M9", 428.69, 84.51], ["M9", 428.69, 134.51]]
-sources.VSS = [["M9", 41.19, 9.51], ["M9", 41.19, 59.51], ["M9", 41.19, 109.51], ["M9", 41.19, 159.51], ["M9", 91.19, 9.51], ["M9", 91.19, 59.51], ["M9", 91.19, 109.51], ["M9", 91.19, 159.51], ["M9", 141.19, 9.51], ["M9", 141.19, 59.51], ["M9", 141.19, 109.51], ["M9", 141.19, 159.51], ["M9", 191.19, 9.51], ["M9", 191.19, 59.51], ["M9", 191.19, 109.51], ["M9", 191.19, 159.51], ["M9", 241.19, 9.51], ["M9", 241.19, 59.51], ["M9", 241.19, 109.51], ["M9", 241.19, 159.51], ["M9", 291.19, 9.51], ["M9", 291.19, 59.51], ["M9", 291.19, 109.51], ["M9", 291.19, 159.51], ["M9", 341.19, 9.51], ["M9", 341.19, 59.51], ["M9", 341.19, 109.51], ["M9", 341.19, 159.51], ["M9", 391.19, 9.51], ["M9", 391.19, 59.51], ["M9", 391.19, 109.51], ["M9", 391.19, 159.51], ["M9", 441.19, 9.51], ["M9", 441.19, 59.51], ["M9", 441.19, 109.51], ["M9", 441.19, 159.51]]
-sources.VDD_SW = [["M9", 247.44, 34.51], ["M9", 247.44, 84.51], ["M9", 297.44, 34.51], ["M9", 297.44, 84.51], ["M9", 347.44, 34.51], ["M9", 347.44, 84.51], ["M9", 397.44, 34.51], ["M9", 397.44, 84.51], ["M9", 447.44, 34.51], ["M9", 447.44, 84.51]]
+sources.VDD = [["M9", 28.69, 43.15], ["M9", 28.69, 93.15], ["M9", 28.69, 143.15], ["M9", 78.69, 43.15], ["M9", 78.69, 93.15], ["M9", 78.69, 143.15], ["M9", 128.69, 43.15], ["M9", 128.69, 93.15], ["M9", 128.69, 143.15], ["M9", 178.69, 43.15], ["M9", 178.69, 93.15], ["M9", 178.69, 143.15], ["M9", 228.69, 43.15], ["M9", 228.69, 93.15], ["M9", 228.69, 143.15], ["M9", 278.69, 43.15], ["M9", 278.69, 93.15], ["M9", 278.69, 143.15], ["M9", 328.69, 43.15], ["M9", 328.69, 93.15], ["M9", 328.69, 143.15], ["M9", 378.69, 43.15], ["M9", 378.69, 93.15], ["M9", 378.69, 143.15], ["M9", 428.69, 43.15], ["M9", 428.69, 93.15], ["M9", 428.69, 143.15]]
+sources.VSS = [["M9", 41.19, 18.15], ["M9", 41.19, 68.15], ["M9", 41.19, 118.15], ["M9", 41.19, 168.15], ["M9", 91.19, 18.15], ["M9", 91.19, 68.15], ["M9", 91.19, 118.15], ["M9", 91.19, 168.15], ["M9", 141.19, 18.15], ["M9", 141.19, 68.15], ["M9", 141.19, 118.15], ["M9", 141.19, 168.15], ["M9", 191.19, 18.15], ["M9", 191.19, 68.15], ["M9", 191.19, 118.15], ["M9", 191.19, 168.15], ["M9", 241.19, 18.15], ["M9", 241.19, 68.15], ["M9", 241.19, 118.15], ["M9", 241.19, 168.15], ["M9", 291.19, 18.15], ["M9", 291.19, 68.15], ["M9", 291.19, 118.15], ["M9", 291.19, 168.15], ["M9", 341.19, 18.15], ["M9", 341.19, 68.15], ["M9", 341.19, 118.15], ["M9", 341.19, 168.15], ["M9", 391.19, 18.15], ["M9", 391.19, 68.15], ["M9", 391.19, 118.15], ["M9", 391.19, 168.15], ["M9", 441.19, 18.15], ["M9", 441.19, 68.15], ["M9", 441.19, 118.15], ["M9", 441.19, 168.15]]
+sources.VDD_SW = [["M9", 247.44, 43.15], ["M9", 247.44, 93.15], ["M9", 297.44, 43.15], ["M9", 297.44, 93.15], ["M9", 347.44, 43.15], ["M9", 347.44, 93.15], ["M9", 397.44, 43.15], ["M9", 397.44, 93.15], ["M9", 447.44, 43.15], ["M9", 447.44, 93.15]]
 
 [[macro]]
 name = "flexe_phy"

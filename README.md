@@ -9,34 +9,42 @@ times, and the top `flexe_shim` (slot crossbar to an 8-block client bus,
 calendar pages A and B, the calendar-switch controller, APB on its own clock,
 isolation of PHYs 2 and 3 on their switched rail VDD_SW).
 
-![Placed partition flexe_phy](doc/images/flexe_phy_place.png)
+![Routed partition flexe_phy](doc/images/flexe_phy_final.png)
 
-*The partition after detailed placement (run phy-place-2): deskew macros in
-two columns in the south-west, receive queue macros at the north-west,
-transmit queue macros in the east half.*
+*The routed partition (run phy-route-2): deskew memories in two columns in
+the south-west, receive queue memories at the north-west, transmit queue
+memories in the east half, PHY ports on the south edge and crossbar ports
+on the north edge.*
 
-**Status: not signed off.** The RTL, testbench and both levels through
-placement are in, and the partition has a clock tree and a clean global
-route; detailed routing, GDS and the whole sign-off runs are not done yet. Open items are in `signoff/pending`.
+**Status: not signed off, RTL not frozen.** The partition is routed to GDS
+with its views, and its whole sign-off run (phy-signoff-1) leaves eight
+checks open. The top is built on the routed partition's views through its
+clock tree and global route; its detailed route, GDS and whole sign-off run
+are not done. Every open item, with its figure, is in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | bench-2, a91f248 |
-| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | bench-2, a91f248 |
-| Cells, partition and top | 22,000 and 16,000 planned | 22,072 and 11,906 synthesized | phy-place-2, shim-place-1 |
-| Core clock at SS with OCV, partition | 888 ps, WNS >= 0 | 0.0 ps placed (ideal clocks) | phy-place-2, 4d8bc1a |
-| Core clock at SS with OCV, top | 888 ps, WNS >= 0 | +2.3 ps placed (ideal clocks), func_200g +14.2 ps | shim-place-1, 4d8bc1a |
-| Hold at SS and FF | 0 ps | partition +14.2 / +3.3 ps after its clock tree, -3.1 ps at FF after global route; top not measured | phy-route-1, 3758a9a |
-| SLVT share, each level | at most 25% | partition 0.1%, top 0.3% | phy-place-2, shim-place-1 |
-| Partition starting utilization | 56% | 56% set, 56.2% placed | phy-place-2 |
-| Top channels between partitions | at most 10 um | 5.4 um | shim-place-1, 4d8bc1a |
-| Static IR drop, each rail | 3% (0.6% partition, 1.8% top) | not measured | |
+| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | bench-2, a91f248; phy-signoff-1 |
+| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | bench-2, a91f248; phy-signoff-1 |
+| Cells, partition and top | 22,000 and 16,000 planned | 22,059 and 11,906 synthesized | phy-signoff-1, shim-place-1 |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +3.5 ps (sign-off, extracted) | phy-signoff-1, 113434a |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -60.9 ps after the clock tree | shim-route-1, c20d868 |
+| Hold at SS and FF | 0 ps | partition -4.9 ps at FF (one endpoint); top +6.0 / +5.8 ps after its tree | phy-signoff-1, shim-route-1 |
+| SLVT share, each level | at most 25% | partition 0.38% routed, top 0.3% placed | phy-route-2, shim-place-1 |
+| Partition starting utilization | 56% | 55.7% sized, 60.7% routed; 56% needs a 113.94 um die | phy-route-2 |
+| Top channels between partitions | at most 10 um | 5.4 um | shim-route-1, c20d868 |
+| Static IR drop | 0.6% partition, 1.8% top | partition 3.22% (fails); top not measured | phy-signoff-1 |
+| Routing markers | none | partition 3 (stacked memories); top global route 0 overflow | phy-route-2, shim-route-1 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | mutants-2, 457e1a6 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; no whole run yet | |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 27 and 18; partition 21 of 30 (fails) | mutants-2, phy-signoff-1 |
+| Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | CI, bf0ad5a |
+| Scan flush, every chain | all chains pass | 48 of 48 on the placed databases | `make scan-flush` |
+| No unknown control output after reset | none | none at either level | `make reset-x` |
+| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the placed top | `make domain-off` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition FAIL (8 open, see `signoff/pending`); top not run whole | phy-signoff-1 |
 
 ## Building and testing
 
@@ -48,10 +56,11 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench and mutants of the top; the partition through global placement with the floorplan check; the TMR count; the early constraint runs of both levels |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the top, lock, design and coverage of the partition; the partition through global placement with the floorplan check; the TMR count; the early constraint runs of both levels |
 | `make place-phy`, `make place-shim` | each level through detailed placement |
-| `make cts-phy`, `make route-phy` | the partition's clock tree and routing (routing not yet run to the end) |
+| `make gds-phy`, `make gds-shim`, `make gds` | each level to GDS (the top's detailed route has not been run to the end) |
 | `make check-floorplan`, `make check-tmr`, `make seu` | own checks: floorplan and scan targets, TMR copies, SEU injection |
+| `make scan-flush`, `make reset-x`, `make domain-off`, `make check-targets`, `make flat-timing`, `make clock-check` | own checks on the final databases (each with a `-bad` target where it applies) |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` holds every result and is rebuilt from the committed files; a stage
