@@ -35,3 +35,13 @@ tree builder balances coarsely against the free tree, arrive up to 58 ps after t
 clock pin slew, 92.6 ps at SS, is on a leaf whose sinks lie far apart even after ``repair_clock_nets``.
 Both are over what sign-off allows (port registers within 5% of the period of the mean, 60 ps of slew at
 TT) and stay open.
+
+Global routing overflowed nowhere once the extra iterations ended (18.7% of the resources used), but
+timing on the global routes read -825.3 ps of setup and -39.3 ps / -72.7 ps of hold at SS / FF before
+repair. The repair step of that stage had not finished when the session ended, so no global-route
+database was written, and the cause of the setup figure has not been read yet.
+
+.. code-block:: text
+
+   Total          5166929        966699           18.71%             0 /  0 /  0
+   timing: global route, setup WNS -825.3 ps and TNS -111685.8 ps at SS, hold WNS -39.3 ps at SS and -72.7 ps at FF
