@@ -6,7 +6,6 @@ export CLOCK_PS = 888
 export CORE_UTILIZATION = 0.56
 export MACRO_HALO = 1.08
 export TAP_DISTANCE = 25
-export PLACE_DENSITY = 0.60
 export SIGNAL_LAYERS = M2-M6
 export CLOCK_LAYERS = M4-M6
 
@@ -32,6 +31,8 @@ flexe_phy_ASYNC =
 flexe_phy_LAYERS = $(SIGNAL_LAYERS)
 flexe_phy_BLOCK_LEFS =
 flexe_phy_BLOCK_LIBS =
+flexe_phy_PLACE_DENSITY = 0.60
+flexe_phy_PLACE_ROUTABILITY = 0
 
 # The top routes signals up to M7 and times the partitions by their slow-corner model.
 flexe_shim_RTL = $(SHIM_RTL)
@@ -42,10 +43,14 @@ flexe_shim_ASYNC = rst_n presetn
 flexe_shim_LAYERS = M2-M7
 flexe_shim_BLOCK_LEFS = $(BUILD)/flexe_phy/flexe_phy.lef
 flexe_shim_BLOCK_LIBS = $(BUILD)/flexe_phy/flexe_phy_ss.lib
+flexe_shim_PLACE_DENSITY = 0.30
+flexe_shim_PLACE_ROUTABILITY = 1
 
 stage_env = DESIGN=$* RESULTS=$(BUILD)/$* MACROS="$($*_MACROS)" BLACKBOXES="$($*_BLACKBOXES)" \
 	RTL="$($*_RTL)" SDC=$($*_SDC) ASYNC_INPUTS="$($*_ASYNC)" \
 	BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)" SIGNAL_LAYERS=$($*_LAYERS)
+
+place_env = PLACE_DENSITY=$($*_PLACE_DENSITY) PLACE_ROUTABILITY=$($*_PLACE_ROUTABILITY)
 
 # CONTENT STAMPS
 # A stage runs only when the hash of its inputs and settings differs from the one stored beside its
@@ -87,11 +92,12 @@ $(BUILD)/%/grid.odb: $(BUILD)/%/floorplan.odb $$($$*_BLOCK_LEFS) $$($$*_BLOCK_LI
 
 $(BUILD)/%/global_place.odb: $(BUILD)/%/grid.odb $$($$*_SDC) $$($$*_BLOCK_LIBS) flow/global_place.tcl flow/views.tcl \
 		$$(wildcard flow/fences_$$*.tcl) flow/scan_stitch.tcl flow/trace.tcl flow/report.tcl FORCE
-	$(call stage,global_place,PLACE_DENSITY CLOCK_LAYERS,$(stage_env) $(TIMED) $(OPENROAD) flow/global_place.tcl)
+	$(call stage,global_place,$*_PLACE_DENSITY $*_PLACE_ROUTABILITY CLOCK_LAYERS,$(stage_env) $(place_env) $(TIMED) \
+		$(OPENROAD) flow/global_place.tcl)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb $$($$*_SDC) $$($$*_BLOCK_LIBS) flow/detail_place.tcl \
 		flow/fences.tcl flow/views.tcl flow/trace.tcl flow/report.tcl FORCE
-	$(call stage,place,CLOCK_LAYERS,$(stage_env) $(TIMED) $(OPENROAD) flow/detail_place.tcl)
+	$(call stage,place,CLOCK_LAYERS,$(stage_env) $(place_env) $(TIMED) $(OPENROAD) flow/detail_place.tcl)
 
 # The layout picture is drawn off screen.
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl FORCE

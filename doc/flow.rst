@@ -165,8 +165,9 @@ pins face a shared channel. The west macro of each pair is mirrored (MY). Each m
 keep-out ends on a row edge; the 2.16 um die margin keeps the core origin on that grid too.
 
 - Deskew FIFO: three mirrored macros stand against the west core edge and two upright ones east of them,
-  across a 7.56 um channel, so the block is 16.72 + 7.56 + 16.72 = 41.0 um wide and 3 x 21.6 = 64.8 um
-  high. The channel takes the pins of all five (690 signal pins on 64.8 um of edges) and keeps 5.4 um of
+  across a 7.56 um channel, so the block is 16.72 + 7.56 + 16.72 = 41.0 um wide and 3 x 21.6 + 2 x 2.16 =
+  69.1 um high. Stacked macros stand 2.16 um apart: abutting, the lowest output pin of the upper macro lay
+  at M4 spacing from the lower one's outline, and the router left three markers there. The channel takes the pins of all five (690 signal pins on 64.8 um of edges) and keeps 5.4 um of
   rows for the gearbox and read registers. The block starts 10.8 um (40 rows) above the south core edge,
   and that band holds ``rx_ingress`` and ``oh_rx`` right behind the ``phy_rx`` pins.
 - Receive queues: the four register files hang from the north core edge in the west half, under the
@@ -205,8 +206,11 @@ Power grid
 ----------
 
 M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) in VDD and VSS pairs stand on
-a 5.4 um pitch over the whole core, macros included, and the M6 straps are the block's supply pins. The M5
-straps pick up the memories' M4 supply bars. Signals route on M1 to M6. Taps stand every 25 um in each row
+a 5.4 um pitch over the whole core, and the M6 straps are the block's supply pins. Over each memory a grid
+of its own puts wide M5 straps (0.216 um) on a 1.08 um pitch, which pick up the memory's M4 supply bars and
+join every M6 strap that crosses the memory. A register file draws about 10 mA in sign-off's power
+analysis. With only the core's straps over it (one VDD strap across its 6.08 um) that current came up
+through three M5 to M6 vias, and the block dropped 3.2% against its share of 0.6%. Signals route on M1 to M6. Taps stand every 25 um in each row
 and at both ends of every row that a macro cuts, so no cell is more than 12.5 um from a tap, within the
 kit's 30 um.
 
@@ -265,7 +269,9 @@ view read at both corners, and saves its database.
 - Placement buffers every input with a BUFx4 at its pin (``buffer_ports``). Before that, the ten
   ``oh_spacing`` inputs drove six loads each across the block at 137 ps of slew. Outputs keep their
   flop-driven nets, because a buffer at the pin cost 44 ps of the 161 ps that a crossbar output has inside
-  the partition.
+  the partition. The scan outputs are the exception: each gets a BUFx4 of its own at its pin, with the
+  port alone on its output, so that no chain's last flop meets a port. Repair would remove it as a needless
+  buffer, so it is marked don't-touch.
 - ``scan_en`` and ``test_mode`` are repaired with their case analysis lifted and set again afterwards.
   Held at 0, their nets were left out of repair, and ``scan_en`` reached 5,152 pins on one net, which the
   global router could not spread. Repair put 433 buffers on it.
@@ -278,13 +284,22 @@ view read at both corners, and saves its database.
   branch, so it is clocked at leaf level. We first hung the pins on the leaf itself. A leaf with two
   register files then carried 100 fF, reached 143 ps of slew and clocked its 20 flops 50 ps late.
 - The SDC is then read again with ``clock_tree_built`` set, so the port budgets count from the registers'
-  mean clock arrival. Setup is repaired at SS, then hold at SS and FF with 6 ps in hand (flat timing at
-  the top reads a block's hold a few ps worse), and the cells are legalized again.
+  mean clock arrival. Setup is repaired at SS, then hold at SS and FF with 6 ps in hand, and the cells
+  are legalized again.
 - Global routing uses an adjustment of 0.3 on M2 to M6. The kit's usual 0.5 left overflow around the
   memories' pins after 100 extra iterations. On the routed wires, slew, setup and hold are repaired again
-  and the changed nets are routed incrementally.
-- Detailed routing runs on eight threads. ``check_antennas`` follows; the kit has no antenna rules.
-- ``finish.tcl`` fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
+  and the changed nets are routed incrementally. Hold keeps 12 ps in hand there. Extraction took 11 ps of
+  hold at FF off the global-route figure in phy-route-2, and flat timing at the top reads a block's hold a
+  few ps worse again.
+- Detailed routing runs on eight threads and stops after 20 passes. ``check_antennas`` follows; the kit has
+  no antenna rules.
+- The ECO stage (``eco.tcl``) extracts the routed database and mends what is left without touching a
+  wire. The kit's three threshold flavours of a cell share one layout, so a cell on a hold miss (below
+  2 ps at SS or FF) goes to RVT where its own setup slack keeps 30 ps, and a cell on a setup miss goes one
+  flavour faster. An ECO that inserted buffers was tried first. After incremental global routing the
+  detailed router took every net again (476,705 markers at 60% of its first pass) and was stopped. On
+  the phy-route-2 database five swaps took FF hold from -4.9 ps to +0.9 ps with setup unchanged.
+- ``finish.tcl`` reads the ECO's database, fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
   that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
   parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one
   SPEF.

@@ -5,24 +5,49 @@
 .PHONY: cts route final gds gds-phy gds-shim
 
 backend_env = DESIGN=$* RESULTS=$(BUILD)/$* MACROS="$($*_MACROS)" SDC=$($*_SDC) SIGNAL_LAYERS=$($*_LAYERS) \
-	BLOCK_LIBS="$($*_BLOCK_LIBS)"
+	BLOCK_LIBS="$($*_BLOCK_LIBS)" HOLD_MARGIN_PS=$($*_HOLD_MARGIN_PS) CTS_CLUSTER_SIZE=$($*_CTS_CLUSTER_SIZE) \
+	CTS_CLUSTER_DIAMETER=$($*_CTS_CLUSTER_DIAMETER) GRT_ADJUSTMENT=$($*_GRT_ADJUSTMENT)
 backend_libs = $(foreach lib,$($*_BLOCK_LIBS),$(lib) $(subst _ss.lib,_ff.lib,$(lib)))
 backend_scripts = flow/corners.tcl flow/clock_report.tcl flow/fences.tcl
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$($$*_SDC) $$(backend_libs) flow/cts.tcl $(backend_scripts) FORCE
-	$(call stage,cts,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/cts.tcl)
+# TREE AND ROUTE SETTINGS BY LEVEL
+# The global router keeps clock nets on the clock layers only above the leaves, so a leaf routes on M2 and
+# M3 like a signal. At the top, whose registers spread over a band 457 um long, leaves of 20 sinks within
+# 30 um detoured round the calendar memories and reached 207 ps of slew at global route. Its leaves are
+# smaller.
+flexe_phy_CTS_CLUSTER_SIZE = 20
+flexe_phy_CTS_CLUSTER_DIAMETER = 30
+flexe_phy_GRT_ADJUSTMENT = 0.3
+flexe_shim_CTS_CLUSTER_SIZE = 12
+flexe_shim_CTS_CLUSTER_DIAMETER = 20
+flexe_shim_GRT_ADJUSTMENT = 0.3
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$($$*_SDC) $$(backend_libs) flow/cts.tcl $$(wildcard flow/cts_$$*.tcl) \
+		$(backend_scripts) FORCE
+	$(call stage,cts,CLOCK_LAYERS $*_CTS_CLUSTER_SIZE $*_CTS_CLUSTER_DIAMETER,$(backend_env) $(TIMED) $(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb $$($$*_SDC) $$(backend_libs) flow/global_route.tcl $(backend_scripts) FORCE
-	$(call stage,global_route,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,CLOCK_LAYERS $*_HOLD_MARGIN_PS $*_GRT_ADJUSTMENT,$(backend_env) $(TIMED) $(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/global_route.odb $$($$*_SDC) $$(backend_libs) flow/route.tcl $(backend_scripts) FORCE
 	$(call stage,route,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/route.tcl)
+
+# HOLD ECO
+# Hold is repaired at global route with a margin for what extraction and flat timing at the top take off
+# it (12 ps in the partition, 6 ps at the top, whose hold buffers already number 1,800). Whatever extraction
+# still shows below the ECO's margin is mended on the routed database.
+flexe_phy_HOLD_MARGIN_PS = 12
+flexe_shim_HOLD_MARGIN_PS = 6
+export ECO_HOLD_MARGIN_PS = 2
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/eco.tcl $(backend_scripts) FORCE
+	$(call stage,eco,ECO_HOLD_MARGIN_PS,$(backend_env) $(TIMED) $(OPENROAD) flow/eco.tcl)
 
 # The SPEF, DEF and netlist are written with the final database.
 $(BUILD)/%/final.spef $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -f $@
 
-$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/finish.tcl $(backend_scripts) FORCE
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb $$($$*_SDC) $$(backend_libs) flow/finish.tcl $(backend_scripts) FORCE
 	$(call stage,final,,$(backend_env) $(TIMED) $(OPENROAD) flow/finish.tcl)
 
 # STREAM

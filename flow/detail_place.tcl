@@ -20,6 +20,37 @@ source flow/fences.tcl
 # buffer_ports leaves alone.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# SCAN OUTPUT BUFFERS
+# A chain's last flop would drive its scan output directly, so each scan output that no buffer drives yet
+# gets one of its own beside its pin, with the port alone on its output. Timing repair would take it out
+# again as a needless buffer, so the port's net is kept as it is. Kept itself, the buffer stopped
+# repair_design, which buffers a net's loads together (RSZ-3006).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_out* [$bterm getName]] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set driver [lindex [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+  if {[llength [$net getITerms]] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  $port_net setDoNotTouch 1
+}
+global_connect
+
 join_fences
 detailed_placement
 

@@ -1,6 +1,6 @@
 set results $::env(RESULTS)
 set stage final
-read_db $results/route.odb
+read_db $results/eco.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

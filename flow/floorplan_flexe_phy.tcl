@@ -66,13 +66,16 @@ set deskew [instances fakeram7_128x64 u_rx/u_deskew/*]
 if {[llength $deskew] != 5} {
   error "floorplan: [llength $deskew] deskew macros found, 5 expected"
 }
+# Stacked memories stand 2.16 um apart. Abutting, the lowest output pin of the upper one sat at M4 spacing
+# from the lower one's outline, and the router left three markers there.
 set ram_width 16.72
 set ram_height 21.6
+set ram_pitch [expr {$ram_height + 2.16}]
 foreach inst [lrange $deskew 0 2] row {0 1 2} {
-  place $inst 0 [expr {$ingress_band + $row * $ram_height}] MY
+  place $inst 0 [expr {$ingress_band + $row * $ram_pitch}] MY
 }
 foreach inst [lrange $deskew 3 4] row {0 1} {
-  place $inst [expr {$ram_width + $deskew_channel}] [expr {$ingress_band + $row * $ram_height}] R0
+  place $inst [expr {$ram_width + $deskew_channel}] [expr {$ingress_band + $row * $ram_pitch}] R0
 }
 
 # Client queues: two lane banks of two macros each. Receive hangs from the north edge of the west half
@@ -98,7 +101,7 @@ foreach {queues x0 y0} [list $receive_queues 0 $receive_y $transmit_queues $tran
   }
 }
 
-if {$ingress_band + 3 * $ram_height + $macro_halo > $receive_y} {
+if {$ingress_band + 3 * $ram_pitch + $macro_halo > $receive_y} {
   error "floorplan: the deskew columns reach the receive queues; the core is too short"
 }
 

@@ -14,7 +14,14 @@ read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
 
 # PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The top's band holds its cells at about 7% utilization. At a density of 0.6 the crossbar packed into
+# blobs over the partitions' pins, and global routing cleared their overflow only by detours of 300 um on
+# M2 and M3, which cost 800 ps. There the target density is lower and the placer inflates congested cells.
+if {$::env(PLACE_ROUTABILITY)} {
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 global_connect
 
 # FENCES

@@ -12,21 +12,23 @@ set_dont_use [get_lib_cells $dont_use]
 # At an adjustment of 0.3 the route used 22% of the resources and overflowed nowhere. The kit's usual 0.5
 # left overflow around the memories' pins after 100 extra iterations.
 pin_access
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.3
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
 global_route -congestion_report_file $results/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
 
 # REPAIR ON ROUTED WIRES
-# Hold keeps the margin of the tree stage, since flat timing at the top reads a block's hold a few ps worse.
-global_route -start_incremental
+# Slew, setup and hold are repaired on the global route's parasitics, and the design is then routed again
+# from the start. The incremental router stopped with GRT-0228 (an edge usage of 65,530) in both levels,
+# once in hold repair and once when it closed after setup repair alone. Hold keeps a margin for extraction
+# and for flat timing at the top, which reads a block's hold a few ps worse.
 repair_design
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 global_connect
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $results/global_route_repair_congestion.rpt
+global_route -congestion_report_file $results/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
 report_stage "global route repair"
 report_paths $results/global_route.timing.txt

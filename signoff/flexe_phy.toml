@@ -1,10 +1,13 @@
 include = "signoff/flexe_phy.limits.toml"
 design = "designs/flexe_phy.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/flexe_phy/synth.v"
-odb = "build/flow/flexe_phy/final.odb"
-gds = "build/flow/flexe_phy/final.gds"
+synth = "$build/flexe_phy/synth.v"
+odb = "$build/flexe_phy/final.odb"
+gds = "$build/flexe_phy/final.gds"
 
 [[mode]]
 name = "func"

@@ -44,7 +44,7 @@ module client_queue_rx
     // each lane takes at most one block a cycle and passes one on; the queue
     // only drains what a corrupted count would otherwise misorder.
     logic [1:0] count [MAX_CLIENTS];
-    logic [1:0] pending [MAX_CLIENTS];
+    logic [MAX_CLIENTS-1:0][1:0] pending;
     logic [MAX_CLIENTS-1:0] write_index;
     logic [MAX_CLIENTS-1:0] read_index;
     logic [MAX_CLIENTS-1:0] unread;

@@ -76,11 +76,11 @@ module phy_tx
   // PAIR PIPELINE
   // Overhead marks and the announced page follow the pair to the queue
   // output. The page stays in three copies all the way.
-  logic valid_pipe [QUEUE_CYCLES];
-  logic [1:0] overhead_pipe [QUEUE_CYCLES];
-  logic [2:0] interval_pipe [QUEUE_CYCLES];
-  logic omf_pipe [QUEUE_CYCLES];
-  (* keep *) logic [2:0] announced_tmr_pipe [QUEUE_CYCLES];
+  logic [QUEUE_CYCLES-1:0] valid_pipe;
+  logic [QUEUE_CYCLES-1:0][1:0] overhead_pipe;
+  logic [QUEUE_CYCLES-1:0][2:0] interval_pipe;
+  logic [QUEUE_CYCLES-1:0] omf_pipe;
+  (* keep *) logic [QUEUE_CYCLES-1:0][2:0] announced_tmr_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

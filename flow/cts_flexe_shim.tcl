@@ -1,0 +1,141 @@
+# PARTITION TRUNK
+# The partitions' own trees add their insertion delay (the clock tree path of their timing models)
+# behind their clock pins. The trunk reaches the pins as early as it can: a buffer beside the tree's
+# root drives one branch buffer between each pair of partitions, which drives their two pins. The
+# register tree is then delayed at its root by BUFx12 stages until its mean arrival at SS meets that of
+# the partitions' registers.
+proc tree_insertion {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "timing_type : max_clock_tree_path;" $text]
+  if {![regexp {time_unit\s*:\s*"1ps"} $text] || $start < 0
+      || ![regexp -start $start {values\("([0-9.eE+-]+)"\)} $text -> value]} {
+    error "cts: no clock tree path in ps in $lib_file"
+  }
+  return $value
+}
+
+proc new_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc register_arrival {} {
+  estimate_parasitics -placement
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend times [sta::time_sta_ui [dict get $corners ss]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin [$iterm getName /]] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk ss]]
+}
+
+proc partition_arrival {pins insertion} {
+  estimate_parasitics -placement
+  set arrival 0.0
+  foreach iterm $pins {
+    set arrival [expr {max($arrival, [pin_arrival $iterm] + $insertion)}]
+  }
+  return $arrival
+}
+
+# A stage is a BUFx12 fed from the tree's source net that takes over the loads of one side.
+proc delay_stage {name x y source loads} {
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set net [new_buffer $name $x $y $source]
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  detailed_placement
+  return [[[ord::get_db_block] findInst $name] findITerm A]
+}
+
+set insertion [tree_insertion [lindex $::env(BLOCK_LIBS) 0]]
+
+# The tree's repair buffers the long net from the port to the root. The trunk and the stages start
+# where those buffers end, beside the tree's roots.
+set source $clock_net
+while {1} {
+  set loads [lmap iterm [$source getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || [string match clkbuf* [$buffer getName]]} {
+    break
+  }
+  set source [[$buffer findITerm Y] getNet]
+}
+set register_side {}
+set root_x 0
+set root_y 0
+foreach iterm [$source getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_side $iterm
+    lassign [[$iterm getInst] getLocation] root_x root_y
+  }
+}
+set ordered [lsort -command {apply {{a b} {expr {[lindex [pin_center $a] 0] - [lindex [pin_center $b] 0]}}}} \
+  $partition_pins]
+set trunk_x 0
+set trunk_y 0
+foreach iterm $ordered {
+  lassign [pin_center $iterm] x y
+  incr trunk_x $x
+  set trunk_y [expr {max($trunk_y, $y)}]
+}
+set trunk_x [expr {$trunk_x / [llength $ordered]}]
+set trunk [new_buffer clkbuf_partition_trunk $trunk_x $trunk_y $source]
+set partition_side [[$block findInst clkbuf_partition_trunk] findITerm A]
+set pair 0
+foreach {west east} $ordered {
+  lassign [pin_center $west] west_x west_y
+  lassign [pin_center $east] east_x east_y
+  set branch [new_buffer clkbuf_partition_$pair [expr {($west_x + $east_x) / 2}] [expr {max($west_y, $east_y)}] \
+    $trunk]
+  $west connect $branch
+  $east connect $branch
+  incr pair
+}
+detailed_placement
+
+# A stage goes in ahead of whichever side is early, the register tree or the trunk, until the two meet
+# within half a stage.
+set partitions [partition_arrival $partition_pins $insertion]
+set registers [register_arrival]
+puts [format "cts: partition registers at %.1f ps (%.1f ps insertion), top registers at %.1f ps" \
+  $partitions $insertion $registers]
+set stages 0
+while {abs($registers - $partitions) > 12.0 && $stages < 12} {
+  if {$registers < $partitions} {
+    set register_side [list [delay_stage clkbuf_delay_$stages $root_x $root_y $source $register_side]]
+  } else {
+    set partition_side [delay_stage clkbuf_delay_$stages $trunk_x $trunk_y $source [list $partition_side]]
+  }
+  incr stages
+  set partitions [partition_arrival $partition_pins $insertion]
+  set registers [register_arrival]
+}
+puts [format "cts: %d delay stages, partition registers at %.1f ps, top registers at %.1f ps" $stages \
+  $partitions $registers]
+
+# The tree builder left leaves of the top whose sinks lie 150 um apart, at 130 ps of slew. Their wires
+# are buffered like the port's, at 40 um, since leaves route on M2 and M3.
+repair_clock_nets -max_wire_length 40

@@ -1,0 +1,91 @@
+set results $::env(RESULTS)
+set stage eco
+read_db $results/route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/clock_report.tcl
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco.spef
+read_spef -corner ss $results/eco.spef
+read_spef -corner ff $results/eco.spef
+report_stage "routed"
+
+# THRESHOLD SWAPS
+# The kit's three threshold flavours of a cell share one layout, so a swap changes no wire. A cell on a
+# hold miss goes to RVT, the slowest flavour, where its own setup slack keeps 30 ps; a cell on a setup miss
+# goes one flavour faster. A few rounds follow the paths that the swaps expose.
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+proc flavour {master vt} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" swapped
+  return $swapped
+}
+
+# The data path of each miss, from its endpoint back to the register that launches it: drivers only, with
+# their own setup slack. The pins are gathered first, since asking for a slack starts a new search that
+# frees the paths.
+proc path_cells {kind slack_limit} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay $kind -slack_max $slack_limit -group_path_count 500 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || ![$pin is_driver]} {
+        continue
+      }
+      set master [get_property [$pin instance] ref_name]
+      if {[string match *DFF* $master] || [string match SDF* $master] || [string match fake* $master]} {
+        break
+      }
+      lappend drivers $pin
+    }
+  }
+  set cells {}
+  foreach pin [lsort -unique $drivers] {
+    dict set cells [$pin instance] [get_property $pin slack_max]
+  }
+  return $cells
+}
+
+set swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "eco: round %d, hold %.1f ps, setup %.1f ps" $round $hold $setup]
+  set changed 0
+  if {$hold < $hold_margin} {
+    dict for {inst setup_slack} [path_cells min $hold_margin] {
+      set master [get_property $inst ref_name]
+      set slower [flavour $master R]
+      if {$slower eq $master || [string match ICG* $master] || $setup_slack < 30.0} {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      incr changed
+    }
+  }
+  if {$setup < 0.0} {
+    dict for {inst setup_slack} [path_cells max 0.0] {
+      set master [get_property $inst ref_name]
+      set faster [expr {[string match *_R $master] ? [flavour $master L] : [flavour $master SL]}]
+      if {$faster eq $master || [string match *ICG* $master]} {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+      incr changed
+    }
+  }
+  incr swaps $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco: $swaps cells swapped"
+report_stage "threshold swaps"
+report_paths $results/eco.timing.txt
+write_db $results/eco.odb
