@@ -602,4 +602,7 @@ cycle ``i`` of its pattern exactly when ``floor(25 (i + 1) / 36)`` exceeds
 ``floor(25 i / 36)``, at any phase. Counted from the partition's reset
 release, each PCS's count of ready cycles stays within one pair of PHY 0's.
 The transmit egress FIFO of a partition holds eight pairs and starts to drain
-when four are present, so it absorbs three pairs of drift either way.
+when four are present. Its fill then sits at three to four or at four to five
+pairs, depending on the ready phase, so it absorbs two pairs of drift either
+way, and three when its fill sits at four to five. Between pairs, ``phy_tx_data`` holds the
+last pair sent while ``phy_tx_valid`` is low.

@@ -160,8 +160,8 @@ Runs
      - no block lost or reordered, C changes only at even frames, wire follows the announced page, no error blocks
      - R4
    * - ``deskew``
-     - equal skews at OH_SPACING 2, twice (the second after a core reset), the four PHYs at the four word phases with the frame start in lane 1 on two PHYs and in lane 0 on the others, the lanes swapped the second time; then every PHY loses lock, OH_SPACING 45 is written late in a multiframe with skews 8, 208, 108 and 448 blocks, and PHY 2 sees one more frame without block 0, so it locks a frame after the others
-     - traffic, FIFO levels within 24 blocks of the skew differences, latency of the PHY at minimum fill at most 18 with the worst-case block seen; the new spacing on the wire from the next multiframe start; PHY 2 still unlocked when the others lock; no alignment fault at the group start
+     - equal skews at OH_SPACING 2, twice (the second after a core reset), the four PHYs at the four word phases with the frame start in lane 1 on two PHYs and in lane 0 on the others, the lanes swapped the second time; then every PHY loses lock, OH_SPACING 45 is written late in a multiframe with skews 8, 208, 108 and 448 blocks, and PHY 2 sees one more frame without block 0, so it locks a frame after the others; last, every receive port is held and PHY 0 gets single pairs until its FIFO and gearbox hold 514 blocks, then one word more
+     - traffic, FIFO levels within 24 blocks of the skew differences, latency of the PHY at minimum fill at most 18 with the worst-case block seen; the new spacing on the wire from the next multiframe start; PHY 2 still unlocked when the others lock; no alignment fault at the group start; ``FIFO_LEVEL`` 514 exactly, then the overflow on PHY 0 alone (PHY_STATUS bits 7 and 6 set, bit 2 clear), ALIGN_LOST and STATUS.ALIGNED 0, and realignment with no fault once every port has withheld the same number of pairs
      - R6, R2, S4, OH_SPACING rules
    * - ``oh_errors``
      - OH_SPACING 2: CRC errors on PHYs 1 and 2; one odd frame of PHY 1 with the other C; a whole period of PHY 2 with the other C; a switch between pages of one calendar whose announcing frames and the three after them lose block 0 on every PHY; a switch to another calendar with the first announcing frame bad on PHY 1 and both bad on PHY 3
@@ -180,8 +180,8 @@ Runs
      - no hang, written entry old or new (new if acknowledged), neighbours intact, consistent reads, reset values, traffic afterwards
      - reset rules
    * - ``ready_phase``
-     - OH_SPACING 1, one client on all 20 slots of PHY 1; ready lags of 0, 2, 1 and 3 cycles, then 0, 3, 2 and 1; each PHY then one pair ahead and one behind
-     - transmit contract, no error blocks, no loss
+     - OH_SPACING 1, one client on all 20 slots of PHY 1; ready lags of 0, 2, 1 and 3 cycles, then 0, 3, 2 and 1; each PHY then one pair ahead and one behind; at the second lags PHY 1 three pairs behind, which fills its egress FIFO, and back
+     - transmit contract, ``phy_tx_data`` held while ``phy_tx_valid`` is low, no error blocks, no loss
      - R3, S2
    * - ``pages``
      - OH_SPACING 2: four pages filled differently (invalid entries keep distinct client fields), read back, copies read back; refused writes; a second request and writes during a switch; a partial update of two slots then a switch; SWITCH.CANCEL while waiting for CA, then a late CA, then a new request; SWITCH.CANCEL while checking and while loading; SWITCH.CANCEL after the transmit page changed; the DONE interrupt
@@ -221,6 +221,20 @@ them.
      - Output lane 7 loads only when all eight lanes are valid, where the bit is 1 anyway, and in the first cycle of a core reset, when ``cl_rx_valid`` is 0
    * - ``tx_egress.sv``: ``push`` stuck at 1 in ``entry_write`` (PHY 0)
      - An entry is overwritten only when the FIFO holds eight pairs. PHY 0 pushes on its own ready delayed, so its fill stays at 3 or 4 under the 25-in-36 pacing
+
+At the partition level the same runs catch 24 of the 30 mutants of its draw,
+against a bar of 26 (listed in ``signoff/pending``). Four survivors sit in
+logic that no input from reset changes: an inverted parity bit of a receive
+queue's write data and a stuck address bit of a receive queue macro (the queue
+never holds a block, see Coverage below), a stuck ``slice_good`` of the deskew
+FIFO (each slice is written with its own parity and read only after its
+write), and ``flush`` stuck at 0 for the staged write of the deskew FIFO (the
+pending write lands behind the new read pointer). An inverted clock of one
+deskew macro would show only with ``grp_rx_rd`` in two consecutive cycles,
+which ``grp_align`` never issues. A stuck copy in the receive page-select
+voter is visible at the partition's ports only with unequal copies of
+``pg_rx_sel``, which the top never drives, so only a bench of the partition
+alone could catch it.
 
 Coverage
 --------

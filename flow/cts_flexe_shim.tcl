@@ -1,9 +1,10 @@
 # PARTITION TRUNK
 # The partitions' own trees add their insertion delay (the clock tree path of their timing models)
 # behind their clock pins. The trunk reaches the pins as early as it can: a buffer beside the tree's
-# root drives one branch buffer between each pair of partitions, which drives their two pins. The
-# register tree is then delayed at its root by BUFx12 stages until its mean arrival at SS meets that of
-# the partitions' registers.
+# root drives one branch buffer between each pair of partitions, which drives a buffer at each of their
+# two pins. Driven straight from the branch, 57 um away, a partition's clock pin read 111 ps of slew at
+# global route. The register tree is then delayed at its root by BUFx12 stages until its mean arrival
+# at SS meets that of the partitions' registers.
 proc tree_insertion {lib_file} {
   set channel [open $lib_file]
   set text [read $channel]
@@ -110,10 +111,62 @@ foreach {west east} $ordered {
   lassign [pin_center $east] east_x east_y
   set branch [new_buffer clkbuf_partition_$pair [expr {($west_x + $east_x) / 2}] [expr {max($west_y, $east_y)}] \
     $trunk]
-  $west connect $branch
-  $east connect $branch
+  $west connect [new_buffer clkbuf_partition_${pair}_west $west_x $west_y $branch]
+  $east connect [new_buffer clkbuf_partition_${pair}_east $east_x $east_y $branch]
   incr pair
 }
+detailed_placement
+
+# LEAVES ACROSS THE CALENDAR MEMORIES
+# The global router keeps only the nets above the leaves on the clock layers, so a leaf routes on M2 and
+# M3, and one whose sinks lay on both sides of the memories went round them (207 ps of slew). The sinks
+# across the memories from their leaf buffer get a buffer of their own on that side, fed from the leaf
+# buffer's input, whose net crosses over the memories on the clock layers.
+set memories [lmap inst [$block getInsts] {if {[string match fake* [[$inst getMaster] getName]]} {set inst} else continue}]
+if {[llength $memories]} {
+  set west [tcl::mathfunc::min {*}[lmap inst $memories {[$inst getBBox] xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap inst $memories {[$inst getBBox] xMax}]]
+  set south [tcl::mathfunc::min {*}[lmap inst $memories {[$inst getBBox] yMin}]]
+  set north [tcl::mathfunc::max {*}[lmap inst $memories {[$inst getBBox] yMax}]]
+  set middle [expr {($west + $east) / 2}]
+  set split 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf* [$leaf getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set across {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {($x < $middle) != ($leaf_x < $middle) && max($y, $leaf_y) > $south && min($y, $leaf_y) < $north} {
+        lappend across $iterm
+      }
+    }
+    if {[llength $across] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $across {lindex [[$iterm getInst] getLocation] 0}]] / [llength $across]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $across {lindex [[$iterm getInst] getLocation] 1}]] / [llength $across]}]
+    foreach iterm $across {
+      $iterm disconnect
+    }
+    set net [new_buffer clkbuf_across_$split $x $y [[$leaf findITerm A] getNet]]
+    foreach iterm $across {
+      $iterm connect $net
+    }
+    incr split
+  }
+  detailed_placement
+  puts "cts: $split leaves split at the calendar memories"
+}
+
+# The tree builder left leaves of the top whose sinks lie 150 um apart, at 130 ps of slew. Their wires
+# are buffered like the port's before the two sides are balanced. Buffered after it, at 40 um, they
+# moved the registers' mean arrival by 93 ps.
+repair_clock_nets -max_wire_length 60
 detailed_placement
 
 # A stage goes in ahead of whichever side is early, the register tree or the trunk, until the two meet
@@ -136,6 +189,3 @@ while {abs($registers - $partitions) > 12.0 && $stages < 12} {
 puts [format "cts: %d delay stages, partition registers at %.1f ps, top registers at %.1f ps" $stages \
   $partitions $registers]
 
-# The tree builder left leaves of the top whose sinks lie 150 um apart, at 130 ps of slew. Their wires
-# are buffered like the port's, at 40 um, since leaves route on M2 and M3.
-repair_clock_nets -max_wire_length 40

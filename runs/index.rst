@@ -69,6 +69,16 @@ did not measure it.
      - 3 markers
      - 3,978 + 2,623 macros
      - ``phy_route_2.rst``, ``signoff/pending``
+   * - phy-route-3
+     - d8fe92e
+     - final database, GDS and views, rebuilt from synthesis
+     - +0.1
+     - 0
+     - +27.6 (SS), +6.1 (FF)
+     - 0
+     - 0 markers
+     - 4,134 + 2,623 macros
+     - ``phy_route_3.rst``
    * - shim-route-1
      - c20d868
      - clock tree and global route

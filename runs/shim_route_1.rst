@@ -45,3 +45,34 @@ database was written, and the cause of the setup figure has not been read yet.
 
    Total          5166929        966699           18.71%             0 /  0 /  0
    timing: global route, setup WNS -825.3 ps and TNS -111685.8 ps at SS, hold WNS -39.3 ps at SS and -72.7 ps at FF
+
+The repair step did not stop on time: it ended with GRT-0228 (a horizontal edge usage of 65,530 against
+a limit of 3,300) inside setup repair, after 49 minutes, and the run wrote no database.
+
+Cause of the global-route setup figure
+--------------------------------------
+
+The global route was run again on this run's tree database in a scratch session, and its guides were
+read. The worst path went from a crossbar register over PHY 2 (x = 346 um) to ``u_phy0/xb_tx_data[126]``.
+Its two nets were routed as long staircases on M2 and M3, one of them out to the die's east edge and back,
+and a BUFx2 on it took 1,173 ps against 53 fF and 14 kOhm of wire.
+
+.. code-block:: text
+
+   xb_tx_data\[126\]
+   313500 120840 314070 149910 M5
+   313500 149340 365370 149910 M4
+   364800 147630 444600 148200 M2
+   ...
+
+The placement picture shows why. At a target density of 0.60 the top's 2,065 um2 of cells, 7% of the
+band, packed into dense blobs along the band's south edge over the partitions' pins, and the router
+cleared the overflow there only by detours. The same run's clock leaves also routed on M2 and M3 (the
+global router keeps only the nets above the leaves on the clock layers), and a leaf of 20 sinks that
+spread across both calendar memories went round them, to 207 ps of slew.
+
+In a scratch trial (same scripts, partition views of phy-route-2) the top was placed at a density of
+0.30 with routability-driven placement. Global routing then took 4.5 minutes instead of 15, and timing on
+the global routes before repair read -190.6 ps of setup (the isolation enable into PHY 3's clamps) and
+-54.6 ps of hold, against -825.3 ps and -72.7 ps here. Register skew read 128.5 ps and clock pin slew
+207 ps at SS, both on leaves of 20 sinks. The top's leaves are therefore limited to 12 sinks within 20 um.

@@ -226,6 +226,11 @@ module flexe_tb;
       phy_off[n] = 0;
       pairs_sent[n] = 0;
       pairs_received[n] = 0;
+      rx_hold[n] = 0;
+      rx_extra[n] = 0;
+      rx_withheld[n] = 0;
+      rx_release_at[n] = -1;
+      rx_data_given[n] = 0;
     end
     for (int page = 0; page < 2; page++) begin
       copy_known[page] = 0;

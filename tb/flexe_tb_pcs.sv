@@ -16,6 +16,7 @@ module flexe_tb_pcs #(
   int pace;
   logic ready_1;
   logic ready_2;
+  logic [131:0] last_data;
   bit started;
   longint unsigned underflows;
 
@@ -33,16 +34,21 @@ module flexe_tb_pcs #(
 
   // TRANSMIT
   // A pair must leave exactly two cycles after each ready once the first one has.
+  // Between pairs the data keeps the last pair sent.
 
   always @(posedge clk) begin
     ready_1 <= tx_ready;
     ready_2 <= ready_1;
+    last_data <= phy_tx_data;
     if (!tx_check || link_off[PHY]) begin
       started <= 0;
     end else begin
       if (phy_tx_valid) started <= 1;
       if ((started || phy_tx_valid) && phy_tx_valid != ready_2)
         fail($sformatf("PHY %0d: phy_tx_valid is %0d two cycles after phy_tx_ready %0d", PHY, phy_tx_valid, ready_2));
+      if (started && !phy_tx_valid && phy_tx_data != last_data)
+        fail($sformatf("PHY %0d: phy_tx_data changes from %h to %h with phy_tx_valid low", PHY, last_data,
+                       phy_tx_data));
     end
     if (!link_off[PHY] && phy_tx_valid) begin
       pairs_received[PHY]++;
@@ -73,6 +79,7 @@ module flexe_tb_pcs #(
       phy_rx_valid <= 1'($urandom);
       phy_rx_data <= 132'({$urandom, $urandom, $urandom, $urandom, $urandom});
     end else begin
+      bit give;
       if (valid && !far.running && far.collecting && far.level() >= far.skew + 2) far.running = 1;
       if (valid && far.running && far.level() < 2) begin
         underflows++;
@@ -80,12 +87,23 @@ module flexe_tb_pcs #(
         far.running = 0;
         far.restart();
       end
-      if (valid && far.running) begin
+      give = valid && far.running;
+      if (give && rx_hold[PHY]) begin
+        if (rx_extra[PHY] > 0) begin
+          rx_extra[PHY]--;
+        end else begin
+          give = 0;
+          rx_withheld[PHY]++;
+          if (rx_release_at[PHY] >= 0 && rx_withheld[PHY] >= rx_release_at[PHY]) rx_hold[PHY] = 0;
+        end
+      end
+      if (give) begin
         lane[0] = far.pop();
         lane[1] = far.pop();
         phy_rx_valid <= 1;
         phy_rx_data <= {lane[1].block, lane[0].block};
         pairs_sent[PHY]++;
+        rx_data_given[PHY] += 2 - int'(lane[0].overhead) - int'(lane[1].overhead);
         for (int l = 0; l < 2; l++) begin
           longint unsigned arrival;
           arrival = cycle + 1;

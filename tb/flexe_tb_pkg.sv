@@ -81,6 +81,16 @@ package flexe_tb_pkg;
   bit phy_off[PHYS];                         // clamped by the 200G mode
   bit outputs_checked;                       // outputs are judged once the first reset has acted
 
+  // RECEIVE HOLD
+  // A held receive port gives no pair on its valid cycles, except the extra
+  // pairs asked for, and counts the pairs it withheld. It lets go by itself
+  // once that count reaches the release count (negative: never).
+  bit rx_hold[PHYS];
+  int rx_extra[PHYS];
+  longint unsigned rx_withheld[PHYS];
+  longint rx_release_at[PHYS] = '{default: -1};
+  longint unsigned rx_data_given[PHYS];      // data blocks given, overhead blocks left out
+
   // TRAFFIC COUNTS
   longint unsigned rx_count[CLIENTS];
   longint unsigned requests;

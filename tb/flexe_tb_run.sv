@@ -919,6 +919,87 @@ package flexe_tb_run_pkg;
       clear_counters();
     endtask
 
+    // FIFO FULL AND OVERFLOW
+    // Every receive port is held, so the group stops reading with PHY 0's
+    // FIFO deep from the widest skew. PHY 0 then gets single pairs until its
+    // FIFO and gearbox hold between 512 and 515 blocks, all of which
+    // FIFO_LEVEL must show, and then one word more, which overflows it. At
+    // the end every port has withheld the same number of pairs, so the skews
+    // are as before and the group starts again at the next marker.
+    task give_pairs(int phy, int blocks, output int given);
+      longint unsigned first;
+      first = rx_data_given[phy];
+      given = 0;
+      while (given < blocks) begin
+        rx_extra[phy] = 1;
+        while (rx_extra[phy] > 0) @(posedge vif.clk);
+        given = int'(rx_data_given[phy] - first);
+      end
+      wait_cycles(24);
+    endtask
+
+    task overflow_fifo(int phy);
+      logic [31:0] data;
+      logic [31:0] events;
+      int level;
+      int given;
+      longint unsigned release_at;
+
+      open_loss();
+      rx_order.reacquire = 1;
+      for (int n = 0; n < PHYS; n++) apb_read(phy_reg(n, PHY_STATUS), data);
+      for (int n = 0; n < PHYS; n++) rx_hold[n] = 1;
+      wait_cycles(64);
+      apb_read(phy_reg(phy, FIFO_LEVEL), data);
+      level = int'(data[9:0]);
+      if (level < 300) fail($sformatf("PHY %0d FIFO holds %0d blocks with the group stopped, about 440 expected", phy,
+                                      level));
+      give_pairs(phy, 513 - level, given);
+      level += given;
+      apb_read(phy_reg(phy, FIFO_LEVEL), data);
+      note($sformatf("PHY %0d FIFO_LEVEL %0d after %0d more data blocks, %0d expected", phy, data[9:0], given, level));
+      if (int'(data[9:0]) != level)
+        fail($sformatf("PHY %0d FIFO_LEVEL reads %0d with %0d blocks in the FIFO and gearbox", phy, data[9:0], level));
+      apb_read(phy_reg(phy, PHY_STATUS), data);
+      if (data[7:6] != 2'b00 || !data[2])
+        fail($sformatf("PHY %0d PHY_STATUS %h with a full FIFO, still aligned and no overflow expected", phy, data));
+
+      // one word more
+      give_pairs(phy, 516 - level, given);
+      apb_read(phy_reg(phy, FIFO_LEVEL), data);
+      if (int'(data[9:0]) >= 4) fail($sformatf("PHY %0d FIFO_LEVEL reads %0d after the overflow", phy, data[9:0]));
+      for (int n = 0; n < PHYS; n++) begin
+        apb_read(phy_reg(n, PHY_STATUS), data);
+        if (n == phy && (data[7:6] != 2'b11 || data[2]))
+          fail($sformatf("PHY %0d PHY_STATUS %h after its FIFO overflowed, bits 7 and 6 expected and not 2", n, data));
+        if (n != phy && (data[7:6] != 2'b00 || data[2]))
+          fail($sformatf("PHY %0d PHY_STATUS %h after PHY %0d's FIFO overflowed, none of bits 7, 6 and 2 expected", n,
+                         data, phy));
+      end
+      wait_events(32'h1 << EV_ALIGN_LOST, events, 1);
+      expect_read(REG_STATUS, 32'h0, 32'h1000);
+
+      // the same number of pairs withheld everywhere
+      release_at = 0;
+      for (int n = 0; n < PHYS; n++) if (rx_withheld[n] > release_at) release_at = rx_withheld[n];
+      for (int n = 0; n < PHYS; n++) rx_release_at[n] = longint'(release_at) + 16;
+      while (rx_hold[0] || rx_hold[1] || rx_hold[2] || rx_hold[3]) @(posedge vif.clk);
+      for (int n = 0; n < PHYS; n++) begin
+        rx_release_at[n] = -1;
+        if (rx_withheld[n] != rx_withheld[0])
+          fail($sformatf("PHY %0d withheld %0d pairs, PHY 0 %0d", n, rx_withheld[n], rx_withheld[0]));
+      end
+      wait_aligned(2);
+      for (int n = 0; n < PHYS; n++) begin
+        apb_read(phy_reg(n, PHY_STATUS), data);
+        if (data[7:6] != 2'b00) fail($sformatf("PHY %0d PHY_STATUS %h: fault as the group starts again", n, data));
+      end
+      wait_cycles(1500);
+      close_loss();
+      clear_counters();
+      check_clients_served(1500);
+    endtask
+
     task test_deskew();
       int skews[3][PHYS] = '{'{8, 8, 8, 8}, '{8, 8, 8, 8}, '{8, 208, 108, 448}};
       int skips[3][PHYS] = '{'{1, 2, 3, 4}, '{42, 43, 44, 45}, '{1, 2, 3, 4}};
@@ -963,6 +1044,7 @@ package flexe_tb_run_pkg;
         end
         check_clients_served(1500);
       end
+      overflow_fifo(0);
       expect_clean_counters();
     endtask
 
@@ -1512,7 +1594,8 @@ package flexe_tb_run_pkg;
     // TRANSMIT READY PHASE AND DRIFT
     // PHY 1 carries one client on all 20 positions and lags PHY 0 by two, then by
     // three cycles; the other PHYs take the remaining lags. Each PHY then runs one
-    // pair ahead and one pair behind.
+    // pair ahead and one pair behind, and at the second lags PHY 1 also three
+    // pairs behind.
 
     task drift_steps();
       int steps[3] = '{1, -2, 1};
@@ -1540,6 +1623,14 @@ package flexe_tb_run_pkg;
       core_reset(24);
       recover();
       drift_steps();
+
+      // At these lags PHY 1's egress FIFO holds four or five pairs, so three
+      // pairs behind fill all eight entries, and the entry read out is
+      // written in the same cycle.
+      drift[1] = -3;
+      wait_cycles(700);
+      drift[1] = 3;
+      wait_cycles(700);
       check_clients_served();
       expect_clean_counters();
     endtask
