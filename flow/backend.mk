@@ -40,8 +40,10 @@ flexe_phy_HOLD_MARGIN_PS = 12
 flexe_shim_HOLD_MARGIN_PS = 6
 export ECO_HOLD_MARGIN_PS = 2
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/eco.tcl $(backend_scripts) FORCE
-	$(call stage,eco,ECO_HOLD_MARGIN_PS,$(backend_env) $(TIMED) $(OPENROAD) flow/eco.tcl)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/eco.tcl flow/eco_apply.tcl \
+		$(backend_scripts) FORCE
+	$(call stage,eco,ECO_HOLD_MARGIN_PS,( $(backend_env) $(TIMED) $(OPENROAD) flow/eco.tcl && \
+		$(backend_env) $(OPENROAD) flow/eco_apply.tcl ))
 
 # The SPEF, DEF and netlist are written with the final database.
 $(BUILD)/%/final.spef $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb

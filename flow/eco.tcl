@@ -52,7 +52,7 @@ proc path_cells {kind slack_limit} {
   return $cells
 }
 
-set swaps 0
+set swaps {}
 for {set round 0} {$round < 4} {incr round} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -66,6 +66,7 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      lappend swaps [[sta::sta_to_db_inst $inst] getName] $slower
       incr changed
     }
   }
@@ -77,15 +78,23 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+      lappend swaps [[sta::sta_to_db_inst $inst] getName] $faster
       incr changed
     }
   }
-  incr swaps $changed
   if {$changed == 0} {
     break
   }
 }
-puts "eco: $swaps cells swapped"
+puts "eco: [expr {[llength $swaps] / 2}] cells swapped"
 report_stage "threshold swaps"
 report_paths $results/eco.timing.txt
-write_db $results/eco.odb
+
+# The swaps are written out and made on the routed database in a session of its own (eco_apply.tcl),
+# because extraction drops the router's patches from the database in memory. Written from here, the
+# database lost 9,000 of them, which the kit's rules then found at V1 and M2.
+set channel [open $results/eco_swaps.txt w]
+foreach {name master} $swaps {
+  puts $channel [list $name $master]
+}
+close $channel
