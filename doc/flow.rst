@@ -288,7 +288,8 @@ view read at both corners, and saves its database.
   are legalized again.
 - Global routing uses an adjustment of 0.3 on M2 to M6. The kit's usual 0.5 left overflow around the
   memories' pins after 100 extra iterations. On the routed wires, slew, setup and hold are repaired again
-  and the changed nets are routed incrementally. Hold keeps 12 ps in hand there. Extraction took 11 ps of
+  and the design is then routed again from the start. The incremental router stopped with GRT-0228 (an
+  edge usage of 65,530) at both levels, so it is not used. Hold keeps 12 ps in hand there. Extraction took 11 ps of
   hold at FF off the global-route figure in phy-route-2, and flat timing at the top reads a block's hold a
   few ps worse again.
 - Detailed routing runs on eight threads and stops after 20 passes. ``check_antennas`` follows; the kit has
@@ -298,7 +299,10 @@ view read at both corners, and saves its database.
   2 ps at SS or FF) goes to RVT where its own setup slack keeps 30 ps, and a cell on a setup miss goes one
   flavour faster. An ECO that inserted buffers was tried first. After incremental global routing the
   detailed router took every net again (476,705 markers at 60% of its first pass) and was stopped. On
-  the phy-route-2 database five swaps took FF hold from -4.9 ps to +0.9 ps with setup unchanged.
+  the phy-route-2 database five swaps took FF hold from -4.9 ps to +0.9 ps with setup unchanged. The
+  swaps are written to a list and made on the routed database in a second session, because extraction
+  drops the router's patches from the database in memory (9,042 V1 enclosure markers when the first
+  version wrote its database after extracting).
 - ``finish.tcl`` reads the ECO's database, fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
   that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
   parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one
@@ -633,6 +637,16 @@ repair sees the partitions through the SS model.
      - 109
      - 131
 
+The top's cells fill only about 7% of its band, and global placement there aims at a density of 0.30
+and inflates cells where routing is congested. At the partition's 0.60 the crossbar packed into blobs
+along the band's south edge over the partitions' pins. Global routing then cleared their overflow only
+by detours of up to 300 um on M2 and M3, and the top read -825 ps of setup on its global routes
+(shim-route-1). The table above is from the earlier density.
+
+A repair buffer that repair legalizes outside an exclusive fence joins the fence of the cells it
+connects (``join_fences``). A hold buffer between a PHY port and its strip buffer had gone 110 um north,
+over its partition, and cost 230 ps.
+
 Global placement is judged after the fence step, which leaves the clamp enable without buffers, so its
 figures are those of unrepaired nets. The worst placed paths are the PHY 3 transmit outputs through the
 clamp enable (+2.3 ps), then the crossbar's lane select and the triplicated handshake state of
@@ -643,7 +657,7 @@ of its own.
 Clock tree of the top
 ---------------------
 
-The top's tree is built by the same script. Three things differ.
+The top's tree is built by the same script, with the top's own steps in ``cts_flexe_shim.tcl``.
 
 - The partitions' clock pins are taken off ``clk`` before the tree, like the memories' pins. Left on, the
   tree builder put them on its macro tree and balanced the register tree against their models with a
@@ -651,13 +665,22 @@ The top's tree is built by the same script. Three things differ.
   clock net (2.2 pF) and no clock tree path, that chain grew to 5 ns.
 - After the tree a trunk feeds the partitions: a BUFx12 at the middle of their four clock pins, driven
   from the net that drives the tree's roots, and one BUFx12 between each pair of partitions, which drives
-  their two pins. The four pins then arrive within 4 ps of each other.
+  a buffer at each of their two pins. The four pins then arrive within a few ps of each other.
 - A partition's registers are clocked at its pin arrival plus the clock tree path of its timing model
   (282 ps at SS). BUFx12 stages go in ahead of whichever side is early, the register tree's roots or the
   trunk, one at a time, until the mean arrival of the top's registers and that of the partitions'
   registers meet within 12 ps at SS.
 - The tree builder's leaves can take sinks 150 um apart, so ``repair_clock_nets`` buffers every clock
-  wire longer than 60 um once the trunk is in.
+  wire longer than 60 um once the trunk is in, before the two sides are balanced. Buffered after the
+  balance, at 40 um, the clock wires moved the registers' mean arrival by 93 ps.
+- The global router keeps only the nets above the leaves on the clock layers, and a leaf routes on M2
+  and M3 like a signal. The top's leaves therefore take at most 12 sinks within 20 um (the partition's 20
+  within 30 um), and a leaf whose sinks lie on both sides of the calendar memories is split: the sinks
+  across the memories get a BUFx12 of their own, fed from the leaf buffer's input, whose net crosses over
+  the memories on the clock layers. Before that, such a leaf went round the memories on M2 and M3 and
+  read 207 ps of slew on the global routes.
+- Each partition clock pin has a BUFx12 of its own beside it, below the pair's branch buffer. Driven
+  straight from the branch, 57 um away, a pin read 111 ps of slew on the global routes.
 
 Setup repair clones no gate in any stage: a clone of a crossbar clock gate in the top's placement took
 four of its registers, 137 um apart, off the tree.

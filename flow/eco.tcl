@@ -27,8 +27,9 @@ proc flavour {master vt} {
   return $swapped
 }
 
-# The data path of each miss, from its endpoint back to the register that launches it: drivers only, with
-# their own setup slack. The pins are gathered first, since asking for a slack starts a new search that
+# The data path of each miss, from its endpoint back to the register, memory or partition that launches
+# it: drivers only, with their own setup slack. A path launched by a partition would otherwise lead on
+# into the top's clock tree, whose buffers a swap must never touch. The pins are gathered first, since asking for a slack starts a new search that
 # frees the paths.
 proc path_cells {kind slack_limit} {
   set drivers {}
@@ -39,7 +40,9 @@ proc path_cells {kind slack_limit} {
         continue
       }
       set master [get_property [$pin instance] ref_name]
-      if {[string match *DFF* $master] || [string match SDF* $master] || [string match fake* $master]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[string match *DFF* $master] || [string match SDF* $master]
+          || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] || [$net getSigType] eq "CLOCK"} {
         break
       }
       lappend drivers $pin

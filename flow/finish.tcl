@@ -6,6 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/clock_report.tcl
 
+# FENCES
+# The fences have served once the design is routed. check_placement stops with a range error where a
+# design has them, so they are taken off here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # FILL
 # Plain fillers only: the kit's decap cells carry M1 shapes that can break spacing to routed wires. Each
 # gap takes the threshold flavour of its neighbours.

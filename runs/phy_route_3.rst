@@ -73,6 +73,12 @@ script, which the partition does not read. A fresh build repeats these stages.
      - 67 min
 
 The ECO stage swapped four cells to a faster flavour for -0.7 ps of setup; no hold miss was left for it.
+Its first version wrote the database after extracting, which drops the router's patches: the first
+whole sign-off run on this layout found 9,042 V1 enclosure markers, 760 corner-spacing markers on M2 and
+M3 (2,240 in the routing check) and two wires missing from the stream, all where the router had patched,
+and it was stopped. The swaps are now made on the routed database in a session of their own (commit
+96cccb5), and the ECO, final, stream and view stages were run again. The LEF and the Liberty views came out
+byte for byte the same.
 Its buffer-inserting first version was tried on phy-route-2's routed database: after incremental global
 routing, the detailed router took every net again (476,705 markers at 60% of its first pass) and was
 stopped. The threshold swaps took that database's FF hold from -4.9 ps to +0.9 ps with five cells.
