@@ -24,6 +24,17 @@ filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERx
 global_connect
 check_placement
 
+# NET NAMES
+# A net that bears a port's name but no longer carries the port is renamed, since the netlist would
+# otherwise drive the port from both nets. At the top, a scan output buffer took the port onto a net of
+# its own and left the partition's scan output on the net that kept the port's name.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne "" && $net ne [$bterm getNet]} {
+    $net rename [string map {[ _ ] {}} [$bterm getName]]_driver
+  }
+}
+
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $results/final.odb
