@@ -101,3 +101,50 @@ reason = "oh_rx marks lane 1 only behind an overhead block in lane 0 and then mo
 module = "cal_switch"
 text = ["default: begin"]
 reason = "the voted switch state takes only the five named codes; an unused code needs two of the three copies upset alike"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits at word addresses: the two low address bits select no register"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes a transfer from its setup phase (apb_psel) and raises apb_pready at the earliest in the access phase, so the enable adds nothing"
+
+# CLOCK DOMAIN CROSSINGS
+# The APB side and the core meet only in the configuration bridge: a four-phase handshake of apb_req and
+# core_ack, each through a two-flop synchronizer, with the fields held on the sending side.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req_reg", "u_bridge.core_ack_reg", "u_bridge.core_idle_reg", "u_regs.irq_reg"]
+reason = "handshake request and acknowledge, the core's idle level and the interrupt level, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_write_reg", "u_apb.apb_wdata[*]_reg", "u_apb.apb_addr[*]_reg"]
+to = ["u_bridge.write_q_reg", "u_bridge.wdata_q[*]_reg", "u_bridge.addr_q[*]_reg"]
+reason = "held by the APB side from before apb_req rises until the acknowledge; the core captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata[*]_reg", "u_bridge.core_error_reg"]
+to = ["u_apb.apb_prdata[*]_reg", "u_apb.apb_pslverr_reg"]
+reason = "held by the core from before core_ack rises until the request falls; the APB side captures them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage_reg"]
+reason = "core reset, asserted asynchronously and released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage_reg"]
+reason = "APB reset, asserted asynchronously and released through the APB side's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_sync_n_reg"]
+reason = "the core's synchronized reset, read on the APB side only through the core-up synchronizer"
