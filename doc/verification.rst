@@ -292,3 +292,15 @@ every copy of every triplicated register once in steady traffic and once
 during a switch, 243 copies each time, and passes only if the bench still
 passes. A second run upsets two copies of one register together, which the
 voter cannot mask, and must fail.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit d8fe92e. Its last change packed the
+register arrays that synthesis had widened into memories (the receive queue's
+pending counts and three pipes of ``phy_tx``), so that the partition's rtl
+check pairs every register; the check then passed on the final netlist
+(phy-signoff-3). The whole runs of both levels call for no other RTL change:
+their open items are physical or lie in the tests. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.

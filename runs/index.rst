@@ -79,6 +79,36 @@ did not measure it.
      - 0 markers
      - 4,134 + 2,623 macros
      - ``phy_route_3.rst``
+   * - phy-signoff-3
+     - 3f7ed60
+     - whole ``signoff run`` of the partition: SIGNOFF OPEN (ir, mutants)
+     - +1.9
+     - 0
+     - +6.1 (FF)
+     - --
+     - 0 markers
+     - 4,068 + 2,623 macros
+     - ``signoff_2.rst``
+   * - shim-route-2
+     - 2fd086a
+     - final database and GDS on phy-route-3's views
+     - -33.7
+     - -169
+     - -64.4 (SS), -61.4 (FF)
+     - 0
+     - 0 markers
+     - --
+     - ``shim_route_2.rst``
+   * - shim-signoff-1
+     - 2fd086a
+     - whole ``signoff run`` of the top (drc not finished, see the record)
+     - -33.7
+     - -169
+     - -64.4 (SS), -61.4 (FF)
+     - --
+     - --
+     - --
+     - ``signoff_2.rst``, ``signoff/pending``
    * - shim-route-1
      - c20d868
      - clock tree and global route

@@ -9,42 +9,50 @@ times, and the top `flexe_shim` (slot crossbar to an 8-block client bus,
 calendar pages A and B, the calendar-switch controller, APB on its own clock,
 isolation of PHYs 2 and 3 on their switched rail VDD_SW).
 
-![Routed partition flexe_phy](doc/images/flexe_phy_final.png)
+![Routed top flexe_shim](doc/images/flexe_shim_final.png)
 
-*The routed partition (run phy-route-2): deskew memories in two columns in
-the south-west, receive queue memories at the north-west, transmit queue
-memories in the east half, PHY ports on the south edge and crossbar ports
-on the north edge.*
+*The routed top (run shim-route-2): the four partitions in a row along the
+south edge over the strip of PHY port buffers and clamps, the band with the
+crossbar, the two calendar memories at its middle and the APB at the west,
+client bus pins on the north edge.*
 
-**Status: not signed off, RTL not frozen.** The partition is routed to GDS
-with its views, and its whole sign-off run (phy-signoff-1) leaves eight
-checks open. The top is built on the routed partition's views through its
-clock tree and global route; its detailed route, GDS and whole sign-off run
-are not done. Every open item, with its figure, is in `signoff/pending`.
+**Status: not signed off. RTL frozen (see below).** Both levels are routed to
+GDS from one `make`. The partition's whole sign-off run (phy-signoff-3) is
+SIGNOFF OPEN, with two items open: static IR drop and mutants. The top's first
+whole run (shim-signoff-1) fails on hold, setup, clock skew and slew and on
+the other items listed in `signoff/pending`, each with its figure.
+
+**RTL freeze.** The RTL is frozen as it stands at commit d8fe92e, its last change. That change
+(packed register arrays in the receive queue and the transmit pipe, so that
+the rtl check pairs every register) came from phy-signoff-1. After the freeze
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | bench-2, a91f248; phy-signoff-1 |
-| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | bench-2, a91f248; phy-signoff-1 |
-| Cells, partition and top | 22,000 and 16,000 planned | 22,059 and 11,906 synthesized | phy-signoff-1, shim-place-1 |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +3.5 ps (sign-off, extracted) | phy-signoff-1, 113434a |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -60.9 ps after the clock tree | shim-route-1, c20d868 |
-| Hold at SS and FF | 0 ps | partition -4.9 ps at FF (one endpoint); top +6.0 / +5.8 ps after its tree | phy-signoff-1, shim-route-1 |
-| SLVT share, each level | at most 25% | partition 0.38% routed, top 0.3% placed | phy-route-2, shim-place-1 |
-| Partition starting utilization | 56% | 55.7% sized, 60.7% routed; 56% needs a 113.94 um die | phy-route-2 |
-| Top channels between partitions | at most 10 um | 5.4 um | shim-route-1, c20d868 |
-| Static IR drop | 0.6% partition, 1.8% top | partition 3.22% (fails); top not measured | phy-signoff-1 |
-| Routing markers | none | partition 3 (stacked memories); top global route 0 overflow | phy-route-2, shim-route-1 |
+| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-3, 3f7ed60 |
+| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
+| Cells, partition and top | 22,000 and 16,000 planned | 22,092 and 11,906 synthesized | phy-signoff-3, shim-place-1 |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +1.9 ps (sign-off, extracted) | phy-signoff-3, 3f7ed60 |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -33.7 ps (7 endpoints) | shim-signoff-1, 2fd086a |
+| Hold at SS and FF | 0 ps | partition +6.1 ps; top -64.4 ps (SS), -61.4 ps (FF) | phy-signoff-3, shim-signoff-1 |
+| Clock pin slew at TT | at most 60 ps | partition 43.3 ps; top 92.8 ps (4 pins over) | `make clock-check` (partition), shim-signoff-1 |
+| SLVT share, each level | at most 25% | partition 0.33%, top 2.85% | `make check-targets` on phy-route-3 and shim-route-2 |
+| Partition starting utilization | 56% | 55.6% sized, 61.6% routed; 56% needs a 114.48 um die | phy-route-3 |
+| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-2 |
+| Static IR drop | 0.6% partition, 1.8% top | partition 0.726% (open); top 21.7% VDD, 24.5% VDD_SW (fails) | phy-signoff-3, shim-signoff-1 |
+| Routing markers | none | partition 0, top 0 | phy-route-3, shim-route-2 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 27 and 18; partition 21 of 30 (fails) | mutants-2, phy-signoff-1 |
-| Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | CI, bf0ad5a |
-| Scan flush, every chain | all chains pass | 48 of 48 on the placed databases | `make scan-flush` |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18; partition 24 of 30 (open) | shim-signoff-1, phy-signoff-3 |
+| Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
+| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush`, 2fd086a |
 | No unknown control output after reset | none | none at either level | `make reset-x` |
-| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the placed top | `make domain-off` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition FAIL (8 open, see `signoff/pending`); top not run whole | phy-signoff-1 |
+| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown, 24,536 blocks, 0 mismatches) | `make domain-off`, 2fd086a |
+| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | SS func setup -33.7 ps, hold -64.4 ps; FF hold -61.4 ps | `make flat-timing`, 2fd086a |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (ir, mutants); top FAIL | phy-signoff-3, shim-signoff-1 |
 
 ## Building and testing
 
@@ -58,7 +66,7 @@ project's sign-off.
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the top, lock, design and coverage of the partition; the partition through global placement with the floorplan check; the TMR count; the early constraint runs of both levels |
 | `make place-phy`, `make place-shim` | each level through detailed placement |
-| `make gds-phy`, `make gds-shim`, `make gds` | each level to GDS (the top's detailed route has not been run to the end) |
+| `make gds-phy`, `make gds-shim`, `make gds` | each level to GDS, with the partition's LEF and Liberty views |
 | `make check-floorplan`, `make check-tmr`, `make seu` | own checks: floorplan and scan targets, TMR copies, SEU injection |
 | `make scan-flush`, `make reset-x`, `make domain-off`, `make check-targets`, `make flat-timing`, `make clock-check` | own checks on the final databases (each with a `-bad` target where it applies) |
 | `make model` | the two Murphi models (outside CI) |
