@@ -42,7 +42,7 @@ in its commit.
 | SLVT share, each level | at most 25% | partition 0.33%, top 2.85% | `make check-targets` on phy-route-3 and shim-route-2 |
 | Partition starting utilization | 56% | 55.6% sized, 61.6% routed; 56% needs a 114.48 um die | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-2 |
-| Static IR drop | 0.6% partition, 1.8% top | partition 0.726% (open); top 21.7% VDD, 24.5% VDD_SW (fails) | phy-signoff-3, shim-signoff-1 |
+| Static IR drop | 0.6% partition, 1.8% top | partition 0.726% (open); top 21.7% VDD, 24.5% VDD_SW (fails); maps in `doc/images/ir_*.png` | phy-signoff-3, shim-signoff-1, `make ir-maps` |
 | Routing markers | none | partition 0, top 0 | phy-route-3, shim-route-2 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
