@@ -101,7 +101,7 @@ did not measure it.
      - ``shim_route_2.rst``
    * - shim-signoff-1
      - 2fd086a
-     - whole ``signoff run`` of the top (drc not finished, see the record)
+     - whole ``signoff run`` of the top: SIGNOFF FAIL (see the record)
      - -33.7
      - -169
      - -64.4 (SS), -61.4 (FF)

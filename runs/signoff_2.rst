@@ -30,7 +30,7 @@ Top
 ---
 
 ``signoff run signoff/flexe_shim.toml -j 8 --record`` on the layout of shim-route-2 (commit 2fd086a), with
-the partition's views of phy-route-3. Its pending list was still that of shim-route-1, so every check that
+the partition's views of phy-route-3: **SIGNOFF FAIL**, the whole run took 62 minutes. Its pending list was still that of shim-route-1, so every check that
 now passes failed on its stale row; the list has been rewritten from this run's figures.
 
 .. list-table::
@@ -40,8 +40,10 @@ now passes failed on its stale row; the list has been rewritten from this run's 
      - Result
    * - lock, size, design, bench, coverage, mutants, exceptions, constrained, sdc
      - pass (mutants 28 of 30, 18 of 20 control)
-   * - equiv, rtl, gatesim, placement, grid, macros, power, parasitics, corners, lvs, routing, antenna
-     - pass apart from the stale pending row
+   * - equiv, rtl, gatesim, placement, grid, macros, power, parasitics, corners, lvs, routing, antenna,
+       goals, record
+     - pass apart from the stale pending row (record wrote the run's 16 figures to ``runs/signoff.csv``;
+       power 377.8 mW)
    * - structure
      - three unread APB inputs (``apb_paddr[1:0]``, ``apb_penable``), now listed under ``[[allow]]``
    * - crossings
@@ -55,6 +57,10 @@ now passes failed on its stale row; the list has been rewritten from this run's 
      - slew over 320 ps on 130 pins at SS
    * - ir
      - 24.5% (VDD_SW), 21.7% (VDD), 19.3% (VSS) against 1.8%, worst at the partitions
+   * - drc
+     - 2,080 markers of M4.W.3 in the top's own cell over the partitions, on 175 of 874 windows (55 minutes)
+   * - levels
+     - open: the partition's run is OPEN
 
 Flat timing of both levels' final netlists and SPEF (``make flat-timing``) reads the same worst setup and
 hold as sign-off at the top, and no untimed register in ``func``:
