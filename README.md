@@ -34,13 +34,13 @@ in its commit.
 |---|---|---|---|
 | Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-3, 3f7ed60 |
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
-| Cells, partition and top | 22,000 and 16,000 planned | 22,092 and 11,906 synthesized | phy-signoff-3, shim-place-1 |
+| Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,906 synthesized | phy-signoff-3, shim-place-1 |
 | Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +1.9 ps (sign-off, extracted) | phy-signoff-3, 3f7ed60 |
 | Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -33.7 ps (7 endpoints) | shim-signoff-1, 2fd086a |
 | Hold at SS and FF | 0 ps | partition +6.1 ps; top -64.4 ps (SS), -61.4 ps (FF) | phy-signoff-3, shim-signoff-1 |
 | Clock pin slew at TT | at most 60 ps | partition 43.3 ps; top 92.8 ps (4 pins over) | `make clock-check` (partition), shim-signoff-1 |
 | SLVT share, each level | at most 25% | partition 0.33%, top 2.85% | `make check-targets` on phy-route-3 and shim-route-2 |
-| Partition starting utilization | 56% | 55.6% sized, 61.6% routed; 56% needs a 114.48 um die | phy-route-3 |
+| Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-2 |
 | Static IR drop | 0.6% partition, 1.8% top | partition 0.726% (open); top 21.7% VDD, 24.5% VDD_SW (fails); maps in `doc/images/ir_*.png` | phy-signoff-3, shim-signoff-1, `make ir-maps` |
 | Routing markers | none | partition 0, top 0 | phy-route-3, shim-route-2 |
