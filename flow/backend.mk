@@ -5,7 +5,7 @@
 .PHONY: cts route final gds gds-phy gds-shim
 
 backend_env = DESIGN=$* RESULTS=$(BUILD)/$* MACROS="$($*_MACROS)" SDC=$($*_SDC) SIGNAL_LAYERS=$($*_LAYERS) \
-	BLOCK_LIBS="$($*_BLOCK_LIBS)" HOLD_MARGIN_PS=$($*_HOLD_MARGIN_PS) CTS_CLUSTER_SIZE=$($*_CTS_CLUSTER_SIZE) \
+	BLOCK_LIBS="$($*_BLOCK_LIBS)" HOLD_MARGIN_PS=$($*_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$($*_SETUP_MARGIN_PS) CTS_CLUSTER_SIZE=$($*_CTS_CLUSTER_SIZE) \
 	CTS_CLUSTER_DIAMETER=$($*_CTS_CLUSTER_DIAMETER) GRT_ADJUSTMENT=$($*_GRT_ADJUSTMENT)
 backend_libs = $(foreach lib,$($*_BLOCK_LIBS),$(lib) $(subst _ss.lib,_ff.lib,$(lib)))
 backend_scripts = flow/corners.tcl flow/clock_report.tcl flow/fences.tcl
@@ -24,10 +24,10 @@ flexe_shim_GRT_ADJUSTMENT = 0.3
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$($$*_SDC) $$(backend_libs) flow/cts.tcl $$(wildcard flow/cts_$$*.tcl) \
 		$(backend_scripts) FORCE
-	$(call stage,cts,CLOCK_LAYERS $*_CTS_CLUSTER_SIZE $*_CTS_CLUSTER_DIAMETER,$(backend_env) $(TIMED) $(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,CLOCK_LAYERS $*_CTS_CLUSTER_SIZE $*_CTS_CLUSTER_DIAMETER $*_SETUP_MARGIN_PS $*_HOLD_MARGIN_PS,$(backend_env) $(TIMED) $(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb $$($$*_SDC) $$(backend_libs) flow/global_route.tcl $(backend_scripts) FORCE
-	$(call stage,global_route,CLOCK_LAYERS $*_HOLD_MARGIN_PS $*_GRT_ADJUSTMENT,$(backend_env) $(TIMED) $(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,CLOCK_LAYERS $*_HOLD_MARGIN_PS $*_SETUP_MARGIN_PS $*_GRT_ADJUSTMENT,$(backend_env) $(TIMED) $(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/global_route.odb $$($$*_SDC) $$(backend_libs) flow/route.tcl $(backend_scripts) FORCE
 	$(call stage,route,CLOCK_LAYERS,$(backend_env) $(TIMED) $(OPENROAD) flow/route.tcl)
@@ -38,6 +38,11 @@ $(BUILD)/%/route.odb: $(BUILD)/%/global_route.odb $$($$*_SDC) $$(backend_libs) f
 # still shows below the ECO's margin is mended on the routed database.
 flexe_phy_HOLD_MARGIN_PS = 12
 flexe_shim_HOLD_MARGIN_PS = 6
+
+# Setup is repaired with a margin for what extraction and the router's detours take off it: phy-route-3
+# ended at +0.1 ps at SS with none.
+flexe_phy_SETUP_MARGIN_PS = 8
+flexe_shim_SETUP_MARGIN_PS = 8
 export ECO_HOLD_MARGIN_PS = 2
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/eco.tcl flow/eco_apply.tcl \

@@ -146,7 +146,7 @@ report_paths $results/cts_tree.timing.txt
 
 # TIMING REPAIR AT SS AND FF
 # Hold keeps the level's margin for extraction and for flat timing at the top, as at global route.
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 global_connect
 join_fences

@@ -56,7 +56,10 @@ proc path_cells {kind slack_limit} {
 }
 
 set swaps {}
+# After replace_cell, OpenSTA kept a stale required time at one endpoint, and the next round read -1,213.8 ps
+# where the path had +155 ps. The required times are found again before each round reads its worst slack.
 for {set round 0} {$round < 4} {incr round} {
+  sta::find_requireds
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts [format "eco: round %d, hold %.1f ps, setup %.1f ps" $round $hold $setup]

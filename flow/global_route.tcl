@@ -23,7 +23,7 @@ report_stage "global route"
 # once in hold repair and once when it closed after setup repair alone. Hold keeps a margin for extraction
 # and for flat timing at the top, which reads a block's hold a few ps worse.
 repair_design
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 global_connect
 join_fences

@@ -9,13 +9,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 follow the rows. M5 and M6 straps on a 5.4 um pitch run across the macros too,
-# and the M6 straps are the block's supply pins.
+# Rails on M1 and M2 follow the rows. M5 and M6 straps on a 2.7 um pitch run across the macros too,
+# and the M6 straps are the block's supply pins. The worst drop sat at memory clock buffers in the pin
+# channels between facing macros (4.32 um of rows), fed by one 0.12 um M5 strap: at 0.216 um and a 2.7 um
+# pitch every channel holds a strap of each net, and the drop fell from 0.57% to 0.41% at the same power.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -70,7 +70,9 @@ pins at FF while the partitions' clock-to-output is 168 ps. Hold repair at globa
 buffers, and the second global route took back what it had gained. The worst setup paths end at the
 triplicated handshake registers of ``cal_switch`` (-33.7 ps).
 
-The ECO stage found no cell on a hold miss that it could slow (the hold buffers are already RVT, the
-slowest flavour) and swapped 142 cells on setup paths without moving the SS figure. Its second round read
--1,213.8 ps for the worst setup over both corners, which the final report, at SS, does not show; this is
-not explained yet. The sign-off run on this layout is shim-signoff-1.
+The ECO stage swapped 142 cells to RVT on hold paths (``eco_swaps.txt``) and none on setup paths, without
+moving the SS figure. Its second round read -1,213.8 ps for the worst setup over both corners, which the
+final report, at SS, does not show. A replay on the routed database later traced it to a stale required
+time in OpenSTA after the first round's ``replace_cell`` swaps, at ``u_xbar_tx/port_data_q[314]_reg/D``,
+whose path has +155.0 ps: the cached slack was minus the arrival. ``sta::find_requireds`` restores -33.7 ps,
+and the ECO now calls it before each round. The sign-off run on this layout is shim-signoff-1.
