@@ -90,7 +90,8 @@
       "+test=ready_phase",
       "+test=pages",
       "+test=lanes",
-      "+test=lock_counters"
+      "+test=lock_counters",
+      "+test=join_lag"
     ]
   },
   "spec": "doc/specification.rst",

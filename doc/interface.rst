@@ -578,10 +578,60 @@ waits until that is done. Traffic is not disturbed.
 
 Leaving the 200G mode (CTRL.MODE_200G written 0) holds ``u_phy2`` and
 ``u_phy3`` in reset for 16 cycles, releases their clamps, and then their
-reset. Traffic of PHYs 0 and 1 goes on undisturbed; PHYs 2 and 3 join the
-receive group at a later interval start once they have lock, and their
-transmit sequencers start at the next multiframe. Entering it clamps and resets them at once; STATUS.ISOLATED then reads
+reset. Their transmit sequencers start at the next multiframe, and their
+receivers join the group as the next section describes. Entering it clamps and resets them at once; STATUS.ISOLATED then reads
 1, after which VDD_SW may be switched off.
+
+Joining the receive group
+-------------------------
+
+A PHY that leaves the 200G mode joins the running receive group of PHYs 0
+and 1 at an interval start once it has frame lock. A join loses and reorders
+no block of PHYs 0 and 1 and does not set ALIGN_LOST. The skew rule of the
+overhead section holds for the joining PHY against every member.
+
+The group reads the first word of each interval on all members in the same
+cycle, as soon as the latest member holds it. When the joiner's stream lags
+the latest member, that read waits until the joiner holds the same word, and
+the joiner is read with the group from then on. A PCS gives 50 blocks in 36
+cycles, so the wait is 0.72 cycles for each block of lag. During the wait
+PHYs 0 and 1 give no block to the client bus, and afterwards their receive
+latency stays longer by the wait, because the group now follows the joiner.
+A joiner that leads the latest member joins without a wait and adds no
+latency. The 18-cycle receive latency applies to the PHY whose FIFO is at
+minimum fill, which after such a join is the joiner.
+
+.. list-table:: Join behind PHYs 0 and 1 in step
+   :header-rows: 1
+
+   * - Lag of the joiner behind PHYs 0 and 1 (blocks)
+     - Pause of PHYs 0 and 1 on ``cl_rx`` (cycles)
+     - Receive latency step of PHYs 0 and 1 (cycles)
+   * - ahead, or 0
+     - 0
+     - 0
+   * - ``L``, below 448
+     - ``0.72 L``
+     - ``0.72 L``
+   * - 448 or more
+     - at most 322, once
+     - 0, the PHY stays out
+
+The wait is limited so that the earliest member never holds more than 448
+blocks, the 512-block FIFO less its 16-word margin. The shim measures in
+cycles how far the members' streams are apart when they start or join, and
+limits the wait to 322 cycles less that spread. A PHY therefore joins when
+its stream lags the earliest member by less than 448 blocks (and by less
+than ``10 R``). With PHYs 0 and 1 100 blocks apart, for example, it may lag
+the later of them by up to 348 blocks. A joiner that has not arrived when
+the wait ends stays out, and the group is not held for it again until it
+loses frame lock or is isolated. Its PHY_STATUS bit 2 stays 0, and software
+brings it in by entering and leaving the 200G mode once the skew is within
+the rule.
+
+When PHYs 2 and 3 leave the group, PHYs 0 and 1 return to their own latency
+without a pause. The group reads one word every second cycle until it has
+caught up, which takes about 2.3 times the wait that their join caused.
 
 Latency budget
 --------------

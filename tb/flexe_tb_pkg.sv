@@ -95,6 +95,9 @@ package flexe_tb_pkg;
   longint unsigned rx_count[CLIENTS];
   longint unsigned requests;
   longint unsigned deliveries;
+  int unsigned rx_error_blocks_allowed;      // error blocks that an injected upset must put on cl_rx
+  int unsigned rx_error_blocks;
+  bit rx_reorder_ok;                         // a client's blocks may leave out of order (receive queue upset)
   longint unsigned pairs_sent[PHYS];
   longint unsigned pairs_received[PHYS];
 
@@ -394,6 +397,8 @@ package flexe_tb_pkg;
     int remove_after_change;                 // frames removed from the first frame at r_next
     bit offline;
     bit disturbed;
+    bit following;                           // the receive side copies another far end's frames
+    far_end followers[$];
 
     bit synced;
     int next_position;
@@ -752,7 +757,18 @@ package flexe_tb_pkg;
       end
 
       // receive side feed
-      if (armed && trusted && position == 0) begin
+      if (!following) feed(entry, trusted && position == 0);
+      foreach (followers[i]) begin
+        if (trusted)
+          followers[i].feed(copied_entry(entry, position % interval, position / interval, followers[i].phy), position == 0);
+        else
+          followers[i].feed(copied_entry(entry, -1, -1, followers[i].phy), 0);
+      end
+    endfunction
+
+    function void feed(entry_t entry, bit frame_start);
+      if (offline) return;
+      if (armed && frame_start) begin
         armed = 0;
         collecting = 1;
         skip_left = skip;
@@ -761,6 +777,19 @@ package flexe_tb_pkg;
         if (skip_left > 0) skip_left--;
         else fifo.push_back(entry);
       end
+    endfunction
+
+    // A follower stands for a far-end PHY that already sends the same frames
+    // with its own PHY number and CRC, and the error block in every data
+    // position, since no client has a slot on it yet.
+    function entry_t copied_entry(entry_t entry, int offset, int number, int follower);
+      entry_t copy;
+      copy = entry;
+      copy.is_client = 0;
+      if (offset > 0) copy.block = ERROR_BLOCK;
+      else if (offset == 0 && number == 1) copy.block = {SH_DATA, 62'h0, 2'(follower)};
+      else if (offset == 0 && number == 2) copy.block = {SH_DATA, 48'h0, overhead_crc(block0_out, 64'(follower))};
+      return copy;
     endfunction
   endclass
 

@@ -49,6 +49,7 @@ package flexe_tb_run_pkg;
         "pages": test_pages();
         "lanes": test_lanes();
         "lock_counters": test_lock_counters();
+        "join_lag": test_join_lag();
         "soak": test_soak();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
@@ -872,7 +873,6 @@ package flexe_tb_run_pkg;
     task change_spacing(int r, int skews[PHYS], int skips[PHYS], int phases[PHYS], int lags[PHYS], int late[PHYS]);
       logic [31:0] data;
       logic [3:0] early;
-      int limit;
 
       open_loss();
       tx_order.reacquire = 1;
@@ -892,15 +892,7 @@ package flexe_tb_run_pkg;
       end
       write_control(r, 0);
       note($sformatf("OH_SPACING %0d written in frame %0d of the multiframe", r, far_ends[0].frame_index));
-      limit = 4 * frame_cycles() + 200;
-      while (far_ends[0].r != r && limit > 0) begin
-        @(posedge vif.clk);
-        limit--;
-      end
-      if (far_ends[0].r != r) begin
-        fail($sformatf("OH_SPACING %0d is not on the wire at the next multiframe start; the run stops", r));
-        finish_run();
-      end
+      wait_spacing_on_wire(r);
       spacing = r;
 
       for (int n = 0; n < PHYS; n++) early[n] = !late[n];
@@ -1887,6 +1879,271 @@ package flexe_tb_run_pkg;
       wait_cycles(1500);
       check_clients_served();
       expect_clean_counters();
+    endtask
+
+    // JOIN AT A LAG
+    // PHYs 2 and 3 leave 200G and join a running group of PHYs 0 and 1, their
+    // receive streams behind the group or ahead of it. The far end is taken to
+    // run its PHYs 2 and 3 already: their receive streams copy the frames that
+    // PHY 0 sends, so a join need not wait for our own transmit multiframe.
+    // Lags are in blocks behind PHYs 0 and 1, negative ahead. A lag beyond the
+    // 448 blocks that a FIFO can absorb must be refused without harm to the group.
+
+    localparam int JOIN_SKEW = 16;           // PHYs 0 and 1
+    localparam int JOIN_LIMIT = 448;
+
+    function int interval_cycles();
+      return ((20 * spacing + 1) * 36 + 49) / 50;
+    endfunction
+
+    task expect_group_counters();
+      for (int n = 0; n < 2; n++) begin
+        expect_counter(n, CRC_ERRORS, 0, "CRC_ERRORS");
+        expect_counter(n, TX_ERRORS, 0, "TX_ERRORS");
+        expect_counter(n, RX_DROPPED, 0, "RX_DROPPED");
+      end
+    endtask
+
+    // Longest run of cycles without a client block on cl_rx while watching is
+    // set, and the cycle at which the last run of more than 8 cycles ended.
+    task watch_bus(ref bit watching, ref int longest, ref longint unsigned last_pause);
+      longint unsigned seen;
+      int gap;
+      seen = deliveries;
+      gap = 0;
+      while (watching) begin
+        @(posedge vif.clk);
+        if (deliveries != seen) begin
+          if (gap > 8) last_pause = cycle;
+          seen = deliveries;
+          gap = 0;
+        end else begin
+          gap++;
+          if (gap > longest) longest = gap;
+        end
+      end
+    endtask
+
+    task start_join_link(int phy, int skew);
+      far_ends[phy].skew = skew;
+      far_ends[phy].skip = 0;
+      link_off[phy] = 0;
+      ready_random[phy] = 0;
+      far_ends[phy].offline = 0;
+      far_ends[phy].disturbed = 0;
+      far_ends[phy].restart();
+    endtask
+
+    task wait_joined(bit [1:0] phys, longint unsigned deadline, output bit [1:0] joined);
+      logic [31:0] state;
+      joined = '0;
+      while ((joined & phys) != phys && cycle < deadline) begin
+        wait_cycles(16);
+        for (int n = 2; n < PHYS; n++) begin
+          apb_read(phy_reg(n, PHY_STATE), state);
+          joined[n - 2] = state[2];
+        end
+      end
+    endtask
+
+    // With staggered set, PHY 3's stream starts only once PHY 2 has joined.
+    task join_at(int lag2, int lag3, bit staggered = 0);
+      int skews[PHYS];
+      int lags[PHYS];
+      int latest;
+      int hold;
+      int latency_alone;
+      int latency_joined;
+      int longest_gap;
+      longint unsigned last_pause;
+      bit watching;
+      bit [1:0] joined;
+      bit [1:0] expected;
+      logic [31:0] state;
+      logic [31:0] events;
+      logic [31:0] level[PHYS];
+      string order;
+      int first_gap;
+      int room;
+
+      lags = '{0, 0, lag2, lag3};
+      latest = 0;
+      for (int n = 0; n < PHYS; n++) begin
+        skews[n] = JOIN_SKEW + lags[n];
+        if (lags[n] > latest && lags[n] < JOIN_LIMIT) latest = lags[n];
+      end
+      expected = {lag3 < JOIN_LIMIT, lag2 < JOIN_LIMIT};
+      hold = (latest * 36 + 49) / 50;
+      order = staggered ? "PHY 3 after PHY 2" : "together";
+      note($sformatf("PHYs 2 and 3 join at lags %0d and %0d blocks, OH_SPACING %0d, %s", lag2, lag3, spacing, order));
+
+      // the group catches up on what the leaving PHYs held back, without a pause
+      longest_gap = 0;
+      watching = 1;
+      fork
+        watch_bus(watching, longest_gap, last_pause);
+        begin
+          enter_200g();
+          wait_cycles(1200);
+          watching = 0;
+        end
+      join
+      if (longest_gap > 8) fail($sformatf("the client bus pauses for %0d cycles as PHYs 2 and 3 leave", longest_gap));
+      clear_counters();
+      reset_latency();
+      wait_cycles(600);
+      latency_alone = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+
+      write_control(spacing, 0);
+      for (int n = 2; n < PHYS; n++) begin
+        link_off[n] = staggered && n == 3;
+        ready_random[n] = 0;
+        tx_check[n] = 1;
+      end
+      start_join_link(2, skews[2]);
+      if (!staggered) start_join_link(3, skews[3]);
+
+      longest_gap = 0;
+      last_pause = 0;
+      watching = 1;
+      fork
+        watch_bus(watching, longest_gap, last_pause);
+        begin
+          if (staggered) begin
+            wait_lock(4'h7, 4);
+            wait_joined(2'b01, cycle + 3 * interval_cycles() + 600, joined);
+            first_gap = longest_gap;
+            longest_gap = 0;
+            start_join_link(3, skews[3]);
+          end
+          wait_lock(4'hF, 4);
+          wait_joined(expected, cycle + 3 * interval_cycles() + 600, joined);
+
+          // a refused PHY is waited for once and then left out
+          if (expected != 2'b11) begin
+            wait_cycles(4 * interval_cycles());
+            for (int n = 2; n < PHYS; n++) begin
+              apb_read(phy_reg(n, PHY_STATE), state);
+              joined[n - 2] = state[2];
+            end
+            if (last_pause + 2 * interval_cycles() > cycle)
+              fail($sformatf("lags %0d and %0d: the client bus still pauses at cycle %0d after a PHY was refused", lag2,
+                             lag3, last_pause));
+          end
+          watching = 0;
+        end
+      join
+      if (joined != expected)
+        fail($sformatf("PHYs 2 and 3 at lags %0d and %0d blocks: joined %b, %b expected", lag2, lag3, joined, expected));
+
+      // PHY 3 alone is waited for as long as the earliest member can take
+      if (staggered) begin
+        room = (JOIN_LIMIT * 36) / 50 - (lag2 * 36 + 49) / 50;
+        note($sformatf("lags %0d and %0d: pause of %0d cycles for PHY 2, then %0d for PHY 3 against %0d of room", lag2,
+                       lag3, first_gap, longest_gap, room));
+        if (!expected[1] && (longest_gap < room - 8 || longest_gap > room + 8))
+          fail($sformatf("lags %0d and %0d: the wait for PHY 3 pauses the client bus for %0d cycles, about %0d expected",
+                         lag2, lag3, longest_gap, room));
+        if (first_gap > longest_gap) longest_gap = first_gap;
+      end
+
+      apb_read(REG_EVENTS, events);
+      if (events[EV_ALIGN_LOST]) fail($sformatf("EVENTS %h: the join disturbed the receive group", events));
+      if (events != 0) begin
+        apb_write(REG_EVENTS, events);
+        check_events_cleared(events);
+      end
+      for (int n = 0; n < 2; n++) begin
+        apb_read(phy_reg(n, PHY_STATUS), state);
+        if (state[7:6] != 2'b00) fail($sformatf("PHY %0d PHY_STATUS %h: FIFO overflow or fault during the join", n,
+                                                state));
+      end
+
+      // FIFO levels follow the lags, so every PHY joined on the right interval
+      reset_latency();
+      wait_cycles(800);
+      latency_joined = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+      for (int n = 0; n < PHYS; n++) apb_read(phy_reg(n, FIFO_LEVEL), level[n]);
+      for (int n = 0; n < PHYS; n++) begin
+        int want;
+        if (n >= 2 && !expected[n - 2]) continue;
+        want = latest - lags[n];
+        if (int'(level[n][9:0]) < want - 12 || int'(level[n][9:0]) > want + 12)
+          fail($sformatf("lags %0d and %0d: PHY %0d FIFO holds %0d blocks, about %0d expected", lag2, lag3, n,
+                         level[n][9:0], want));
+      end
+      note($sformatf("lags %0d and %0d: joined %b; FIFO_LEVEL %0d %0d %0d %0d; group latency %0d then %0d cycles, step %0d against %0d expected; longest client-bus pause %0d cycles",
+                     lag2, lag3, joined, level[0][9:0], level[1][9:0], level[2][9:0], level[3][9:0], latency_alone,
+                     latency_joined, latency_joined - latency_alone, hold, longest_gap));
+      if (latency_joined - latency_alone < hold - 4 || latency_joined - latency_alone > hold + 4)
+        fail($sformatf("lags %0d and %0d: group latency steps from %0d to %0d cycles, about %0d more expected", lag2, lag3,
+                       latency_alone, latency_joined, hold));
+      if (longest_gap > (expected == 2'b11 ? hold : (JOIN_LIMIT * 36 + 49) / 50) + 8)
+        fail($sformatf("lags %0d and %0d: the client bus pauses for %0d cycles", lag2, lag3, longest_gap));
+      check_clients_served(800);
+      expect_group_counters();
+    endtask
+
+    task wait_spacing_on_wire(int r);
+      int limit = 4 * frame_cycles() + 200;
+
+      while (far_ends[0].r != r && limit > 0) begin
+        @(posedge vif.clk);
+        limit--;
+      end
+      if (far_ends[0].r != r) begin
+        fail($sformatf("OH_SPACING %0d is not on the wire at the next multiframe start; the run stops", r));
+        finish_run();
+      end
+    endtask
+
+    // OH_SPACING written in mid-traffic in 200G. PHYs 0 and 1 relock and the
+    // group starts again, a disturbance that the interface allows.
+    task join_spacing(int r);
+      logic [31:0] data;
+
+      enter_200g();
+      open_loss();
+      tx_order.reacquire = 1;
+      rx_order.reacquire = 1;
+      tx_order.stop();
+      if (far_ends[0].frame_index != 29) wait_frame_index(0, 29);
+      for (int n = 0; n < PHYS; n++) far_ends[n].r_next = r;
+      write_control(r, 1);
+      wait_spacing_on_wire(r);
+      spacing = r;
+      for (int n = 2; n < PHYS; n++) far_ends[n].r = r;
+      wait_lock(4'h3, 6);
+      wait_aligned(2);
+      wait_cycles(800);
+      close_loss();
+      apb_read(REG_EVENTS, data);
+      apb_write(REG_EVENTS, data);
+      clear_counters();
+    endtask
+
+    task test_join_lag();
+      int skews[PHYS] = '{JOIN_SKEW, JOIN_SKEW, JOIN_SKEW, JOIN_SKEW};
+      int skips[PHYS] = '{1, 1, 0, 0};
+      int phases[PHYS] = '{0, 0, 0, 0};
+      int lags[PHYS] = '{0, 0, 0, 0};
+
+      configure_links(skews, skips, phases, lags);
+      for (int n = 2; n < PHYS; n++) begin
+        far_ends[n].following = 1;
+        far_ends[0].followers.push_back(far_ends[n]);
+      end
+      bring_up("c200a", "c200a", 1);
+
+      // OH_SPACING 1 allows less than 10 blocks of skew
+      join_at(0, 7);
+      join_at(8, 8);
+
+      // OH_SPACING 45 allows skews up to the 448 blocks of the FIFO
+      join_spacing(WIDE_SPACING);
+      join_at(-8, 300);
+      join_at(64, 436);
+      join_at(300, 500, 1);
     endtask
 
     // SOAK

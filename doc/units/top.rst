@@ -28,7 +28,7 @@ half runs on ``clk``.
      - switch state machine, handshake state and page selects in TMR, CR and CA
    * - ``u_align``
      - ``grp_align``
-     - group start, read pacing, join, receive flip, ``grp_tx_adv``
+     - group start, read pacing, join and its wait, receive flip, ``grp_tx_adv``
    * - ``u_apb``
      - ``apb_regs``
      - APB3 slave on ``pclk``, request side of the handshake
@@ -362,10 +362,11 @@ valid) is 0, and even otherwise, because C is announced only with interval
 about one interval, so equal parity means the same interval for any skew
 below one interval (see the receive path notes).
 
-While aligned, a read is issued when every member shows ``grp_rx_avail``
-and the group did not read in the previous cycle. Each side registers the
-loop once, so in the cycle after a read ``grp_rx_avail`` does not yet show
-the claim, and reads never come in consecutive cycles.
+While aligned, a read is issued when every member shows ``grp_rx_avail``,
+the group did not read in the previous cycle and no join wait holds it (see
+below). Each side registers the loop once, so in the cycle after a read
+``grp_rx_avail`` does not yet show the claim, and reads never come in
+consecutive cycles.
 
 Alignment is lost, for all members at once, when a member's marks or their
 parities disagree with the others' at a read, when a member loses frame
@@ -381,6 +382,36 @@ member. It hunts, and joins in a cycle in which the group reads a marked
 word while it shows a marked word of the same parity. Its ``grp_rx_go`` and
 ``grp_rx_rd`` then rise together with that read, and the others are not
 disturbed.
+
+The group reads a marked word as soon as its latest member has it, so a
+joiner whose stream lags the latest member would always find that word read.
+A marked read is therefore held while a locked joiner has no marked head of
+PHY 0's parity. A held read drives no ``grp_rx_rd``, flip or C_MISMATCH, and
+is tried again in the next cycle. The wait ends when the joiner shows the
+word, which it then joins with, or after ``room_q`` cycles.
+
+``room_q`` is ``WAIT_BUDGET`` = 322 cycles less the spread of the members'
+offsets. In 322 cycles a PCS gives about 448 blocks, the 512-block FIFO
+less its 16-word margin, so the earliest member never holds more than that.
+The offsets are in cycles behind the group's reference:
+
+- A non-member's offset is what it would be if it started or joined in this
+  cycle: the latest member's offset plus the wait so far (0 before the
+  start), less the cycles for which its own marked head has shown. It is
+  kept once the partition is a member.
+- The latest and earliest member offsets and ``room_q`` are found in a
+  short register pipeline, so they follow a join or a leave a few cycles
+  late. That is safe, because the next join or wait comes an interval later
+  and a leave only narrows the spread.
+
+A wait starts only when the group has no backlog, that is, when a member
+has run dry since the last wait. A join is taken only then or at the end of
+a wait, so that the join cycle gives the joiner's offset. After a member
+leaves, the group counts as backlogged until it runs dry again, because the
+member that left may have been the latest. A joiner still missing when a
+wait times out is refused, and the group is not held for it again until it
+loses frame lock, stops being active or joins, or the group loses
+alignment.
 
 ``grp_tx_adv`` is ``phy0_tx_ready`` registered twice: once at the port in
 the south strip and once more to drive the four partitions. ``grp_tx_sync``

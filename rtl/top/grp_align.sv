@@ -53,6 +53,25 @@ module grp_align
   logic            announce_zero;
   logic            announce_clash;
 
+  // JOIN WAIT STATE
+  localparam int      WAIT_BUDGET = 322;      // cycles in which a PCS gives 448 blocks
+  logic [8:0]         age_q [PHYS];           // cycles a non-member has shown its marked head
+  logic signed [10:0] offset_q [PHYS];        // cycles a stream lags the group's reference
+  logic signed [10:0] offset_live [PHYS];
+  logic signed [10:0] pair_high_q [2];        // later and earlier offset of PHYs 0 and 1, and of 2 and 3
+  logic signed [10:0] pair_low_q [2];
+  logic signed [10:0] latest_q;               // offset of the latest member
+  logic signed [10:0] earliest_q;
+  logic signed [10:0] arrival;                // offset of a joiner whose marked head shows now
+  logic signed [11:0] spread;
+  logic [8:0]         room_q;                 // longest wait the earliest member can absorb
+  logic [8:0]         wait_count_q;
+  logic               drained_q;              // the latest member ran dry since the last wait
+  logic [PHYS-1:0]    refused_q;              // waited for once in vain
+  logic [PHYS-1:0]    waiting;
+  logic               hold;
+  logic               join_open;
+
   // TRANSMIT STATE
   logic            ready_q;
   logic [14:0]     pair_last_q;       // 20 R, the last pair of two intervals
@@ -99,8 +118,48 @@ module grp_align
   // JOIN
   // A partition leaving 200G hunts with a marked word at its head and joins
   // when the group reads a marked word, without a restart of the others.
+  // Joins are taken only while the group has no backlog, or at the end of a
+  // wait, so that the join time gives the joiner's offset.
+  assign join_open = drained_q | (wait_count_q != '0);
   assign joiners = active & ~members_q & rx_avail & rx_mark & rx_lock & ~(odd ^ {PHYS{live_odd}})
-                 & {PHYS{group_read & marks_all}};
+                 & {PHYS{group_read & marks_all & join_open}};
+
+  // JOIN WAIT
+  // The group reads each marked word as soon as its latest member has it, so
+  // a joiner whose stream lags would find that word always read. A marked
+  // read therefore waits while a locked joiner has no marked head of the
+  // group's parity, which is PHY 0's. The wait starts with no backlog and
+  // ends after room_q cycles, which keeps the earliest member within
+  // WAIT_BUDGET cycles of blocks, the FIFO less its 16-word margin. A joiner
+  // that is still missing then is not waited for again until it loses lock
+  // or leaves. A held read is dropped only where it is registered and at
+  // the flip, which keeps the wait off the page-flip path.
+  assign waiting = active & ~members_q & rx_lock & ~refused_q
+                 & ~(rx_avail & rx_mark & ~(odd ^ {PHYS{odd[0]}}));
+  assign hold = can_read & marks_all & drained_q & (|waiting) & (wait_count_q < room_q);
+
+  // MEMBER OFFSETS
+  // Each non-member's offset follows what it would be if it started or
+  // joined in this cycle, and is kept once it is a member. Its marked head
+  // has shown for age_q cycles, and the latest member's for wait_count_q, or
+  // for none before the group starts. The latest offset and the room follow
+  // a join or a leave three cycles later, which is safe: the next join or
+  // wait comes an interval later, and a member that leaves only narrows the
+  // spread. PHY 0 is a member whenever the group is aligned.
+  function automatic logic signed [10:0] later(logic signed [10:0] a, logic signed [10:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic logic signed [10:0] earlier(logic signed [10:0] a, logic signed [10:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  for (genvar n = 0; n < PHYS; n++) begin : g_offset
+    assign offset_live[n] = live[n] ? offset_q[n] : offset_q[0];
+  end
+
+  assign arrival = aligned ? latest_q + $signed({2'b00, wait_count_q}) : '0;
+  assign spread = 12'(latest_q) - 12'(earliest_q);
 
   assign read_set = start ? active : (group_read ? (live | joiners) : '0);
   assign marked_read = start | (group_read & marks_all);
@@ -113,6 +172,20 @@ module grp_align
       rx_rd <= '0;
       align_lost <= 1'b0;
       c_mismatch <= 1'b0;
+      wait_count_q <= '0;
+      drained_q <= 1'b0;
+      refused_q <= '0;
+      latest_q <= '0;
+      earliest_q <= '0;
+      room_q <= '0;
+      for (int k = 0; k < 2; k++) begin
+        pair_high_q[k] <= '0;
+        pair_low_q[k] <= '0;
+      end
+      for (int n = 0; n < PHYS; n++) begin
+        age_q[n] <= '0;
+        offset_q[n] <= '0;
+      end
     end else begin
       if (lose) begin
         members_q <= '0;
@@ -120,13 +193,60 @@ module grp_align
       end else if (start) begin
         members_q <= active;
         aligned <= 1'b1;
+      end else if (hold) begin
+        members_q <= live;
       end else begin
         members_q <= live | joiners;
       end
-      read_q <= start | group_read;
-      rx_rd <= read_set;
+      read_q <= start | (group_read & ~hold);
+      rx_rd <= hold ? '0 : read_set;
       align_lost <= lose;
-      c_mismatch <= marked_read & announce_clash;
+      c_mismatch <= marked_read & announce_clash & ~hold;
+
+      // wait
+      if (hold) begin
+        wait_count_q <= wait_count_q + 9'd1;
+      end else begin
+        wait_count_q <= '0;
+      end
+      // A member that leaves may have been the latest, which leaves a backlog.
+      if (!aligned || lose || (members_q & ~active) != '0) begin
+        drained_q <= 1'b0;
+      end else if (!all_avail) begin
+        drained_q <= 1'b1;
+      end else if (wait_count_q != '0 && !hold) begin
+        drained_q <= 1'b0;
+      end
+      if (group_read && !hold && marks_all && wait_count_q != '0) begin
+        refused_q <= refused_q | waiting;
+      end else begin
+        refused_q <= refused_q & active & rx_lock & ~members_q & {PHYS{aligned}};
+      end
+
+      // offsets
+      for (int n = 0; n < PHYS; n++) begin
+        if (members_q[n] || !(rx_avail[n] && rx_mark[n])) begin
+          age_q[n] <= '0;
+        end else if (age_q[n] != '1) begin
+          age_q[n] <= age_q[n] + 9'd1;
+        end
+      end
+      for (int n = 0; n < PHYS; n++) begin
+        if (!members_q[n]) begin
+          offset_q[n] <= arrival - $signed({2'b00, age_q[n]});
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        pair_high_q[k] <= later(offset_live[2 * k], offset_live[2 * k + 1]);
+        pair_low_q[k] <= earlier(offset_live[2 * k], offset_live[2 * k + 1]);
+      end
+      latest_q <= later(pair_high_q[0], pair_high_q[1]);
+      earliest_q <= earlier(pair_low_q[0], pair_low_q[1]);
+      if (spread >= 12'(WAIT_BUDGET)) begin
+        room_q <= '0;
+      end else begin
+        room_q <= 9'(12'(WAIT_BUDGET) - spread);
+      end
     end
   end
 
@@ -143,7 +263,7 @@ module grp_align
   assign announce_one = |(announce_valid & announce_page);
   assign announce_zero = |(announce_valid & ~announce_page);
   assign announce_clash = announce_one & announce_zero;
-  assign flip = marked_read & (announce_one ^ announce_zero);
+  assign flip = marked_read & ~hold & (announce_one ^ announce_zero);
   assign flip_page = announce_one;
 
   // TRANSMIT ADVANCE
