@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Every landing: lock, design, bench, mutants and coverage of the top, lock,
-# design and coverage of the partition, the partition through global placement
+# design, mutants and coverage of the partition, the partition through global placement
 # with its checks, the TMR copy count and the early constraint runs of both levels.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 8
 
 ci-function:
 	$(SIGNOFF) run signoff/flexe_shim.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-flexe_shim
-	$(SIGNOFF) run signoff/flexe_phy.toml -j $(SIGNOFF_CORES) --only lock,design,coverage --out build/signoff/ci-flexe_phy
+	$(SIGNOFF) run signoff/flexe_phy.toml -j $(SIGNOFF_CORES) --only lock,design,mutants,coverage --out build/signoff/ci-flexe_phy
 
 ci: ci-function ci-flow check-tmr ci-early
 	@echo "ci: 4 passed, 0 failed"

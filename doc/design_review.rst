@@ -190,17 +190,21 @@ the plan in the same way as the review findings.
        block a cycle and passes one on, so every block is written through
        and the queue macros hold data only after an index upset.
      - medium
-     - None yet. The queue is kept because the requirements call for it.
-       Whether it should absorb a client-bus stall or be removed is open.
-     - open
+     - No change. The queue stays as the specification's per-client
+       buffer and costs each partition 3,505 cells, 880.7 um2 and 25.8 mW
+       of 88.9 mW (phy-signoff-3).
+     - the bench's injected-upset tests of the receive queue
    * - I5
-     - A PHY leaving 200G whose stream lags every group member by more than
-       about 7 blocks never joins, because the group reads each marked word
-       as soon as its latest member has it.
+     - A PHY leaving 200G whose stream lags every group member by a few
+       blocks (7 or more in the bench) never joins, because the group reads
+       each marked word as soon as its latest member has it.
      - medium
-     - None yet. Holding marked reads, with a time-out, while a locked
-       joiner lacks the marker would cure it.
-     - open, no test
+     - A marked read waits while a locked joiner lacks a marked head of the
+       group's parity. The wait is at most 322 cycles less the members'
+       measured spread, so the earliest member holds at most 448 blocks, and
+       a joiner still missing is not waited for again until it relocks. A PHY
+       joins at any lag below 448 blocks behind the earliest member.
+     - ``+test=join_lag`` (lags 0 to 436 join, 500 stays out)
 
 Model checks
 ------------

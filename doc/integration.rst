@@ -90,6 +90,29 @@ wire and counts in ``TX_ERRORS``. The client-bus ports are budgeted at
 445 ps of input and output delay, so the two cycles include the registers on
 the client side.
 
+Receive queue
+~~~~~~~~~~~~~
+
+Each partition keeps the per-client receive queue of the specification, but
+with this crossbar it never holds a block. A lane takes at most one block a
+cycle and passes one on, and the client bus has no back-pressure, so every
+block is written through with no wait and the receive latency does not
+depend on the queue.
+
+The queue macros hold data only after an upset of the queue state, and
+nothing corrects that state before the next core reset. An upset that raises
+a client's count from 0 to 1 makes that client's blocks in that lane go
+through the macros. They leave three cycles late, so they can fall behind
+the client's blocks in the other lane, and a block that follows a stored one
+of the same client in the lane within three cycles is lost. A count raised
+to 2 loses every block of that client in that lane. The stored path is
+tested by the bench's injected-upset tests of the receive queue.
+
+The queue costs each partition 3,505 cells (four of them
+``fakeregfile_32x46`` macros), 880.7 um2 and 25.8 mW of its 88.9 mW at the
+workload, almost all of it the macros' clock power. The specification gives
+the breakdown.
+
 Power and isolation of PHYs 2 and 3
 -----------------------------------
 

@@ -86,6 +86,48 @@ The top holds the two crossbars, the calendar pages, the calendar-switch
 controller, the APB port with its register bridge, the group alignment and
 the isolation clamps of PHYs 2 and 3.
 
+Receive queue
+-------------
+
+The receive queue is the per-client buffer of the data flow, four blocks a
+client in two lane banks. In this crossbar it passes every block through and
+never holds one. Each lane takes at most one block a cycle and its ``xb_rx``
+register passes one on in the next, and the client bus has no back-pressure,
+so no block waits. The four ``fakeregfile_32x46`` macros therefore hold data
+only after an upset of the queue state (a client's count). The queue then
+stores or drops that client's blocks in the lane until the next core reset,
+as the integration notes describe. This stored path is tested by the
+bench's injected-upset tests of the receive queue.
+
+We keep the queue as the specified buffer. Its cost in each partition is
+taken from phy-signoff-3 (commit 3f7ed60), the partition's last whole
+sign-off run, whose power is sign-off's figure at the workload.
+
+.. list-table:: Receive queue cost per partition (``u_rx.u_rxq``)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area
+     - Power
+   * - standard cells
+     - 3,501
+     - 472.1 um2
+     - 1.1 mW
+   * - ``fakeregfile_32x46`` macros
+     - 4
+     - 408.6 um2
+     - 24.7 mW
+   * - queue
+     - 3,505
+     - 880.7 um2
+     - 25.8 mW of the partition's 88.9 mW
+
+The power is the sum of the instances under ``u_rx/u_rxq`` in the sign-off
+power report. Almost all of it is the clock-pin power that the kit's macro
+model charges at every edge, although in normal operation no word is written
+or read.
+
 Calendar switch
 ---------------
 

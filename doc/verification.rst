@@ -195,6 +195,10 @@ Runs
      - OH_SPACING 1 from reset with no calendar loaded: PHY 0 sees block 0 in every second frame for 24 frames, then in every frame; about 51,000 cycles of error blocks after alignment; then a calendar and traffic
      - PHY 0 unlocked while it sees block 0 in every second frame, lock afterwards; TX_ERRORS and RX_DROPPED at 0xFFFF on every PHY, a read restarting a saturated counter; traffic and clean counters afterwards
      - frame lock rule, saturating counters
+   * - ``join_lag``
+     - About 87,000 cycles, the longest sign-off run. OH_SPACING 1, PHYs 0 and 1 at equal skew; the far end runs PHYs 2 and 3 already, so their receive streams copy PHY 0's frames with their own PHY number and the error block in every data position. PHYs 2 and 3 enter 200G and leave it again at lags of 0 and 7, then 8 and 8 blocks; at OH_SPACING 45 at 8 blocks ahead and 300 behind, at 64 and 436 behind, and last at 300 behind with PHY 3 started 500 behind once PHY 2 has joined
+     - both PHYs join within three intervals of lock, except the one 500 behind, which stays out for four more intervals after a single wait; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of lag, within 4 cycles; client-bus pause no longer than that step (the wait for PHY 3 within 8 cycles of 322 less PHY 2's step); no pause as PHYs 2 and 3 leave
+     - I5, join rules
 
 Refusal causes 3 and 4 are not made by any run. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no
@@ -222,26 +226,91 @@ them.
    * - ``tx_egress.sv``: ``push`` stuck at 1 in ``entry_write`` (PHY 0)
      - An entry is overwritten only when the FIFO holds eight pairs. PHY 0 pushes on its own ready delayed, so its fill stays at 3 or 4 under the 25-in-36 pacing
 
-At the partition level the same runs catch 24 of the 30 mutants of its draw,
-against a bar of 26 (listed in ``signoff/pending``). Four survivors sit in
-logic that no input from reset changes: an inverted parity bit of a receive
-queue's write data and a stuck address bit of a receive queue macro (the queue
-never holds a block, see Coverage below), a stuck ``slice_good`` of the deskew
-FIFO (each slice is written with its own parity and read only after its
-write), and ``flush`` stuck at 0 for the staged write of the deskew FIFO (the
-pending write lands behind the new read pointer). An inverted clock of one
-deskew macro would show only with ``grp_rx_rd`` in two consecutive cycles,
-which ``grp_align`` never issues. A stuck copy in the receive page-select
-voter is visible at the partition's ports only with unequal copies of
-``pg_rx_sel``, which the top never drives, so only a bench of the partition
-alone could catch it.
+At the partition level the same runs catch 24 of the 30 mutants drawn over
+all modules, against a bar of 26 (listed in ``signoff/pending``), and 15 of
+the 20 in control logic, against 14. The sign-off bench drives only the ports
+of ``flexe_shim`` and may not reach inside it, so the partition sees only what
+the top makes of its inputs. None of the eleven survivors shows there. Five
+of them show after an upset inside the design, and the SEU script runs an
+upset for each (``make seu``, outside sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - Why no port of the shim shows it
+     - Upset run
+   * - ``client_queue_rx.sv``: a parity bit of the bank 1 write word inverted (all)
+     - The queue never holds a block from reset (see Coverage)
+     - ``stored``
+   * - ``ram_2p_32x46.sv``: write address bit 2 of the upper bank 0 macro stuck at 1 (all)
+     - As above
+     - ``stored``
+   * - ``deskew_fifo.sv``: ``slice_good[2]`` stuck at 1 in ``block_good[1]`` (all)
+     - Every slice is written with its own parity and read only after that write
+     - ``stored``
+   * - ``tmr_vote.sv`` of ``u_regs.u_vote_rx_select``: ``copy_a`` stuck at 1 in ``copy_a & copy_c`` (all)
+     - The top drives the three copies of ``pg_rx_sel`` from one next-state value, so they differ only after an upset
+     - ``select_2``
+   * - The same voter: ``copy_c`` stuck at 1 in ``copy_b & copy_c`` (control)
+     - As above
+     - ``select_1``
+   * - ``ram_sp_128x64.sv``: clock of the slice 1 macro inverted (all)
+     - The macro output would change before the read register takes it only if the next cycle read too. ``grp_align`` registers ``grp_rx_avail`` and ``grp_rx_rd`` once each way and never reads in two consecutive cycles, and the partition relies on that: the feed spends two cycles on each word, and a staged write waits for a cycle without a read
+     - none
+   * - ``deskew_fifo.sv``: ``flush`` stuck at 0 for ``staged`` (all)
+     - The write left pending at a flush lands at the address of the last word, behind the new read pointer, and that address is written again before it is read
+     - none
+   * - ``deskew_fifo.sv``: ``grp_rx_avail`` stuck at 1 in ``align_fault`` (control)
+     - A read meets an empty FIFO only after a flush in the cycle that the top read. A loss of lock stops the top's reads in that same cycle, and an overflow or a misplaced marker raises the fault one cycle earlier by its own term, which already ends alignment
+     - none
+   * - ``client_queue_tx.sv``: stage 2 of ``request_pipe`` loses its reset (control)
+     - A request left in the stage writes and reads one word with both indices stepping together, and the read pair is dropped, because the pair pipeline's valid bits are reset
+     - none
+   * - ``rx_gearbox.sv``: ``aligned`` stuck at 0 in ``restart_second`` (control)
+     - A marker never arrives with ``data_valid[1]`` (see Coverage)
+     - none
+   * - ``slot_map_tx.sv``: ``sync_q`` stuck at 0 in ``lead_interval`` (control)
+     - At every ``grp_tx_sync`` the request sequencer's interval count is already 0, because it counts with the spacing taken at the last one
+     - none
+
+The upset runs use ``+test=soak +soak_switches=1``, in which the bring-up
+switch loads ``c16mix`` into page B and one more switch moves to ``c16mix_b``
+in page A. They act on PHY 0:
+
+* ``stored``: one bit of a stored deskew word is inverted, in slice 2 inside
+  block 1, and exactly two error blocks (blocks 1 and 2 of that word) must
+  reach the client bus, each in place of its client's next block. Then the
+  count of client 5 in bank 0 and of client 4 in bank 1 of the receive queue
+  is upset from 0 to 1. Each has one slot in its bank, so none of its blocks
+  finds both entries taken. The count never returns to 0, so the stored path
+  stays in use until the next core reset (315 and 225 blocks are read from
+  the two banks in 900 cycles), and a block that meets a read is queued too.
+  Queued blocks leave three cycles late, behind blocks of the same client on
+  other lanes, so from the upset on the bench checks that every block arrives
+  intact and exactly once, but not the order.
+* ``select_0`` to ``select_2``: one copy of ``pg_rx_sel`` is held at page B
+  from reset until the bring-up switch has loaded the page B copies and
+  flipped.
+  Both voters must still give page A before the flip, or the load is ignored
+  and every block is dropped.
+
+With the RTL as it stands every upset run passes. With each of the five
+mutants above written into a copy of the RTL, its upset run fails: the two
+queue mutants and the slice mutant give blocks that no client sent, and the
+two voter mutants lose the blocks of PHY 0 after the bring-up switch.
 
 Coverage
 --------
 
-All runs together cover 100% of the RTL lines at both levels, and 99.6% of
-the branches (521 of 523 at the top, 280 of 281 in ``dut.u_phy0``). Three
-pieces of logic are left out of the count, because no input reaches them.
+In the last whole sign-off runs, shim-signoff-1 (commit 2fd086a) and
+phy-signoff-3 (commit 3f7ed60), the bench's sign-off runs covered 100% of
+the RTL lines at both levels and 99.6% of the branches (521 of 523 at the
+top, 280 of 281 in ``dut.u_phy0``). Both runs were made before the join wait
+was added to ``grp_align.sv`` for I5, so the top's figures do not count that
+logic. The ``join_lag`` run that exercises it is now one of the sign-off runs.
+Three pieces of logic are left out of the count, because no input reaches
+them.
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +324,11 @@ pieces of logic are left out of the count, because no input reaches them.
    * - ``cal_switch.sv``: the ``default`` arms of the switch state
      - The voted state takes only the five named codes; another code needs two of the three copies upset alike
 
-Two branches stay uncovered. The read of an unlisted partition offset
-(``phy_regs.sv``) is refused by the bridge, so only the partition's own
-register bus could reach it. CAUSE 4 (``cal_switch.sv``) needs a page entry
-with bad parity, which only power-up contents or an upset of the page macro
-can give.
+Two branches stayed uncovered in those runs. The read of an unlisted
+partition offset (``phy_regs.sv``) is refused by the bridge, so only the
+partition's own register bus could reach it. CAUSE 4 (``cal_switch.sv``)
+needs a page entry with bad parity, which only power-up contents or an upset
+of the page macro can give.
 
 Rules the bench assumes
 -----------------------
@@ -304,3 +373,8 @@ check pairs every register; the check then passed on the final netlist
 their open items are physical or lie in the tests. From here on an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
+
+One change has been made since the freeze: the join wait in ``grp_align.sv``
+for review item I5, whose test (``join_lag``) failed on the frozen RTL with
+lags of 7 blocks and more. It touches the top only, so the partition's RTL is
+still that of d8fe92e.

@@ -39,6 +39,17 @@ module flexe_tb_client (
     int client;
     int unsigned seq;
     int unsigned key;
+
+    // An error block allowed for an injected upset stands in for the client's next block.
+    if (block == ERROR_BLOCK && rx_error_blocks < rx_error_blocks_allowed) begin
+      key = arrival_key(tag, rx_next[tag]);
+      if (arrivals.exists(key)) arrivals.delete(key);
+      rx_next[tag]++;
+      rx_error_blocks++;
+      rx_order.step(tag, 0);
+      return;
+    end
+
     if (!decode_client(block, client, seq)) begin
       fail($sformatf("cl_rx lane %0d: client %0d gets a block that no client sent (%h)", lane, tag, block));
       return;
@@ -51,7 +62,7 @@ module flexe_tb_client (
     // order of each client
     if (rx_seen[client] && seq != rx_next[client]) begin
       if (loss_ok && seq > rx_next[client]) lost[client] += seq - rx_next[client];
-      else fail($sformatf("client %0d: block %0d arrives, block %0d expected", client, seq, rx_next[client]));
+      else if (!rx_reorder_ok) fail($sformatf("client %0d: block %0d arrives, block %0d expected", client, seq, rx_next[client]));
     end else if (!rx_seen[client] && seq != 0 && !loss_ok) begin
       fail($sformatf("client %0d: first block received is %0d", client, seq));
     end

@@ -326,8 +326,11 @@ client's two entries taken is lost.
 
 From reset no block is ever queued, because each lane takes at most one
 block a cycle and the ``xb_rx`` register passes one on. The queues therefore
-act only after a corrupted count, and then drain and keep each client's
-order.
+act only after a corrupted count, which no logic repairs before the next
+core reset. A count raised from 0 to 1 sends the client's later blocks in
+that lane through the bank, in order within the lane, and a block that
+comes within three cycles of a queued one finds both entries taken. A count
+raised to 2 drops every block of the client in that lane.
 
 Status outputs
 --------------

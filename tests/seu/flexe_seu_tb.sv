@@ -15,6 +15,24 @@ module flexe_seu_tb;
   bit double_fault;
   string label;
 
+  // The run's upset choice is read before any process starts.
+  function automatic string upset_choice();
+    string mode;
+    if (!$value$plusargs("upset=%s", mode)) mode = "";
+    return mode;
+  endfunction
+
+  function automatic int copy_choice();
+    int copy;
+    if (!$value$plusargs("select_copy=%d", copy)) copy = 0;
+    return copy;
+  endfunction
+
+  string upset_mode = upset_choice();
+  bit stored_mode = upset_choice() == "stored";
+  bit select_mode = upset_choice() == "select";
+  int select_copy = copy_choice();
+
   // UPSETS
   // An upset inverts one flop for the rest of the cycle; the flop's own
   // next-state logic then writes the voted value back at the next edge.
@@ -110,14 +128,14 @@ module flexe_seu_tb;
     injected_switch = 0;
     double_fault = $test$plusargs("seu_double");
     wait (latency_on);
-    if (double_fault) begin
+    if (upset_mode == "" && double_fault) begin
       do @(posedge u_tb.clk); while (!in_traffic());
       repeat (200) @(posedge u_tb.clk);
       #0.1;
       u_tb.dut.u_phy1.u_rx.u_map.page_copy_a = ~u_tb.dut.u_phy1.u_rx.u_map.page_copy_a;
       u_tb.dut.u_phy1.u_rx.u_map.page_copy_b = ~u_tb.dut.u_phy1.u_rx.u_map.page_copy_b;
       $display("SEU cycle %0d: u_phy1.u_rx.u_map.page_copy_a and _b upset together", cycle);
-    end else begin
+    end else if (upset_mode == "") begin
       for (int item = 0; item < COPIES; item++) begin
         do @(posedge u_tb.clk); while (!in_traffic());
         #0.1;
@@ -138,12 +156,114 @@ module flexe_seu_tb;
   end
 
   final begin
-    if (double_fault) $display("SEU double upset of one register injected");
-    else if (injected_traffic == COPIES && injected_switch == COPIES)
-      $display("SEU COMPLETE: %0d copies upset in traffic and %0d during switches", injected_traffic, injected_switch);
-    else
-      $display("SEU INCOMPLETE: %0d of %0d copies upset in traffic and %0d during switches; lengthen the run",
-               injected_traffic, COPIES, injected_switch);
+    if (upset_mode == "") begin
+      if (double_fault) $display("SEU double upset of one register injected");
+      else if (injected_traffic == COPIES && injected_switch == COPIES)
+        $display("SEU COMPLETE: %0d copies upset in traffic and %0d during switches", injected_traffic, injected_switch);
+      else
+        $display("SEU INCOMPLETE: %0d of %0d copies upset in traffic and %0d during switches; lengthen the run",
+                 injected_traffic, COPIES, injected_switch);
+    end
+  end
+
+  // STORED PATHS
+  // +upset=stored: once the second calendar (c16mix_b) is in use, one bit of
+  // a stored deskew word of PHY 0 is inverted, in slice 2 inside block 1,
+  // and blocks 1 and 2 of that word must reach the client bus as error
+  // blocks. Then the count of one client in each receive queue bank of PHY 0
+  // is upset from 0 to 1 (client 5 at position 8 in bank 0, with client bit
+  // 1 clear, and client 4 at position 17 in bank 1). Each has one slot in
+  // its bank, so none of its blocks finds both entries taken. Every later
+  // block of these clients in that bank is written to the bank and read
+  // back, and each block that meets one of those reads is queued too. A
+  // queued block leaves three cycles late, behind blocks of its client on
+  // other lanes, so from then on only the order within a lane holds: the
+  // bench checks that every block arrives intact and once, not the order.
+  localparam int QUEUE_CLIENT[2] = '{5, 4};
+  localparam int SLICE_BIT = 8;              // word bit 120, block 1
+
+  int stored_reads[2];
+  int error_blocks_before;
+  int stored_count;
+  logic [6:0] slice_address;
+
+  always @(negedge u_tb.clk) begin
+    if (u_tb.dut.u_phy0.u_rx.u_rxq.g_bank[0].read_ready) stored_reads[0]++;
+    if (u_tb.dut.u_phy0.u_rx.u_rxq.g_bank[1].read_ready) stored_reads[1]++;
+  end
+
+  initial begin
+    int steady_rises;
+    stored_reads = '{0, 0};
+    steady_rises = 0;
+    if (stored_mode) begin
+      while (steady_rises < 2) begin
+        @(posedge steady);
+        steady_rises++;
+      end
+      repeat (50) @(posedge u_tb.clk);
+
+      // deskew word
+      do @(negedge u_tb.clk);
+      while (!(u_tb.dut.u_phy0.u_rx.u_deskew.g_slice[2].u_ram.u_macro.ce_in &&
+               u_tb.dut.u_phy0.u_rx.u_deskew.g_slice[2].u_ram.u_macro.we_in));
+      slice_address = u_tb.dut.u_phy0.u_rx.u_deskew.g_slice[2].u_ram.u_macro.addr_in;
+      @(posedge u_tb.clk);
+      #0.1;
+      u_tb.dut.u_phy0.u_rx.u_deskew.g_slice[2].u_ram.u_macro.mem[slice_address][SLICE_BIT] =
+        ~u_tb.dut.u_phy0.u_rx.u_deskew.g_slice[2].u_ram.u_macro.mem[slice_address][SLICE_BIT];
+      error_blocks_before = int'(rx_error_blocks);
+      rx_error_blocks_allowed += 2;
+      $display("UPSET cycle %0d: u_phy0 deskew word %0d, slice 2 bit %0d inverted", cycle, slice_address, SLICE_BIT);
+      repeat (400) @(posedge u_tb.clk);
+      if (int'(rx_error_blocks) - error_blocks_before != 2)
+        fail($sformatf("the upset deskew word gives %0d error blocks on cl_rx, 2 expected",
+                       int'(rx_error_blocks) - error_blocks_before));
+
+      // queue counts
+      #0.1;
+      if (u_tb.dut.u_phy0.u_rx.u_rxq.g_bank[0].count[QUEUE_CLIENT[0]] != 2'd0 ||
+          u_tb.dut.u_phy0.u_rx.u_rxq.g_bank[1].count[QUEUE_CLIENT[1]] != 2'd0)
+        fail("a receive queue count of PHY 0 is not 0 before its upset");
+      u_tb.dut.u_phy0.u_rx.u_rxq.g_bank[0].count[QUEUE_CLIENT[0]] = 2'd1;
+      u_tb.dut.u_phy0.u_rx.u_rxq.g_bank[1].count[QUEUE_CLIENT[1]] = 2'd1;
+      rx_order.reacquire = 1;
+      rx_reorder_ok = 1;
+      stored_reads = '{0, 0};
+      $display("UPSET cycle %0d: u_phy0 receive queue count of client %0d in bank 0 and of client %0d in bank 1 set to 1",
+               cycle, QUEUE_CLIENT[0], QUEUE_CLIENT[1]);
+      repeat (900) @(posedge u_tb.clk);
+      stored_count = int'(u_tb.dut.u_phy0.u_rx.u_rxq.g_bank[0].count[QUEUE_CLIENT[0]]);
+      $display("UPSET cycle %0d: %0d blocks read from bank 0 and %0d from bank 1; count of client %0d in bank 0 is %0d",
+               cycle, stored_reads[0], stored_reads[1], QUEUE_CLIENT[0], stored_count);
+      if (stored_reads[0] < 20 || stored_reads[1] < 20)
+        fail($sformatf("the stored path of PHY 0 was taken by %0d and %0d blocks, at least 20 in each bank expected",
+                       stored_reads[0], stored_reads[1]));
+      $display("UPSET COMPLETE: stored paths of the receive queue and the deskew FIFO");
+    end
+  end
+
+  // HELD COPY
+  // +upset=select +select_copy=K: copy K of PHY 0's receive page select is
+  // held at page B from reset until the first switch has loaded and adopted
+  // page B. Both voters must still give page A before the flip, so the load
+  // of the page B copies is taken and traffic runs on them.
+  initial begin
+    if (select_mode) begin
+      case (select_copy)
+        0: force u_tb.dut.u_phy0.pg_rx_sel_tmr[0] = 1'b1;
+        1: force u_tb.dut.u_phy0.pg_rx_sel_tmr[1] = 1'b1;
+        default: force u_tb.dut.u_phy0.pg_rx_sel_tmr[2] = 1'b1;
+      endcase
+      wait (latency_on);
+      case (select_copy)
+        0: release u_tb.dut.u_phy0.pg_rx_sel_tmr[0];
+        1: release u_tb.dut.u_phy0.pg_rx_sel_tmr[1];
+        default: release u_tb.dut.u_phy0.pg_rx_sel_tmr[2];
+      endcase
+      $display("UPSET cycle %0d: u_phy0.pg_rx_sel_tmr[%0d] released after being held at page B", cycle, select_copy);
+      $display("UPSET COMPLETE: receive page select copy %0d held", select_copy);
+    end
   end
 
 endmodule

@@ -15,6 +15,11 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 "$OUT/obj/Vflexe_seu_tb" +test=soak +soak_switches=3 +period_ns=0.888 > "$OUT/single.log" 2>&1 || true
 "$OUT/obj/Vflexe_seu_tb" +test=soak +soak_switches=1 +seu_double +period_ns=0.888 > "$OUT/double.log" 2>&1 || true
+"$OUT/obj/Vflexe_seu_tb" +test=soak +soak_switches=1 +upset=stored +period_ns=0.888 > "$OUT/stored.log" 2>&1 || true
+for copy in 0 1 2; do
+  "$OUT/obj/Vflexe_seu_tb" +test=soak +soak_switches=1 +upset=select +select_copy=$copy +period_ns=0.888 \
+    > "$OUT/select_$copy.log" 2>&1 || true
+done
 
 status=0
 if grep -q "^BENCH PASS" "$OUT/single.log" && grep -q "^SEU COMPLETE" "$OUT/single.log"; then
@@ -30,4 +35,13 @@ else
   echo "seu double upset: NOT caught, see $OUT/double.log"
   status=1
 fi
+for run in stored select_0 select_1 select_2; do
+  if grep -q "^BENCH PASS" "$OUT/$run.log" && grep -q "^UPSET COMPLETE" "$OUT/$run.log"; then
+    echo "upset $run: PASS, $(grep '^UPSET COMPLETE' "$OUT/$run.log" | cut -c17-)"
+  else
+    echo "upset $run: FAIL, see $OUT/$run.log"
+    grep -E "^ERROR|^UPSET" "$OUT/$run.log" | head -10
+    status=1
+  fi
+done
 exit $status
