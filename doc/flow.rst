@@ -500,6 +500,8 @@ Top power grid
 
 The top is fed from bumps on a 50 um pitch for each rail. Its own rows take their rails as the partition
 does, and M7 to M9 carry the current from the bumps to the rails and to the partitions' M6 supply pins.
+M8 and M9 carry no signals at the top, so they are filled as far as their rules allow (2 um at most, 1 um
+apart between wide straps).
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -525,29 +527,31 @@ does, and M7 to M9 carry the current from the bumps to the rails and to the part
      - VDD, VSS
      - two pairs in the strip, the rest in the band
    * - M7
-     - 0.544
-     - 10.8 a pair
+     - 1.6
+     - 5.4 a pair
      - VDD, VSS; VDD_SW, VSS over PHYs 2 and 3
      - whole core
    * - M8
-     - 1.6
-     - 25 a pair, VSS 4.0 um below VDD
+     - 2.0
+     - 6.25 a pair, VSS and VDD alternating every 3.125
      - VDD, VSS; VDD_SW, VSS over PHYs 2 and 3
-     - whole core; one pair in the strip
+     - whole core
    * - M9
      - 1.6
-     - 25 for each net
+     - two straps 1 um apart on every 25 um for each rail, and two more of VDD_SW over PHYs 2 and 3 and of
+       VDD west of them
      - VDD, VSS die edge to die edge; VDD_SW over PHYs 2 and 3
      - whole die
 
 - Over PHYs 0 and 1 a macro grid joins the partitions' M6 pins to the core's M7 straps.
 - Over PHYs 2 and 3 a macro grid of each partition replaces the core's M7 and M8 with VDD_SW and VSS
   straps on the same M8 rows, joined to the partition's M6 pins and to the M9 straps of both nets. Each
-  partition grid ends inside its partition, so ``pdn_flexe_shim.tcl`` carries the four VDD_SW rows and the
-  four VSS rows of PHY 2 across the channel to PHY 3, where a halo keeps the core grid out. VDD_SW is then
-  one mesh, and no VDD_SW metal lies outside PHYs 2 and 3 and the channel between them.
-- The M9 straps repeat every 25 um with VDD at 0, VSS at 12.5 and VDD_SW at 18.75 um. pdngen trims the
-  VDD_SW straps to the M8 rows that they join, so they stand over the partitions only.
+  partition grid ends inside its partition, so ``pdn_flexe_shim.tcl`` carries the VDD_SW and VSS rows of
+  PHY 2 across the channel to PHY 3, where a halo keeps the core grid out. VDD_SW is then one mesh, and no
+  VDD_SW metal lies outside PHYs 2 and 3 and the channel between them.
+- The M9 pattern repeats every 25 um with VDD at 0, VSS at 12.5 and VDD_SW at 18.75 um, each the first
+  of its pair. pdngen trims the VDD_SW straps to the M8 rows that they join, so they stand over the
+  partitions only.
 - M6 to M7 vias use a cut pitch of 0.34 by 0.08 um, because pdngen's own arrays stand 34 nm apart and the
   design rules want 45. M8 to M9 vias use 0.114 um.
 - The platform gives M8 and M9 no resistance, which the grid check needs, so the script sets 8.4e-3 and
@@ -579,7 +583,61 @@ different rails stand at least 18.75 um apart. ``bumps.toml`` lists them as sign
      - 247.44 to 447.44
      - 43.15, 93.15
 
-``check_power_grid`` finds all three nets connected. Static IR drop has not been analysed yet.
+Drop budget
+~~~~~~~~~~~
+
+The requirement allows 3% of static drop at 1.25 times the workload's power, so 2.4% at the workload,
+shared as 0.6% inside a partition and 1.8% at the top. At 0.70 V the top's share is 12.6 mV. Each
+partition draws 88.9 mW in its own sign-off run, about 127 mA. VDD_SW carries PHYs 2 and 3 (254 mA) from
+10 bumps, about 25 mA a bump, VDD carries PHYs 0 and 1 and the top's cells (about 283 mA) from 27 bumps,
+and VSS carries everything (about 540 mA) from 36 bumps. M7 to M9 have 0.401 ohm a square (the kit gives
+M8 and M9 no value, and sign-off takes M7's), and a V6 or V7 cut 8.2 ohm.
+
+The first grid (shim-route-2) dropped 24.5% on VDD_SW in shim-signoff-1. Counting its cuts over each
+partition gives 1,080 to 1,200 V6 cuts for each net, 5,880 to 6,470 V7 cuts and 3,136 V8 cuts, so if every
+cut carried its share the joints would cost about 1 mV. Two things did not:
+
+- Sign-off's analysis joins each supply pin shape of a hardened block at one node at the block's centre
+  (its current report has one M6 node on each strap at the partition's centre x, and 6 to 11 mA leave it
+  towards the nearest M7 crossing). A partition's whole current therefore enters its straps at their
+  middles and runs along 0.288 um of M6, 1.3 ohm/um, to the M7 straps.
+- M8 and M9 straps of 1.6 um on a 25 um pitch for each net cover 6.4% of each layer per net, about
+  6 ohm a square for a net's mesh in each direction. Across the VDD_SW mesh the average drop was 111 mV.
+
+We worked the grid out in trial analyses of shim-route-2's floorplan, VDD_SW only, with PHYs 2 and 3 at
+88.9 mW each. The same trial runs with the partition abstract's straps split into pins of about 10.8 um
+(``flow/split_supply_pins.py``), so that the current enters along the straps as it does in the partition.
+
+.. list-table:: Grid trials, VDD_SW drop
+   :header-rows: 1
+
+   * - Grid
+     - Centre node
+     - Split pins
+   * - shim-route-2's grid, partition straps on 5.4 um
+     - 22.2%
+     -
+   * - M8 2 um alternating every 3.125 um, two M9 straps, M7 on 5.4 um, partition straps on 2.7 um
+     - 3.23%
+     - 3.23%
+   * - the same with the partition grids' M8 rows starting at the partition's edge
+     -
+     - 2.25%
+   * - and two more VDD_SW M9 straps in the gap
+     -
+     - 2.04%
+   * - and M7 of 1.088 um
+     -
+     - 1.87%
+   * - and M7 of 1.6 um (the grid above)
+     - 2.55%
+     - 1.68%
+
+The partition grids' M8 rows had started on the 25 um pitch of the old pairs, which left the lowest
+18 um of each partition without a VDD_SW row. With the grid above, the worst point lies at the south edge
+of PHY 2, 30 um from the nearest bump row, which is as far as a partition's edge can be from the two rows
+of a 50 um lattice over a 109 um partition. ``make ir-top`` repeats the split-pin analysis on the final
+layout with sign-off's power (see the verification notes).
 
 Power intent
 ------------

@@ -79,9 +79,11 @@ dict for {net shift} $shifts {
 
 # CORE GRID
 # M1 and M2 rails follow the top's rows. M5 and M6 straps pick them up as in the partition, and M7 straps
-# carry them to the M8 and M9 mesh. M8 runs in pairs, VSS 2.4 um below VDD, so that one pair lies in the
-# south strip. M9 carries all three rails and reaches the die edge, except VDD_SW, which stands only over
-# PHYs 2 and 3 and which pdngen trims to the M8 straps that it joins there.
+# carry them to the M8 and M9 mesh. M8 and M9 carry no signals, so they are filled as far as their rules
+# allow: M8 alternates VSS and VDD straps of the 2 um maximum width every 3.125 um, and M9 gives each rail
+# two 1.6 um straps 1 um apart on every 25 um, the first under its bumps. M9 reaches the die edge, except
+# VDD_SW, which stands only over PHYs 2 and 3 and which pdngen trims to the M8 straps that it joins there.
+# The drop budget is worked out in the flow notes.
 set strap_pitch 25.0
 set m8_first [expr {$core_y + 2.04}]
 set m9_vss [expr {$first_x - $core_x - $strap_pitch + 12.5}]
@@ -107,13 +109,25 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
   -number_of_straps $strip_pairs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $band_offset -nets {VDD VSS} \
   -number_of_straps $band_pairs
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch $strap_pitch -offset [expr {$m8_first - $core_y}] \
+add_pdn_stripe -grid core -layer M7 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset [expr {$m8_first - $core_y}] \
   -nets {VSS VDD}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch $strap_pitch -offset $m9_vss -nets {VSS VDD} \
-  -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $strap_pitch -offset [expr {$m9_switched - $core_x}] \
-  -number_of_straps $m9_switched_count -nets {VDD_SW}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset [expr {$m9_vss - 0.8}] \
+  -nets {VSS VSS} -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset [expr {$m9_vss + 11.7}] \
+  -nets {VDD VDD} -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset [expr {$m9_switched - $core_x - 0.8}] \
+  -number_of_straps [expr {2 * $m9_switched_count}] -nets {VDD_SW VDD_SW}
+
+# The partitions' current must travel up to 30 um north or south from a bump row, so the gap between the
+# VDD and VSS straps takes two more straps of the partitions' rail: VDD_SW over PHYs 2 and 3, VDD west of
+# them.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset [expr {$m9_switched - $core_x - 13.35}] \
+  -number_of_straps [expr {2 * $m9_switched_count}] -nets {VDD_SW VDD_SW}
+set m9_extra [expr {fmod($m9_vss + 17.9, $strap_pitch)}]
+set m9_extra_count [expr {int(floor(($sw_left - 3.2 - $core_x - $m9_extra) / $strap_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $m9_extra \
+  -number_of_straps [expr {2 * $m9_extra_count}] -nets {VDD VDD}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -133,12 +147,12 @@ add_pdn_connect -grid always_on_partitions -layers {M6 M7} -cut_pitch {0.34 0.08
 foreach name $switched box $switched_boxes next [lrange $switched_boxes 1 end] {
   set channel [expr {$next eq "" ? 0.0 : [lindex $next 0] - [lindex $box 2]}]
   set inst_y [lindex $box 1]
-  set m8_offset [expr {$m8_first - $inst_y + ceil(($inst_y - $m8_first) / $strap_pitch) * $strap_pitch}]
+  set m8_offset [expr {$m8_first - $inst_y + ceil(($inst_y - $m8_first) / 6.25) * 6.25}]
   define_pdn_grid -name switched_$name -macro -instances $name -voltage_domains CORE -grid_over_boundary \
     -halo [list 0 0 $channel 0]
-  add_pdn_stripe -grid switched_$name -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -nets {VDD_SW VSS} \
-    -number_of_straps [expr {(int(floor(([lindex $box 2] - [lindex $box 0] - 1.0 - 0.272) / 5.4)) + 1) / 2}]
-  add_pdn_stripe -grid switched_$name -layer M8 -width 1.6 -spacing 2.4 -pitch $strap_pitch -offset $m8_offset \
+  add_pdn_stripe -grid switched_$name -layer M7 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0 -nets {VDD_SW VSS} \
+    -number_of_straps [expr {(int(floor(([lindex $box 2] - [lindex $box 0] - 1.0 - 0.8) / 2.7)) + 1) / 2}]
+  add_pdn_stripe -grid switched_$name -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset $m8_offset \
     -nets {VSS VDD_SW}
   add_pdn_connect -grid switched_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid switched_$name -layers {M7 M8}

@@ -2,7 +2,7 @@
 # The targets that sign-off does not measure, on each level's final database: threshold mix, the
 # partition's utilization and the top's floorplan. The layout facts are dumped afresh on every run, and a
 # database that is not there fails the check.
-.PHONY: check-targets check-targets-bad ir-maps
+.PHONY: check-targets check-targets-bad ir-maps ir-top ir-top-bad
 
 TARGETS_DIR ?= build/targets
 PHY_TARGETS_ODB ?= $(BUILD)/flexe_phy/final.odb
@@ -48,3 +48,36 @@ ir-maps: $(PHY_TARGETS_JSON) $(SHIM_TARGETS_JSON)
 		$(IR_MAPS_DIR)/ir_flexe_shim_VDD.png --supply $(IR_SUPPLY_V)
 	$(KLAYOUT_PYTHON) flow/ir_map.py $(IR_SHIM_DIR)/VDD_SW.voltage.csv $(SHIM_TARGETS_JSON) \
 		$(IR_MAPS_DIR)/ir_flexe_shim_VDD_SW.png --supply $(IR_SUPPLY_V)
+
+# TOP DROP WITH THE PARTITIONS' CURRENT ALONG THEIR STRAPS
+# Sign-off's analysis joins a hardened block's supply pins at one node at the block's centre, so a
+# partition's whole current enters its straps there. This check splits each partition strap into pins of
+# about 10.8 um, among which the analysis shares the partition's current, and reads the drop at every instance
+# pin against the top's share of the budget. It reads the final DEF, the sign-off power report of the top
+# and the partition's own sign-off power, so it runs after both sign-off runs.
+IR_TOP_DIR ?= build/ir-top
+IR_TOP_POWER ?= build/signoff/flexe_shim/power/instances.tsv
+IR_PHY_REPORT ?= build/signoff/flexe_phy/report.json
+IR_TOP_LIMIT_PCT ?= 1.8
+IR_SCALE ?= 1.0
+
+# $(call ir_top,OUT,POWER_SCALE)
+define ir_top
+@mkdir -p $(1)
+@test -f $(IR_TOP_POWER) || { echo "FAIL ir-top: no power report $(IR_TOP_POWER)"; exit 1; }
+$(PYTHON) flow/split_supply_pins.py $(BUILD)/flexe_phy/flexe_phy.lef $(1)/flexe_phy_split.lef
+PARTITION_MW=$$($(PYTHON) -c "import json; print(json.load(open('$(IR_PHY_REPORT)'))['figures']['power_mw'] * $(2))") \
+	BLOCK_LEF=$(1)/flexe_phy_split.lef DEF=$(BUILD)/flexe_shim/final.def MACROS="$(flexe_shim_MACROS)" \
+	TOP_POWER=$(IR_TOP_POWER) LIMIT_PCT=$(IR_TOP_LIMIT_PCT) OUT=$(1) $(OPENROAD) flow/ir_top.tcl > $(1)/ir_top.log 2>&1; \
+	status=$$?; cat $(1)/summary.txt 2>/dev/null || tail -5 $(1)/ir_top.log; exit $$status
+endef
+
+ir-top:
+	$(call ir_top,$(IR_TOP_DIR),$(IR_SCALE))
+
+# Three times the partitions' power must fail on its drop, not on a crash.
+ir-top-bad:
+	@if $(MAKE) --no-print-directory ir-top IR_TOP_DIR=$(IR_TOP_DIR)/bad IR_SCALE=3 >/dev/null 2>&1; then \
+		echo "FAIL ir-top-bad: the check passed at three times the partitions' power"; exit 1; fi
+	@grep -q "^FAIL VDD_SW" $(IR_TOP_DIR)/bad/summary.txt || { echo "FAIL ir-top-bad: no drop judged"; exit 1; }
+	@echo "PASS ir-top-bad: the check fails at three times the partitions' power"
