@@ -92,6 +92,43 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+# SLEW
+# A long net whose slew the global route's parasitics put under the limit can pass it once routed
+# (phy-signoff-4: 11 pins at SS behind weak gates driving 68 um). Each such net's driver goes to SLVT, the
+# strongest flavour of the same footprint, unless that would cost hold.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner ss
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_pins [slew_violators]
+foreach name $slew_pins {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set faster [flavour $master SL]
+    if {$faster eq $master || [string match *ICG* $master]} {
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+    sta::find_requireds
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend swaps [[sta::sta_to_db_inst $inst] getName] $faster
+  }
+}
+puts "eco: [llength $slew_pins] pins over the slew limit at SS before the swaps, [llength [slew_violators]] after"
+
 puts "eco: [expr {[llength $swaps] / 2}] cells swapped"
 report_stage "threshold swaps"
 report_paths $results/eco.timing.txt
