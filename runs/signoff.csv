@@ -9,7 +9,7 @@ flexe_phy,excepted_endpoints,0
 flexe_phy,exceptions,4
 flexe_phy,hold_slack_ns,0.003769
 flexe_phy,period_ns,0.888
-flexe_phy,power_mw,89.052
+flexe_phy,power_mw,89.0537
 flexe_phy,setup_slack_ns,0.012107
 flexe_phy,synth_cells,22092
 flexe_phy,timed_endpoints,22802
