@@ -71,6 +71,7 @@ module grp_align
   logic [PHYS-1:0]    waiting;
   logic               hold;
   logic               join_open;
+  logic [PHYS-1:0]    waiting_q;              // waiting a cycle late, for the hold
 
   // TRANSMIT STATE
   logic            ready_q;
@@ -133,10 +134,14 @@ module grp_align
   // WAIT_BUDGET cycles of blocks, the FIFO less its 16-word margin. A joiner
   // that is still missing then is not waited for again until it loses lock
   // or leaves. A held read is dropped only where it is registered and at
-  // the flip, which keeps the wait off the page-flip path.
+  // the flip, which keeps the wait off the page-flip path. The hold reads the
+  // joiners' state a cycle late: the clamped status of PHYs 2 and 3 comes
+  // from the far end of the band, and through the wait into the flip it
+  // missed setup by 161 ps at global route (shim-route-3). A wait therefore
+  // ends a cycle after the joiner's marked head shows, which it holds.
   assign waiting = active & ~members_q & rx_lock & ~refused_q
                  & ~(rx_avail & rx_mark & ~(odd ^ {PHYS{odd[0]}}));
-  assign hold = can_read & marks_all & drained_q & (|waiting) & (wait_count_q < room_q);
+  assign hold = can_read & marks_all & drained_q & (|waiting_q) & (wait_count_q < room_q);
 
   // MEMBER OFFSETS
   // Each non-member's offset follows what it would be if it started or
@@ -175,6 +180,7 @@ module grp_align
       wait_count_q <= '0;
       drained_q <= 1'b0;
       refused_q <= '0;
+      waiting_q <= '0;
       latest_q <= '0;
       earliest_q <= '0;
       room_q <= '0;
@@ -204,6 +210,7 @@ module grp_align
       c_mismatch <= marked_read & announce_clash & ~hold;
 
       // wait
+      waiting_q <= waiting;
       if (hold) begin
         wait_count_q <= wait_count_q + 9'd1;
       end else begin
