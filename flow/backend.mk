@@ -60,12 +60,21 @@ $(BUILD)/%/final.odb: $(BUILD)/%/eco.odb $$($$*_SDC) $$(backend_libs) flow/finis
 # STREAM
 # The kit's stream script merges the cells' layouts into the DEF. The technology file lists every LEF
 # relative to the DEF's folder, as the script expects. The memories have no layout in the kit and stay
-# empty cells; the partition's own stream goes into the top's.
+# empty cells; the partition's own stream goes into the top's. Sign-off draws a level's own memories from
+# their LEF pins, but nothing inside the partition's cell at the top, so the partition's top cell also
+# carries its memories' M4 supply bars, on which the via pads of its memory grid land (2,080 M4.W.3
+# markers in shim-signoff-1 without them). Drawn inside the memory cells, they broke M4 spacing to the
+# pins that sign-off draws there.
 kit = $(FLOW_HOME)/platforms/asap7
 kit_lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 kit_gds = $(foreach vt,L R SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-flexe_phy_GDS =
+flexe_phy_GDS = $(BUILD)/flexe_phy/memory_bars.gds
 flexe_shim_GDS = $(BUILD)/flexe_phy/final.gds
+
+$(BUILD)/%/memory_bars.gds: $(BUILD)/%/final.def $(kit)/KLayout/asap7.lyt flow/memory_bars.py \
+		$(foreach macro,$(KIT_MACROS),$(kit)/lef/$(macro).lef) FORCE
+	$(call stage,memory_bars,,$(KLAYOUT_PYTHON) flow/memory_bars.py --tech $(kit)/KLayout/asap7.lyt --def $< \
+		--design $* --output $@ $(filter %.lef,$^))
 
 $(BUILD)/%/klayout.lyt: $(kit)/KLayout/asap7.lyt $$($$*_BLOCK_LEFS) FORCE
 	$(call stage,klayout,,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
