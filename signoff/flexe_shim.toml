@@ -3,12 +3,12 @@ design = "design.json"
 patience = 4
 
 [vars]
-phy_views = "build/flow/flexe_phy"
+build = "build/flow"
 
 [files]
-synth = "build/flow/flexe_shim/synth.v"
-odb = "build/flow/flexe_shim/final.odb"
-gds = "build/flow/flexe_shim/final.gds"
+synth = "$build/flexe_shim/synth.v"
+odb = "$build/flexe_shim/final.odb"
+gds = "$build/flexe_shim/final.gds"
 
 [[mode]]
 name = "func"
@@ -48,9 +48,9 @@ sources.VDD_SW = [["M9", 247.44, 43.15], ["M9", 247.44, 93.15], ["M9", 297.44, 4
 
 [[macro]]
 name = "flexe_phy"
-lef = "$phy_views/flexe_phy.lef"
-gds = "build/flow/flexe_phy/final.gds"
-lib = { SS = "$phy_views/flexe_phy_ss.lib", TT = "$phy_views/flexe_phy_tt.lib", FF = "$phy_views/flexe_phy_ff.lib" }
+lef = "$build/flexe_phy/flexe_phy.lef"
+gds = "$build/flexe_phy/final.gds"
+lib = { SS = "$build/flexe_phy/flexe_phy_ss.lib", TT = "$build/flexe_phy/flexe_phy_tt.lib", FF = "$build/flexe_phy/flexe_phy_ff.lib" }
 
 [[timing.port]]
 name = "scan_*"
