@@ -75,3 +75,7 @@ in the global route's repair and a new detailed route, which this run did not ta
 phy-signoff-5 (commit c98587f, whole, ``--record``) passed 26 checks. Hold at FF is thin at +3.8 ps;
 flat timing at the top takes a few ps more off it (the flow notes). Not run on this layout yet: the own
 checks (scan flush, four-state reset, domain-off, targets, clock check).
+
+The memories' M4 supply bars were then added to the partition's own cell in the stream (commit 25a3906),
+for the top's DRC. phy-signoff-6 (commit 25a3906, whole, ``--record``) on that GDS gave the same verdict
+as phy-signoff-5: SIGNOFF OPEN, 26 checks passed, drc and lvs among them, open electrical and mutants.
