@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 build = "build/flow"
+phy_views = "build/flow/flexe_phy"
 
 [files]
 synth = "$build/flexe_shim/synth.v"
@@ -48,9 +49,9 @@ sources.VDD_SW = [["M9", 247.44, 43.15], ["M9", 247.44, 93.15], ["M9", 297.44, 4
 
 [[macro]]
 name = "flexe_phy"
-lef = "$build/flexe_phy/flexe_phy.lef"
+lef = "$phy_views/flexe_phy.lef"
 gds = "$build/flexe_phy/final.gds"
-lib = { SS = "$build/flexe_phy/flexe_phy_ss.lib", TT = "$build/flexe_phy/flexe_phy_tt.lib", FF = "$build/flexe_phy/flexe_phy_ff.lib" }
+lib = { SS = "$phy_views/flexe_phy_ss.lib", TT = "$phy_views/flexe_phy_tt.lib", FF = "$phy_views/flexe_phy_ff.lib" }
 
 [[timing.port]]
 name = "scan_*"
