@@ -16,17 +16,19 @@ south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
 
-**Status: not signed off. RTL frozen (see below).** Both levels are routed to
-GDS from one `make`. The partition's whole sign-off run (phy-signoff-3) is
-SIGNOFF OPEN, with two items open: static IR drop and mutants. The top's first
-whole run (shim-signoff-1) fails on hold, setup, clock skew and slew and on
-the other items listed in `signoff/pending`, each with its figure.
+**Status: not signed off.** Both levels are routed to GDS from one `make`.
+The partition's last whole sign-off run (phy-signoff-6, commit 25a3906) is
+SIGNOFF OPEN, with two items open: mutants (24 of 30 against 26, the survivors
+reachable only by upsets, which the SEU script injects) and one pin 10 ps over
+the slew limit. The top's last whole run (shim-signoff-1) fails on hold, setup,
+clock skew and slew and on the other items listed in `signoff/pending`, each
+with its figure; its power grid has since been rebuilt (see the flow notes).
 
-**RTL freeze.** The RTL is frozen as it stands at commit d8fe92e, its last change. That change
-(packed register arrays in the receive queue and the transmit pipe, so that
-the rtl check pairs every register) came from phy-signoff-1. After the freeze
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+**RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit. Two top-level changes followed, both in `grp_align.sv`: the join wait
+for review item I5 (cf61e3c) and a register stage in front of its hold, from
+a setup miss at global route (f341838). The partition's RTL is unchanged.
 
 ## Targets and results
 
@@ -35,24 +37,24 @@ in its commit.
 | Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-3, 3f7ed60 |
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
 | Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,906 synthesized | phy-signoff-3, shim-place-1 |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +1.9 ps (sign-off, extracted) | phy-signoff-3, 3f7ed60 |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.1 ps at SS, +55.1 ps at TT (sign-off, extracted) | phy-signoff-6, 25a3906 |
 | Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -33.7 ps (7 endpoints) | shim-signoff-1, 2fd086a |
-| Hold at SS and FF | 0 ps | partition +6.1 ps; top -64.4 ps (SS), -61.4 ps (FF) | phy-signoff-3, shim-signoff-1 |
+| Hold at SS, TT and FF | 0 ps | partition +27.7, +11.8, +3.8 ps; top -64.4 ps (SS), -61.4 ps (FF) in shim-signoff-1 | phy-signoff-6, shim-signoff-1 |
 | Clock pin slew at TT | at most 60 ps | partition 43.3 ps; top 92.8 ps (4 pins over) | `make clock-check` (partition), shim-signoff-1 |
 | SLVT share, each level | at most 25% | partition 0.33%, top 2.85% | `make check-targets` on phy-route-3 and shim-route-2 |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-2 |
-| Static IR drop | 0.6% partition, 1.8% top | partition 0.726% (open); top 21.7% VDD, 24.5% VDD_SW (fails); maps in `doc/images/ir_*.png` | phy-signoff-3, shim-signoff-1, `make ir-maps` |
+| Static IR drop | 0.6% partition, 1.8% top | partition 0.535% (3.74 mV); top 21.7% VDD, 24.5% VDD_SW in shim-signoff-1 on the old grid, whose M8 and M9 are since filled (trial analyses in the flow notes, Drop budget) | phy-signoff-6, shim-signoff-1 |
 | Routing markers | none | partition 0, top 0 | phy-route-3, shim-route-2 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18; partition 24 of 30 (open) | shim-signoff-1, phy-signoff-3 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-1); partition 24 of 30 and 15 of 20 (open, `runs/mutants_2.rst`) | shim-signoff-1, phy-signoff-6 |
 | Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
 | Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush`, 2fd086a |
 | No unknown control output after reset | none | none at either level | `make reset-x` |
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown, 24,536 blocks, 0 mismatches) | `make domain-off`, 2fd086a |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | SS func setup -33.7 ps, hold -64.4 ps; FF hold -61.4 ps | `make flat-timing`, 2fd086a |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (ir, mutants); top FAIL | phy-signoff-3, shim-signoff-1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants, one slew pin); top FAIL | phy-signoff-6, shim-signoff-1 |
 
 ## Building and testing
 
