@@ -424,7 +424,15 @@ the south edge, PHY 0 at the west, with the band of top logic north of them.
    * - die
      - 457.38 x 186.30 um
 
-The band is set by routing, not by the cells, which fill only 10% of it: it leaves 20 um of rows above the calendar memories for the crossbar's east-west wires. A place_macro of a
+The band is set by routing, not by the cells, which fill only 10% of it: it leaves 20 um of rows above the calendar memories for the crossbar's east-west wires. On shim-route-2's global route the band
+used 15.7% of its M2 tracks, 12.3% of M3, 18.1% of M4, 6.7% of M5, 14.1% of M6 and 0.6% of M7. The
+busiest vertical line (x about 119 um) is crossed by about 1,080 routes against 3,973 tracks (27%), and
+over the memories, at x 222 to 235 um, M2 and M4 keep only the 19.5 um above them: 49% and 57% of their
+raw tracks there carry wires, about 80% once the router has derated them. So the memories' 42 um of height
+and the crossbar's wires across them size the band. The cells stand mostly at the PHY 0/1 and PHY 2/3
+junctions (23% and 21% of the rows in 50 um columns) and fill 1 to 3% of the rows west of x 102 um and
+east of x 352 um. Moving the memories to the empty east end might let the band shrink to about 46 um;
+that is not needed for closure and was not tried. A place_macro of a
 partition snaps it to the M5 pin tracks, so all three channels come out at 5.40 um. PHY 0 stands against
 the west core edge, and PHY 3 ends 0.54 um short of the east one, so every channel is well under the
 10 um allowed. Rows narrower than two channels (10.8 um) are removed after the keep-outs are cut: a channel
