@@ -89,6 +89,56 @@ did not measure it.
      - 0 markers
      - 4,068 + 2,623 macros
      - ``signoff_2.rst``
+   * - phy-route-4
+     - 4bb7886
+     - final database, GDS and views, rebuilt from the grid
+     - +9.7
+     - 0
+     - +27.7 (SS), +3.8 (FF)
+     - 0
+     - 0 markers
+     - 4,080 + 2,623 macros
+     - ``phy_route_4.rst``
+   * - phy-signoff-4
+     - 4bb7886
+     - whole ``signoff run`` of the partition: SIGNOFF FAIL (11 slew pins)
+     - +12.1
+     - 0
+     - +3.8 (FF)
+     - --
+     - --
+     - 4,080 + 2,623 macros
+     - ``phy_route_4.rst``
+   * - phy-signoff-5
+     - c98587f
+     - whole ``signoff run`` after the slew ECO: SIGNOFF OPEN (mutants, one slew pin)
+     - +12.1
+     - 0
+     - +3.8 (FF)
+     - --
+     - --
+     - 4,080 + 2,623 macros
+     - ``phy_route_4.rst``
+   * - phy-signoff-6
+     - 25a3906
+     - whole ``signoff run`` on the stream with memory supply bars: SIGNOFF OPEN
+     - +12.1
+     - 0
+     - +3.8 (FF)
+     - --
+     - --
+     - 4,080 + 2,623 macros
+     - ``phy_route_4.rst``, ``signoff/pending``
+   * - shim-route-3
+     - f0fde06
+     - global route on phy-route-4's views; detailed route stopped at 30 markers
+     - -161.4 (global route)
+     - -18,473
+     - +6.1 (SS), -1.5 (FF)
+     - 0
+     - --
+     - --
+     - ``shim_route_3.rst``
    * - shim-route-2
      - 2fd086a
      - final database and GDS on phy-route-3's views
