@@ -1,5 +1,5 @@
-shim-route-3: the top on the filled grid, stopped in detailed routing
-======================================================================
+shim-route-3: the top on the filled grid
+========================================
 
 The top was built from synthesis on the views of phy-route-4 (commit f0fde06 for the grid, with the I5
 join wait of cf61e3c in ``grp_align.sv``, eight threads). What changed against shim-route-2:
@@ -28,7 +28,46 @@ register (f341838), so that path loses the wait's logic; the tree is being redes
 tree script.
 
 Detailed routing converged slowly: 9,180, 1,821 and 1,227 markers after its first three passes, 39 after
-about 100 minutes and 30 after two and a quarter hours, still in the seventh optimization pass (mostly end-of-line keep-out on
-M2 and metal spacing on M3 and M4, in the band). shim-route-2 routed in 36 minutes. The run was left
-running when the session's work was landed and was not signed off; the grid's drop has not been measured
-on a routed layout.
+about 100 minutes, and 25 when it stopped at its twentieth pass after 2 h 18 min (shim-route-2 routed in
+36 minutes). The markers left are 24 rect-only shapes on M4 and M5 and one M4 spacing. The ECO then
+swapped 306 cells for setup and hold. Its slew swaps left all 104 pins over the limit: each swap is
+undone when the design's worst hold is below the ECO's margin afterwards, and here it already was
+(-11.6 ps at FF), so every swap was undone. The check should judge the swapped cell's own paths.
+
+.. code-block:: text
+
+   timing: routed, setup WNS -108.7 ps and TNS -3025.3 ps at SS, hold WNS -4.3 ps at SS and -18.0 ps at FF
+   clock: routed at SS, 3248 registers, insertion 475.1 to 677.1 ps (mean 529.2), skew 201.9 ps, memories 319.5 to 550.0 ps
+   eco: 306 cells swapped
+   timing: final, setup WNS -77.8 ps and TNS -659.2 ps at SS, hold WNS -4.3 ps at SS and -11.6 ps at FF
+
+The layout was not signed off whole. A sign-off run of power, ir, routing, slack and clocks alone
+(shim-route-3-checks) measured the new grid; its figures are below.
+
+.. list-table:: shim-route-3-checks (power, ir, routing, slack and clocks only)
+   :header-rows: 1
+
+   * - Check
+     - shim-signoff-1 (shim-route-2)
+     - shim-route-3-checks
+   * - setup at SS
+     - -33.7 ps
+     - -77.8 ps (16 endpoints; iso_enable_reg to cal_switch's handshake copies)
+   * - hold at SS / FF
+     - -64.4 / -61.4 ps
+     - -5.8 / -11.6 ps (4 and 58 endpoints)
+   * - port register skew at SS
+     - 73.8 ps
+     - 54.0 ps (272 of 1,146 over 44.4 ps)
+   * - clock pin slew at TT
+     - 92.8 ps
+     - within 60 ps
+   * - routing
+     - 0 markers
+     - 25 markers, all on clock nets (rect-only on M4 and M5 and one M4 spacing)
+   * - ir
+     - 24.5% VDD_SW, 21.7% VDD, 19.3% VSS
+     - not measured: this partial run gave the partitions no power (0.0 W on VDD_SW; 24.1 mW for the
+       whole top), because a hardened block's power comes from its own run only in a whole run
+
+The drop of the top with the partitions' power on this layout comes from ``make ir-top`` (below).

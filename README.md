@@ -11,7 +11,7 @@ isolation of PHYs 2 and 3 on their switched rail VDD_SW).
 
 ![Routed top flexe_shim](doc/images/flexe_shim_final.png)
 
-*The routed top (run shim-route-2): the four partitions in a row along the
+*The routed top (run shim-route-3, on the filled M7 to M9 grid): the four partitions in a row along the
 south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
@@ -22,7 +22,10 @@ SIGNOFF OPEN, with two items open: mutants (24 of 30 against 26, the survivors
 reachable only by upsets, which the SEU script injects) and one pin 10 ps over
 the slew limit. The top's last whole run (shim-signoff-1) fails on hold, setup,
 clock skew and slew and on the other items listed in `signoff/pending`, each
-with its figure; its power grid has since been rebuilt (see the flow notes).
+with its figure. Its grid has since been rebuilt (see the flow notes), and
+the layout routed on it, shim-route-3, was checked in part (shim-route-3-checks:
+setup -77.8 ps, hold -11.6 ps at FF, port skew 54.0 ps, 25 router markers on
+clock nets; `runs/shim_route_3.rst`).
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
