@@ -71,3 +71,8 @@ The layout was not signed off whole. A sign-off run of power, ir, routing, slack
        whole top), because a hardened block's power comes from its own run only in a whole run
 
 The drop of the top with the partitions' power on this layout comes from ``make ir-top`` (below).
+
+``make ir-top`` on this layout (split partition supply pins, the partitions at phy-signoff-6's 89.05 mW,
+the top's cells from shim-route-3-checks' power report) read 12.97 mV (1.85%) on VDD at the south edge of
+PHY 0 and 13.10 mV (1.87%) on VDD_SW at the south edge of PHY 2, against 1.8%; the same check read 26.35%
+on VDD_SW for shim-route-2. The VSS figure had not been read when the session's work was landed.
