@@ -668,13 +668,6 @@ from our own checks and are not in that list.
      - The paths run from the top's configuration registers into the
        partitions, where a ``BUFx3`` drives 77 fF across all four
        partitions. The partitions' timing models pass these paths.
-   * - ``flexe_shim``
-     - mode change
-     - run ``cal_unpowered_late`` fails (Verification, section Mode changes
-       with VDD_SW)
-     - A calendar switch that waits for CA when ``MODE_200G`` = 1 is written
-       still ends on the new page, which gives a slot to the isolated PHY 2.
-       The RTL is frozen, and the run stays in as a listed miss.
 
 Flat timing has run on shim-route-4. The scan flush and the domain-off
 simulation last ran on the layouts of commit 2fd086a.

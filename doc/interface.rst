@@ -389,6 +389,15 @@ the new page. A request is refused, setting ``EVENTS.REFUSED`` with a cause in
      - an active PHY has no multiframe lock
    * - 6
      - a partition did not answer while its copies were loaded
+   * - 7
+     - the set of active PHYs changed (``CTRL.MODE_200G`` written) while the
+       switch was checking, loading or waiting for CA
+
+Cause 7 ends a switch that is already under way, since its check and its
+load covered only the partitions that were active at the time. A page checked
+in 400G is therefore never taken once PHYs 2 and 3 are isolated, and a PHY
+that joins during a switch never runs on copies that were not loaded. Once
+``pg_tx_sel`` has changed, a mode change no longer ends the switch.
 
 When several causes hold, the first one found is reported:
 the controller reads the partitions' multiframe lock (cause 5) before it

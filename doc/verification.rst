@@ -250,8 +250,8 @@ reset check.
      - ``powered``: PHYs 2 and 3 left powered, caught by the refusal check
    * - ``cal_unpowered_late``
      - a switch to a page with a PHY 2 slot, checked in 400G and waiting for CA, when MODE_200G 1 is written
-     - the pages in use do not move to that page
-     - none, since the run fails as it stands
+     - REFUSED with CAUSE 7, and the pages in use do not move to that page
+     - none
 
 .. list-table:: Results
    :header-rows: 1
@@ -273,17 +273,19 @@ reset check.
      - pass, 6 s
      - not replayed
    * - ``cal_unpowered_late``
-     - 16,930
-     - fail
+     - 16,268
+     - pass, 2 s
      - not replayed
 
-``cal_unpowered_late`` is a listed miss. The switch ends with DONE on the new
-page, so the page in use gives a slot to the isolated PHY 2, which the
-requirements forbid. The interface refuses such a page only when it is
-requested, and it gives no outcome for entering 200G later in a switch. It
-also does not say whether MODE_200G may be written 1 while the page in use
-gives slots to PHYs 2 and 3, or what STATUS bits 11:10 read for isolated
-PHYs. The bench checks only that those bits stay steady.
+These figures are from ``make mode-change`` on the RTL with cause 7. Before
+that change ``cal_unpowered_late`` failed (16,930 cycles): the switch ended
+with DONE on the new page, so the page in use gave a slot to the isolated
+PHY 2, which the requirements forbid. The controller now ends a switch with
+cause 7 when the set of active PHYs changes before ``pg_tx_sel`` moves (the
+interface, section Calendar switch). The interface still does not say
+whether MODE_200G may be written 1 while the page in use gives slots to
+PHYs 2 and 3, or what STATUS bits 11:10 read for isolated PHYs. The bench
+checks only that those bits stay steady.
 
 Mutation check
 --------------

@@ -44,6 +44,7 @@ package flexe_tb_pkg;
   localparam int CAUSE_ISOLATED = 2;
   localparam int CAUSE_NO_MF_LOCK = 5;
   localparam int CAUSE_TIMEOUT = 6;
+  localparam int CAUSE_MODE = 7;
 
   function automatic logic [11:0] phy_reg(int phy, logic [7:0] offset);
     return 12'h100 + 12'(phy) * 12'h100 + {4'h0, offset};

@@ -1303,9 +1303,9 @@ package flexe_tb_run_pkg;
       check_clients_served();
       expect_clean_counters();
 
-      // Enter 200G while the controller loads the copies of PHY 2, which
-      // then cannot answer. Clients on PHYs 2 and 3 stop, so order is no
-      // longer followed.
+      // Enter 200G while the controller loads the copies of PHY 2. The set
+      // of active PHYs changes, so the switch ends refused with cause 7.
+      // Clients on PHYs 2 and 3 stop, so order is no longer followed.
       write_page(1, 0, "c16mix_b");
       write_page(0, 0, "c16mix_b");
       open_loss();
@@ -1319,11 +1319,10 @@ package flexe_tb_run_pkg;
       wait_events(32'h7, events, 12);
       apb_read(REG_STATUS, status);
       if (events[EV_REFUSED] && !events[EV_DONE]) begin
-        if (int'(status[7:5]) != CAUSE_TIMEOUT)
-          fail($sformatf("switch cut by entering 200G: STATUS.CAUSE %0d, %0d expected", status[7:5], CAUSE_TIMEOUT));
-        if (!events[EV_CFG_TIMEOUT]) fail($sformatf("EVENTS %h: CAUSE 6 without CFG_TIMEOUT", events));
+        if (int'(status[7:5]) != CAUSE_MODE)
+          fail($sformatf("switch cut by entering 200G: STATUS.CAUSE %0d, %0d expected", status[7:5], CAUSE_MODE));
         if (status[1:0] != {2{1'(cur_page)}}) fail($sformatf("STATUS %h: pages moved on a refused switch", status));
-        note("entering 200G during the load: refused with CAUSE 6");
+        note("entering 200G during the load: refused with CAUSE 7");
       end else begin
         fail($sformatf("entering 200G during the load of PHY 2 ends with EVENTS %h, STATUS %h", events, status));
       end
@@ -2498,10 +2497,9 @@ package flexe_tb_run_pkg;
 
     // 200G entered while a switch that has passed its check waits for CA, to
     // a page that gives PHY 2 a slot. The requirements keep the calendar from
-    // assigning slots to an unpowered PHY, so the switch must not end on that
-    // page. The interface gives no outcome here, so only the page in use is
-    // judged. The target page has no request order file, so order is not
-    // followed.
+    // assigning slots to an unpowered PHY, so the switch must end refused
+    // (cause 7) with the pages in use unchanged. The target page has no
+    // request order file, so order is not followed.
     task test_cal_unpowered_late();
       int skews[PHYS] = '{8, 12, 16, 10};
       int skips[PHYS] = '{1, 1, 1, 1};
@@ -2545,6 +2543,9 @@ package flexe_tb_run_pkg;
       if (status[1:0] != {2{1'(old_page)}})
         fail($sformatf("STATUS %h: the pages in use moved to %0d and %0d, which give PHY 2 a slot with PHYs 2 and 3 isolated",
                        status, status[0], status[1]));
+      if (!events[EV_REFUSED] || status[7:5] != 3'(CAUSE_MODE))
+        fail($sformatf("EVENTS %h, STATUS %h: the switch was not refused with cause %0d when 200G was entered",
+                       events, status, CAUSE_MODE));
     endtask
 
     // SOAK

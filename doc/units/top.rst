@@ -226,6 +226,15 @@ its VALID bit unreliable.
      - an active PHY has no multiframe lock
    * - 6
      - a copy write in LOAD timed out on the register bus
+   * - 7
+     - the set of active PHYs changed in CHECK, LOAD or WAIT_CA
+
+A change of ``active`` (``CTRL.MODE_200G`` written, which isolates PHYs 2 and
+3 or lets them join) in CHECK, LOAD or WAIT_CA returns to IDLE with cause 7,
+because the check and the load covered only the partitions active at the
+time. ``active_q``, a plain register of ``active``, finds the change. An
+upset of it can refuse a switch in progress, which software repeats. CR
+keeps ``P`` as after a cancel.
 
 CA acknowledges a far-end request. When the CR of every active PHY equals
 a page and our receive copies of that page have been loaded since the last

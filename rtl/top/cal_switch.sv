@@ -85,6 +85,7 @@ module cal_switch
   localparam logic [2:0] CAUSE_PARITY = 3'd4;
   localparam logic [2:0] CAUSE_NO_MF_LOCK = 3'd5;
   localparam logic [2:0] CAUSE_TIMEOUT = 3'd6;
+  localparam logic [2:0] CAUSE_MODE = 3'd7;
 
   // WALK STEPS
   typedef enum logic [1:0] {
@@ -148,6 +149,9 @@ module cal_switch
   logic        done;
   logic        cancelled;
   logic        unarmed;
+
+  logic [PHYS-1:0] active_q;
+  logic            mode_change;
 
   logic            far_one;
   logic            far_zero;
@@ -254,6 +258,20 @@ module cal_switch
   assign ca_ok = (|active) & (&(~active | (rx_lock & ~(rx_ca ^ {PHYS{hs.new_page}}))));
   assign poll_match = ~bus_error & (status_tx_page == hs.new_page) & (status_rx_page == hs.new_page);
 
+  // MODE CHANGE
+  // The check and the load cover the partitions that were active when they
+  // ran. A PHY that is isolated or joins before pg_tx_sel changes ends the
+  // switch, so that a page checked in 400G is never taken in 200G.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= '0;
+    end else begin
+      active_q <= active;
+    end
+  end
+
+  assign mode_change = active != active_q;
+
   // NEXT STATE
   always_comb begin
     hs_next = hs;
@@ -281,6 +299,10 @@ module cal_switch
         if (cancel) begin
           hs_next.state = SW_IDLE;
           cancelled = 1'b1;
+        end else if (mode_change) begin
+          hs_next.state = SW_IDLE;
+          refuse = 1'b1;
+          refuse_cause = CAUSE_MODE;
         end else if (lock_finished && lock_fail) begin
           hs_next.state = SW_IDLE;
           refuse = 1'b1;
@@ -298,6 +320,10 @@ module cal_switch
         if (cancel) begin
           hs_next.state = SW_IDLE;
           cancelled = 1'b1;
+        end else if (mode_change) begin
+          hs_next.state = SW_IDLE;
+          refuse = 1'b1;
+          refuse_cause = CAUSE_MODE;
         end else if (bus_finished && bus_error) begin
           hs_next.state = SW_IDLE;
           refuse = 1'b1;
@@ -315,6 +341,10 @@ module cal_switch
         if (cancel) begin
           hs_next.state = SW_IDLE;
           cancelled = 1'b1;
+        end else if (mode_change) begin
+          hs_next.state = SW_IDLE;
+          refuse = 1'b1;
+          refuse_cause = CAUSE_MODE;
         end else if (ca_ok) begin
           hs_next.state = SW_POLL;
           tx_page_next = hs.new_page;

@@ -1,8 +1,7 @@
 # MODE CHANGES WITH VDD_SW
 # The bench's mode_down, mode_up, cal_unpowered and cal_unpowered_late runs, and a four-state replay of the
-# first two on the RTL with every output of PHYs 2 and 3 unknown while VDD_SW is off. cal_unpowered_late
-# fails on the RTL as it stands. mode-change-bad breaks each sequence and passes only when every run
-# catches it.
+# first two on the RTL with every output of PHYs 2 and 3 unknown while VDD_SW is off. mode-change-bad breaks
+# each sequence and passes only when every run catches it.
 MODE_OUT ?= build/mode
 
 .PHONY: mode-change mode-change-bad

@@ -83,8 +83,7 @@ if [ "$CASE" = bad ]; then
 fi
 
 # RUNS
-# cal_unpowered_late fails on the RTL as it stands, a listed miss. The two
-# recordings with VDD_SW off are replayed two at a time.
+# The two recordings with VDD_SW off are replayed two at a time.
 for run in mode_down mode_up cal_unpowered cal_unpowered_late; do
   bench $run "$OUT/$run"
   if grep -q "^BENCH PASS" "$OUT/$run/bench.log"; then
