@@ -44,16 +44,23 @@ add_power_state PD_SW \
 # ISOLATION
 # The clamps are built in the RTL and nothing is to be inserted. Every used output of u_phy2 and u_phy3
 # passes an AND gate of an iso_cell instance in u_clamp2 or u_clamp3, always-on top logic that holds it at
-# 0 while the clamp's pass signal is low. Pass is the inverse of the clamp register
-# u_reset_ctrl/iso_enable, forced open by test_mode during scan shift. The clamps of phy2_tx_* and
-# phy3_tx_* stand in the south strip, the others in the top band above their partition. oh_rx_c is left
-# open at the parent, so it needs no clamp.
-set_isolation iso_phy2 -domain PD_SW -elements {u_phy2} -exclude_elements {u_phy2/oh_rx_c} \
+# 0 while the clamp's pass signal is low, and forced open by test_mode during scan shift. The clamps of
+# phy2_tx_* and phy3_tx_* stand in the south strip and pass on pass_pcs, the inverse of
+# u_reset_ctrl/pcs_enable_q; the others stand in the top band above their partition and pass on pass, the
+# inverse of u_reset_ctrl/band_enable_q. oh_rx_c is left open at the parent, so it needs no clamp.
+set_isolation iso_phy2_pcs -domain PD_SW -elements {u_phy2/phy_tx_valid u_phy2/phy_tx_data} \
   -applies_to outputs -clamp_value 0 -location parent -isolation_supply SS_AON \
-  -isolation_signal u_clamp2/pass -isolation_sense low \
+  -isolation_signal u_clamp2/pass_pcs -isolation_sense low \
   -instance {
     {u_clamp2/u_phy_tx_valid u_phy2/phy_tx_valid}
     {u_clamp2/u_phy_tx_data u_phy2/phy_tx_data}
+  }
+
+set_isolation iso_phy2 -domain PD_SW -elements {u_phy2} \
+  -exclude_elements {u_phy2/oh_rx_c u_phy2/phy_tx_valid u_phy2/phy_tx_data} \
+  -applies_to outputs -clamp_value 0 -location parent -isolation_supply SS_AON \
+  -isolation_signal u_clamp2/pass -isolation_sense low \
+  -instance {
     {u_clamp2/u_xb_rx_valid u_phy2/xb_rx_valid}
     {u_clamp2/u_xb_rx_client u_phy2/xb_rx_client}
     {u_clamp2/u_xb_rx_data u_phy2/xb_rx_data}
@@ -71,12 +78,19 @@ set_isolation iso_phy2 -domain PD_SW -elements {u_phy2} -exclude_elements {u_phy
     {u_clamp2/u_scan_out u_phy2/scan_out}
   }
 
-set_isolation iso_phy3 -domain PD_SW -elements {u_phy3} -exclude_elements {u_phy3/oh_rx_c} \
+set_isolation iso_phy3_pcs -domain PD_SW -elements {u_phy3/phy_tx_valid u_phy3/phy_tx_data} \
   -applies_to outputs -clamp_value 0 -location parent -isolation_supply SS_AON \
-  -isolation_signal u_clamp3/pass -isolation_sense low \
+  -isolation_signal u_clamp3/pass_pcs -isolation_sense low \
   -instance {
     {u_clamp3/u_phy_tx_valid u_phy3/phy_tx_valid}
     {u_clamp3/u_phy_tx_data u_phy3/phy_tx_data}
+  }
+
+set_isolation iso_phy3 -domain PD_SW -elements {u_phy3} \
+  -exclude_elements {u_phy3/oh_rx_c u_phy3/phy_tx_valid u_phy3/phy_tx_data} \
+  -applies_to outputs -clamp_value 0 -location parent -isolation_supply SS_AON \
+  -isolation_signal u_clamp3/pass -isolation_sense low \
+  -instance {
     {u_clamp3/u_xb_rx_valid u_phy3/xb_rx_valid}
     {u_clamp3/u_xb_rx_client u_phy3/xb_rx_client}
     {u_clamp3/u_xb_rx_data u_phy3/xb_rx_data}

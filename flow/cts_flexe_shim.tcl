@@ -5,8 +5,8 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_size $::env(CTS_CLUSTER_SIZE)
 set leaf_diameter [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
 set span [expr {round(60 * $dbu)}]                 ;# longest wire one buffer drives
-# The isolation enable register gets a leaf of its own, hung from the band tree at the end (EARLY LAUNCH).
-set launch_leads [dict create u_reset_ctrl/iso_enable_reg 0.0]
+# Registers that get a leaf of their own and a lead in ps (none at present).
+set launch_leads [dict create]
 set clearance [expr {round(2 * $dbu)}]
 
 # KEEP-OUTS
@@ -841,60 +841,3 @@ while {abs($difference) > 25.0 && $stages < 12} {
   set difference [imbalance]
 }
 report_balance "after $stages delay stages"
-
-# EARLY LAUNCH
-# iso_enable_reg drives the clamps of every port of PHYs 2 and 3 through a buffer tree that spans the strip
-# and the band. Clocked from a tap, its paths through PHY 3's clamps and grp_align to cal_switch's
-# handshake registers, and through PHY 2's clamps to its transmit ports, missed setup by 98 and 73 ps at
-# global route. Its leaf is hung from the nearest level-2 node of the band tree instead, about 110 ps
-# earlier at SS. Its hold paths run through the clamps' buffer tree, several hundred ps long. It changes
-# only on a mode change.
-set iso_leaf ""
-foreach iterm [[[[$block findInst u_reset_ctrl/iso_enable_reg] findITerm CLK] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set iso_leaf [$iterm getInst]
-  }
-}
-if {$iso_leaf eq "" || ![string match clkbuf_memory* [$iso_leaf getName]]} {
-  error "cts: iso_enable_reg is not on a leaf of its own"
-}
-lassign [$iso_leaf getLocation] iso_x iso_y
-set nearest ""
-set best inf
-foreach entry [dict get $level_nets 2] {
-  lassign $entry x0 x1 net node_x node_y
-  set distance [expr {abs($node_x - $iso_x) + abs($node_y - $iso_y)}]
-  if {$distance < $best} {
-    set best $distance
-    set nearest $net
-  }
-}
-set leaf_input [$iso_leaf findITerm A]
-set old_net [$leaf_input getNet]
-$leaf_input disconnect
-$leaf_input connect $nearest
-
-# The pads that led to the leaf are taken out.
-set net $old_net
-while {[llength [input_loads $net]] == 0} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_pad* [$driver getName]]} {
-    break
-  }
-  set input [[$driver findITerm A] getNet]
-  foreach iterm [$driver getITerms] {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  set net $input
-}
-detailed_placement
-measure 1
-puts [format "cts: iso_enable_reg clocked from %s, %.1f ps at SS against a register mean of %.1f ps" \
-  [$nearest getName] [pin_arrival [[$block findInst u_reset_ctrl/iso_enable_reg] findITerm CLK] ss] [register_arrival ss]]

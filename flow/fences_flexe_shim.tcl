@@ -48,6 +48,41 @@ foreach partition $partitions index {0 1 2 3} {
       }
     }
   }
+
+  # An input that feeds its partition pin and the band gets a second buffer beside its port buffer for the
+  # band's loads, so that the partition pin stays on a short net of its own. Repair had buffered phy0_tx_ready
+  # as one tree and left the partition pin at the far end of the band branch (-58.6 ps in shim-signoff-2).
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    set band_loads {}
+    set partition_loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getInst] getName] eq [$partition getName]} {
+        incr partition_loads
+      } else {
+        lappend band_loads $iterm
+      }
+    }
+    if {$partition_loads == 0 || [llength $band_loads] == 0} {
+      continue
+    }
+    set name "strip_band_[$buffer getName]"
+    set band_buffer [odb::dbInst_create $block [$buffer getMaster] $name]
+    set band_net [odb::dbNet_create $block ${name}_net]
+    [$band_buffer findITerm A] connect $output
+    [$band_buffer findITerm Y] connect $band_net
+    foreach iterm $band_loads {
+      $iterm disconnect
+      $iterm connect $band_net
+    }
+    $band_buffer setLocation {*}[$buffer getLocation]
+    $band_buffer setPlacementStatus PLACED
+    lappend buffers $band_buffer
+    puts "fences: $name drives [llength $band_loads] band loads of [$output getName]"
+  }
   set clamps {}
   foreach inst [$block getInsts] {
     if {[string match "u_clamp${index}/u_phy_tx_*" [$inst getName]] && [lsearch -exact $buffers $inst] < 0} {
@@ -59,18 +94,24 @@ foreach partition $partitions index {0 1 2 3} {
   puts "fences: [llength $buffers] port buffers and [llength $clamps] clamp cells in the strip under [$partition getName]"
 }
 
-# CLAMP ENABLE
-# The clamp register, its output inverter and the gate that makes each VDD_SW partition's pass signal
-# move to the foot of the band beside the calendar memories, the middle of the die. From there the enable
-# reaches both ends of its longest paths, the transmit ports under PHY 3 and the scan outputs of PHYs 2
-# and 3 at the west edge, with slack. Left by the reset logic of its module, it missed the transmit budget
-# of PHY 3 by 4 ps; placed above PHYs 2 and 3 it missed the scan outputs by 2 ps. The buffers that the
-# placer put on the old routes are removed, and repair buffers the enable afresh.
-set enable_cells [list [$block findInst u_reset_ctrl/iso_enable_reg] [driver iso_enable] [driver u_clamp2/pass] \
-  [driver u_clamp3/pass]]
+# CLAMP ENABLES
+# Each clamp group of PHYs 2 and 3 has its own enable register. The registers and the gates that make each
+# group's pass signal join their partition's band clamps, directly above it, so that no enable net spans
+# the band. The buffers that the placer put on the enable nets are removed, and repair buffers them afresh.
+set enable_cells {}
+foreach index {0 1} {
+  lappend enable_cells [$block findInst [format {u_reset_ctrl/pcs_enable_q\[%d\]_reg} $index]] \
+    [$block findInst [format {u_reset_ctrl/band_enable_q\[%d\]_reg} $index]]
+}
+foreach cell $enable_cells {
+  if {$cell eq "NULL"} {
+    error "fences: a clamp enable register is missing"
+  }
+}
 set stale {}
 set nets {}
-foreach cell $enable_cells {
+foreach cell [concat $enable_cells [driver u_clamp2/pass] [driver u_clamp2/pass_pcs] [driver u_clamp3/pass] \
+    [driver u_clamp3/pass_pcs]] {
   foreach iterm [$cell getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend nets [$iterm getNet]
@@ -102,35 +143,27 @@ foreach buffer $stale {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
 }
+puts "fences: [llength $stale] buffers removed from the clamp enables"
 
-set memories_east 0
-foreach blockage [$block getBlockages] {
-  set memories_east [expr {max($memories_east, [[$blockage getBBox] xMax])}]
-}
 set band_bottom [expr {[[[lindex $partitions 0] getBBox] yMax] + $halo}]
 set reach [expr {round(5.4 * $dbu)}]
-set centre_x [expr {$memories_east + $reach}]
-foreach cell $enable_cells {
-  $cell setLocation [expr {$centre_x - [[$cell getMaster] getWidth] / 2}] [expr {$band_bottom + $reach / 2}]
-}
-fence clamp_enable INCLUSIVE [list [expr {$centre_x - $reach}] $band_bottom [expr {$centre_x + $reach}] \
-  [expr {$band_bottom + $reach}]] $enable_cells
-puts "fences: clamp register, inverter and pass gates moved beside the calendar memories, [llength $stale] buffers removed"
 
 # BAND CLAMPS
 # The clamps of the other outputs of PHYs 2 and 3 stand directly above their partitions, where those
-# outputs leave them. Left free, the placer drew them west towards the receive crossbar, over PHY 1. Their
-# fences start above the clamp enable's, since a cell can't be legalized where two fences overlap.
+# outputs leave them. Left free, the placer drew them west towards the receive crossbar, over PHY 1.
 set depth [expr {round(10.8 * $dbu)}]
 foreach index {2 3} {
-  set clamps {}
+  set clamps [lrange $enable_cells [expr {2 * $index - 4}] [expr {2 * $index - 3}]]
   foreach inst [$block getInsts] {
     if {[string match "u_clamp${index}/*" [$inst getName]] && [$inst getGroup] eq "NULL"} {
       lappend clamps $inst
     }
   }
   set box [[lindex $partitions $index] getBBox]
-  fence band_clamp_phy$index INCLUSIVE [list [$box xMin] [expr {$band_bottom + $reach}] [$box xMax] \
+  fence band_clamp_phy$index INCLUSIVE [list [$box xMin] $band_bottom [$box xMax] \
     [expr {$band_bottom + $reach + $depth}]] $clamps
   puts "fences: [llength $clamps] clamp cells in the band above [[lindex $partitions $index] getName]"
 }
+
+# The band buffers of the strip need their supply pins.
+global_connect

@@ -492,10 +492,15 @@ net kept. We chose this over instantiating ``AND2x2_ASAP7_75t_R`` because
 RTL simulation then needs no cell model and the four-state behaviour (an
 unknown input ANDed with 0 gives 0) is the same as the gate's. The kept net
 still leaves exactly one AND gate per bit in the netlist, which the flow can
-find by name, keep and place in always-on rows. The pass signal is
-``~iso_enable | test_mode``, with ``iso_enable`` a ``clk`` register of
-``reset_ctrl``. In scan shift VDD_SW is on and ``test_mode`` holds the
-clamps open, so the PHY 2 and 3 chains shift through.
+find by name, keep and place in always-on rows. Each clamp has two pass
+signals, ``pass_pcs = ~pcs_enable | test_mode`` for the PCS transmit ports in
+the south strip and ``pass = ~band_enable | test_mode`` for the outputs that
+leave into the band. Each enable is a ``clk`` register of ``reset_ctrl`` of
+its own (``pcs_enable_q`` and ``band_enable_q``, one bit per partition, kept
+apart in synthesis), next to its group, so that no enable net spans the die.
+All of them load the same value as ``iso_enable``, which only
+``STATUS.ISOLATED`` reads. In scan shift VDD_SW is on and ``test_mode`` holds
+the clamps open, so the PHY 2 and 3 chains shift through.
 
 Scan ports stand in the RTL: ``scan_out[7:0]`` for the top chains is 0, and
 partition ``n`` drives ``scan_out[8n+15:8n+8]`` from its own ``scan_in``

@@ -69,6 +69,8 @@ module flexe_shim
   logic [PHYS-1:0]                     phy_rst_n;
   logic [PHYS-1:0]                     active;
   logic                                iso_enable;
+  logic [1:0]                          pcs_enable;
+  logic [1:0]                          band_enable;
 
   // PARTITION OUTPUTS, CLAMPED FOR PHYS 2 AND 3
   logic [PHYS-1:0][1:0]                xb_rx_valid;
@@ -226,12 +228,14 @@ module flexe_shim
   );
 
   reset_ctrl u_reset_ctrl (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .mode_200g  (mode_200g),
-    .phy_rst_n  (phy_rst_n),
-    .active     (active),
-    .iso_enable (iso_enable)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .mode_200g   (mode_200g),
+    .phy_rst_n   (phy_rst_n),
+    .active      (active),
+    .iso_enable  (iso_enable),
+    .pcs_enable  (pcs_enable),
+    .band_enable (band_enable)
   );
 
   // PARTITIONS
@@ -421,7 +425,8 @@ module flexe_shim
 
   // ISOLATION CLAMPS OF THE VDD_SW PARTITIONS
   iso_clamp u_clamp2 (
-    .iso_enable             (iso_enable),
+    .pcs_enable             (pcs_enable[0]),
+    .band_enable            (band_enable[0]),
     .test_mode              (test_mode),
     .phy_tx_valid           (raw2_phy_tx_valid),
     .phy_tx_data            (raw2_phy_tx_data),
@@ -460,7 +465,8 @@ module flexe_shim
   );
 
   iso_clamp u_clamp3 (
-    .iso_enable             (iso_enable),
+    .pcs_enable             (pcs_enable[1]),
+    .band_enable            (band_enable[1]),
     .test_mode              (test_mode),
     .phy_tx_valid           (raw3_phy_tx_valid),
     .phy_tx_data            (raw3_phy_tx_data),

@@ -1,6 +1,7 @@
 // Clamps on every used output of one VDD_SW partition.
 module iso_clamp (
-  input  logic         iso_enable,
+  input  logic         pcs_enable,     // clamps of the PCS ports
+  input  logic         band_enable,    // the other clamps
   input  logic         test_mode,
 
   // PARTITION SIDE
@@ -42,15 +43,17 @@ module iso_clamp (
   output logic [7:0]   clamp_scan_out
 );
 
+  logic pass_pcs;
   logic pass;
 
   // Scan shift runs with VDD_SW on, so test_mode opens the clamps whatever
-  // the enable register holds after shifting.
-  assign pass = ~iso_enable | test_mode;
+  // the enable registers hold after shifting.
+  assign pass_pcs = ~pcs_enable | test_mode;
+  assign pass = ~band_enable | test_mode;
 
   // PCS PORTS
-  iso_cell #(.WIDTH(1)) u_phy_tx_valid (.data_in(phy_tx_valid), .pass(pass), .data_out(clamp_phy_tx_valid));
-  iso_cell #(.WIDTH(132)) u_phy_tx_data (.data_in(phy_tx_data), .pass(pass), .data_out(clamp_phy_tx_data));
+  iso_cell #(.WIDTH(1)) u_phy_tx_valid (.data_in(phy_tx_valid), .pass(pass_pcs), .data_out(clamp_phy_tx_valid));
+  iso_cell #(.WIDTH(132)) u_phy_tx_data (.data_in(phy_tx_data), .pass(pass_pcs), .data_out(clamp_phy_tx_data));
 
   // CROSSBAR
   iso_cell #(.WIDTH(2)) u_xb_rx_valid (.data_in(xb_rx_valid), .pass(pass), .data_out(clamp_xb_rx_valid));
