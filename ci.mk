@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 
 ci-function:
 	$(SIGNOFF) run signoff/flexe_shim.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-flexe_shim
+	python3 tests/phy_bench/make_upset_bench.py --check
 	$(SIGNOFF) run signoff/flexe_phy.toml -j $(SIGNOFF_CORES) --only lock,design,mutants,coverage --out build/signoff/ci-flexe_phy
 
 ci: ci-function ci-flow check-tmr ci-early

@@ -238,7 +238,7 @@ or by at most a few gates before one.
    * - ``grp_rx_rd``
      - in
      - 1
-     - read the oldest word now
+     - read the oldest word now; never high in two consecutive cycles, since the deskew FIFO spends two cycles on each word and writes a staged word in a cycle without a read
    * - ``grp_rx_fault``
      - out
      - 1

@@ -308,13 +308,22 @@ them.
    * - ``tx_egress.sv``: ``push`` stuck at 1 in ``entry_write`` (PHY 0)
      - An entry is overwritten only when the FIFO holds eight pairs. PHY 0 pushes on its own ready delayed, so its fill stays at 3 or 4 under the 25-in-36 pacing
 
-At the partition level the same runs catch 24 of the 30 mutants drawn over
-all modules, against a bar of 26 (listed in ``signoff/pending``), and 15 of
-the 20 in control logic, against 14. The sign-off bench drives only the ports
-of ``flexe_shim`` and may not reach inside it, so the partition sees only what
-the top makes of its inputs. None of the eleven survivors shows there. Five
-of them show after an upset inside the design, and the SEU script runs an
-upset for each (``make seu``, outside sign-off).
+At the partition level the sign-off bench catches 24 of the 30 mutants drawn
+over all modules, against a bar of 26, and 15 of the 20 in control logic,
+against 14. It drives only the ports of ``flexe_shim`` and may not reach
+inside it, so the partition sees only what the top makes of its inputs. The
+partition's extra bench (``tests/phy_bench``) drives two things at
+``u_phy0``'s own ports that the top never does: one copy of ``pg_rx_sel``
+inverted until the bring-up switch has flipped (``+select_copy=1`` and
+``2``), and in every run a group read before alignment, while
+``grp_rx_avail`` is low, which must be ignored and give exactly one cycle of
+``grp_rx_fault``. The shim there is a copy with those ports opened, written
+by ``make_upset_bench.py``, which CI checks against the RTL. With it the
+partition catches 25 of 30 and 17 of 20 (the mutants run of the extra bench,
+listed in ``signoff/pending``). Sign-off counts an extra bench only outside a
+release. Of the eight survivors that the shim's ports leave, five show after
+an upset inside the design, and the SEU script runs an upset for each
+(``make seu``, outside sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -332,10 +341,10 @@ upset for each (``make seu``, outside sign-off).
      - Every slice is written with its own parity and read only after that write
      - ``stored``
    * - ``tmr_vote.sv`` of ``u_regs.u_vote_rx_select``: ``copy_a`` stuck at 1 in ``copy_a & copy_c`` (all)
-     - The top drives the three copies of ``pg_rx_sel`` from one next-state value, so they differ only after an upset
+     - The top drives the three copies of ``pg_rx_sel`` from one next-state value, so they differ only after an upset. Caught by the extra bench's ``+select_copy=2``
      - ``select_2``
    * - The same voter: ``copy_c`` stuck at 1 in ``copy_b & copy_c`` (control)
-     - As above
+     - As above. Caught by the extra bench's ``+select_copy=1``
      - ``select_1``
    * - ``ram_sp_128x64.sv``: clock of the slice 1 macro inverted (all)
      - The macro output would change before the read register takes it only if the next cycle read too. ``grp_align`` registers ``grp_rx_avail`` and ``grp_rx_rd`` once each way and never reads in two consecutive cycles, and the partition relies on that: the feed spends two cycles on each word, and a staged write waits for a cycle without a read
@@ -344,7 +353,7 @@ upset for each (``make seu``, outside sign-off).
      - The write left pending at a flush lands at the address of the last word, behind the new read pointer, and that address is written again before it is read
      - none
    * - ``deskew_fifo.sv``: ``grp_rx_avail`` stuck at 1 in ``align_fault`` (control)
-     - A read meets an empty FIFO only after a flush in the cycle that the top read. A loss of lock stops the top's reads in that same cycle, and an overflow or a misplaced marker raises the fault one cycle earlier by its own term, which already ends alignment
+     - A read meets an empty FIFO only after a flush in the cycle that the top read. A loss of lock stops the top's reads in that same cycle, and an overflow or a misplaced marker raises the fault one cycle earlier by its own term, which already ends alignment. Caught by the extra bench's read before alignment
      - none
    * - ``client_queue_tx.sv``: stage 2 of ``request_pipe`` loses its reset (control)
      - A request left in the stage writes and reads one word with both indices stepping together, and the read pair is dropped, because the pair pipeline's valid bits are reset
