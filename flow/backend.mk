@@ -7,7 +7,7 @@
 backend_env = DESIGN=$* RESULTS=$(BUILD)/$* MACROS="$($*_MACROS)" SDC=$($*_SDC) SIGNAL_LAYERS=$($*_LAYERS) \
 	BLOCK_LIBS="$($*_BLOCK_LIBS)" HOLD_MARGIN_PS=$($*_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$($*_SETUP_MARGIN_PS) CTS_CLUSTER_SIZE=$($*_CTS_CLUSTER_SIZE) \
 	CTS_CLUSTER_DIAMETER=$($*_CTS_CLUSTER_DIAMETER) GRT_ADJUSTMENT=$($*_GRT_ADJUSTMENT) \
-	SLEW_PASSES=$($*_SLEW_PASSES) SLEW_MARGIN=$($*_SLEW_MARGIN)
+	SLEW_PASSES=$($*_SLEW_PASSES) SLEW_MARGIN=$($*_SLEW_MARGIN) ECO_SLEW_MARGIN=$($*_ECO_SLEW_MARGIN)
 backend_libs = $(foreach lib,$($*_BLOCK_LIBS),$(lib) $(subst _ss.lib,_ff.lib,$(lib)))
 backend_scripts = flow/corners.tcl flow/clock_report.tcl flow/fences.tcl
 
@@ -53,9 +53,15 @@ flexe_phy_SETUP_MARGIN_PS = 8
 flexe_shim_SETUP_MARGIN_PS = 8
 export ECO_HOLD_MARGIN_PS = 2
 
+# Pins within this margin of the slew limit at SS after the ECO's swaps get a buffer beside their driver
+# (in ps). The detailed router lengthens long nets past what global route's repair saw (u_rx/u_deskew/
+# _09909_/B2 at 330 ps in phy-signoff-8, u_xbar_tx/_5968_/A1 at 382.7 ps in shim-signoff-2).
+flexe_phy_ECO_SLEW_MARGIN = 30
+flexe_shim_ECO_SLEW_MARGIN = 30
+
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/eco.tcl flow/eco_apply.tcl \
 		$(backend_scripts) FORCE
-	$(call stage,eco,ECO_HOLD_MARGIN_PS,( $(backend_env) $(TIMED) $(OPENROAD) flow/eco.tcl && \
+	$(call stage,eco,ECO_HOLD_MARGIN_PS $*_ECO_SLEW_MARGIN,( $(backend_env) $(TIMED) $(OPENROAD) flow/eco.tcl && \
 		$(backend_env) $(OPENROAD) flow/eco_apply.tcl ))
 
 # The SPEF, DEF and netlist are written with the final database.

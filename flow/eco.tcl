@@ -139,6 +139,56 @@ foreach name $slew_pins {
 }
 puts "eco: [llength $slew_pins] pins over the slew limit at SS before the swaps, [llength [slew_violators]] after"
 
+# SLEW BUFFERS
+# A net with a pin still within ECO_SLEW_MARGIN of the slew limit at SS after the swaps gets a buffer
+# beside its driver, and the buffer drives the long wire to the far loads. A buffer at the far end would
+# not help, since the weak driver would still see the whole wire. The buffers are placed and routed in
+# eco_apply.tcl.
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set slew_buffer BUFx4f_ASAP7_75t_R
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 1000 -scenes ss -no_line_splits
+set text [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-?[0-9.]+)} $line -> name slack] && $slack < $slew_margin} {
+    set net [get_nets -of_objects [get_pins $name]]
+    dict set slow_nets [get_full_name $net] $net
+  }
+}
+
+# Loads further from the driver than half the furthest one move to the buffer.
+set buffers {}
+dict for {name net} $slow_nets {
+  set db_net [sta::sta_to_db_net $net]
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
+    puts "eco: net $name left to the swaps, no buffer"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set distances {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      lappend distances [list [$iterm getName /] [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+    }
+  }
+  set furthest [tcl::mathfunc::max {*}[lmap load $distances {lindex $load 1}]]
+  set loads [lmap load $distances {
+    if {[lindex $load 1] > $furthest / 2} {lindex $load 0} else continue
+  }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lappend buffers [list $name $slew_buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $loads]
+  puts [format "eco: buffer on %s for %d of %d loads, %.1f um from the driver" $name [llength $loads] \
+    [llength $distances] [expr {double($furthest) / $dbu}]]
+}
+
 puts "eco: [expr {[llength $swaps] / 2}] cells swapped"
 report_stage "threshold swaps"
 report_paths $results/eco.timing.txt
@@ -149,5 +199,10 @@ report_paths $results/eco.timing.txt
 set channel [open $results/eco_swaps.txt w]
 foreach {name master} $swaps {
   puts $channel [list $name $master]
+}
+close $channel
+set channel [open $results/eco_buffers.txt w]
+foreach buffer $buffers {
+  puts $channel $buffer
 }
 close $channel
