@@ -545,8 +545,8 @@ apart between wide straps).
      - VDD, VSS
      - two pairs in the strip, the rest in the band
    * - M7
-     - 1.6
-     - 5.4 a pair
+     - 0.544
+     - 1.8 a pair, three pairs on every 5.4
      - VDD, VSS; VDD_SW, VSS over PHYs 2 and 3
      - whole core
    * - M8
@@ -652,6 +652,10 @@ We worked the grid out in trial analyses of shim-route-2's floorplan, VDD_SW onl
    * - and M7 of 1.6 um (the grid above)
      - 2.55%
      - 1.68%
+
+The 1.6 um M7 straps broke the deck's maximum M7 width of 640 nm (248 markers of M7.W.2 in
+shim-signoff-2, all on those straps). M7 now has three straps of 0.544 um for each net on every 5.4 um,
+1.632 um of metal against 1.6, with three times the crossings with M6 and M8.
 
 The partition grids' M8 rows had started on the 25 um pitch of the old pairs, which left the lowest
 18 um of each partition without a VDD_SW row. With the grid above, the worst point lies at the south edge

@@ -116,7 +116,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
   -number_of_straps $strip_pairs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $band_offset -nets {VDD VSS} \
   -number_of_straps $band_pairs
-add_pdn_stripe -grid core -layer M7 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
+# M7 is held to 0.64 um wide (M7.W.2: 248 markers in shim-signoff-2 on straps of 1.6 um). Three straps
+# of 0.544 um for each net on every 5.4 um keep the metal of one 1.6 um strap, on which the drop budget
+# rests.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset [expr {$m8_first - $core_y}] \
   -nets {VSS VDD}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset [expr {$m9_vss - 0.8}] \
@@ -157,8 +160,8 @@ foreach name $switched box $switched_boxes next [lrange $switched_boxes 1 end] {
   set m8_offset [expr {$m8_first - $inst_y + ceil(($inst_y - $m8_first) / 6.25) * 6.25}]
   define_pdn_grid -name switched_$name -macro -instances $name -voltage_domains CORE -grid_over_boundary \
     -halo [list 0 0 $channel 0]
-  add_pdn_stripe -grid switched_$name -layer M7 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0 -nets {VDD_SW VSS} \
-    -number_of_straps [expr {(int(floor(([lindex $box 2] - [lindex $box 0] - 1.0 - 0.8) / 2.7)) + 1) / 2}]
+  add_pdn_stripe -grid switched_$name -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0 \
+    -nets {VDD_SW VSS} -number_of_straps [expr {(int(floor(([lindex $box 2] - [lindex $box 0] - 1.0 - 0.544) / 0.9)) + 1) / 2}]
   add_pdn_stripe -grid switched_$name -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset $m8_offset \
     -nets {VSS VDD_SW}
   add_pdn_connect -grid switched_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
