@@ -455,8 +455,9 @@ ports of the top and of PHYs 0 and 1 take the west edge on M4. The scan ports of
 to the west edge, the scan output of PHY 3 missed its 400 ps functional budget by 8 ps. A PHY port stands
 on the south edge straight under its partition's pin.
 
-The top's SDC holds the 200G mode by case analysis on the isolation enable register
-(``u_reset_ctrl/iso_enable_reg``) and disables the arcs of ``u_phy2`` and ``u_phy3``, which are unpowered.
+The top's SDC holds the 200G mode by case analysis on the five isolation enable registers
+(``u_reset_ctrl/iso_enable_reg``, ``pcs_enable_q[*]_reg`` and ``band_enable_q[*]_reg``) and disables the
+arcs of ``u_phy2`` and ``u_phy3``, which are unpowered.
 
 South strip
 -----------
@@ -467,7 +468,7 @@ top has only M7:
 - a BUFx2 on every PHY port, put in by ``insert_buffer`` at the floorplan (1,068 in all, 267 a partition);
 - the clamps of ``phy2_tx_*`` and ``phy3_tx_*`` (133 AND gates each), found by name under
   ``u_clampN/u_phy_tx_*``;
-- the repair buffers that land among them, such as the last stage of the clamp enable.
+- the repair buffers that land among them, such as the last stages of the PCS clamps' enable.
 
 An exclusive fence under each partition, from channel middle to channel middle and up to the partition's
 keep-out, holds these cells and keeps every other cell in the band. The fences are set right after global
@@ -477,13 +478,18 @@ Before each legalization ``detail_place.tcl`` adds to a fence every new cell tha
 it. ``check_placement`` stops with a range error on a design with fences, so ``report.tcl`` lifts them
 for the check and sets them again.
 
-The clamp enable register, its output inverter and the two gates that make each VDD_SW partition's pass
-signal are moved into a small fence at the foot of the band beside the calendar memories, the middle of
-the die. The enable must reach both ends of its longest paths from there: the transmit ports under PHY 3
-and the scan outputs of PHYs 2 and 3. Left by the reset logic of its module, 100 um west of the middle,
-it missed the PHY 3 transmit budget by 4 ps. The buffers that global placement had put on its old routes
-are bypassed first, because ``remove_buffers`` matches names through the hierarchy and, matching none,
+Each clamp group of PHYs 2 and 3 has its own enable register (``pcs_enable_q`` for the PCS ports in the
+strip, ``band_enable_q`` for the rest). The registers and the gates that make each group's pass signal
+join their partition's band clamp fence, directly above it. One register for all 686 clamps, placed in
+the middle of the band, had needed a clock 121 ps early to meet setup through the clamps (shim-route-4),
+which broke the port register skew. The buffers that global placement had put on the enable nets are
+bypassed first, because ``remove_buffers`` matches names through the hierarchy and, matching none,
 strips every buffer of the design.
+
+A PHY input that feeds its partition pin and the band, which is only ``phy0_tx_ready``, gets a second
+buffer beside its port buffer for the band's loads, so that the partition pin stays on a net of its own.
+Repair had buffered the input as one tree and left the partition pin at the far end of the band branch
+(-58.6 ps in shim-signoff-2).
 
 .. list-table:: Strip contents after placement
    :header-rows: 1
@@ -680,8 +686,9 @@ built to match it. It declares:
 - the states of both domains: 400G with both on, 200G with PD_SW off, never PD_SW on alone;
 - the isolation as built in the RTL: every used output of ``u_phy2`` and ``u_phy3`` passes an
   ``iso_cell`` AND gate in ``u_clamp2`` or ``u_clamp3`` that clamps to 0 while ``pass`` is low, on SS_AON.
-  The strategies name those instances, so nothing is to be inserted. ``pass`` is the inverse of the clamp
-  register ``u_reset_ctrl/iso_enable``, forced open by ``test_mode``;
+  The strategies name those instances, so nothing is to be inserted. The PCS clamps pass on ``pass_pcs``
+  and the others on ``pass``, the inverses of ``u_reset_ctrl/pcs_enable_q`` and ``band_enable_q``, forced
+  open by ``test_mode``;
 - no isolation on the inputs of PD_SW and no level shifters, since both domains run at one voltage.
 
 Top placement

@@ -348,9 +348,11 @@ on while VDD is off, so it is switched on after VDD and off before it.
 
 Every output of PHYs 2 and 3 passes an AND clamp in always-on top logic that
 holds it at 0, including ``phy2_tx_*`` and ``phy3_tx_*``, whose clamps stand
-in the strip under their partitions. The clamps are closed by the register
-``u_reset_ctrl/iso_enable``, which follows ``CTRL.MODE_200G``, and
-``test_mode`` opens them whatever that register holds. ``test_mode`` must
+in the strip under their partitions. The clamps are closed by the registers
+``u_reset_ctrl/pcs_enable_q`` (PCS ports) and ``band_enable_q`` (the rest),
+one of each per partition, which follow ``CTRL.MODE_200G`` together with
+``iso_enable`` (``STATUS.ISOLATED``), and ``test_mode`` opens them whatever
+those registers hold. ``test_mode`` must
 therefore stay 0 whenever VDD_SW is off. The inputs of PHYs 2 and 3 have no
 clamps, since they are driven from VDD.
 
@@ -368,7 +370,7 @@ clamps, since they are driven from VDD.
    * - ``STATUS.ISOLATED``
      - 0x00C
      - 13
-     - reads the clamp register, 1 when VDD_SW may be switched off
+     - reads ``iso_enable``, loaded with the clamp registers, 1 when VDD_SW may be switched off
    * - ``STATUS`` frame lock, ``STATUS.ALIGNED``
      - 0x00C
      - 11:8, 12

@@ -39,9 +39,14 @@ reason, and `runs/shim_route_4.rst` gives the run.
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit. Two top-level changes followed, both in `grp_align.sv`: the join wait
-for review item I5 (cf61e3c) and a register stage in front of its hold, from
-a setup miss at global route (f341838). The partition's RTL is unchanged.
+commit. Four top-level changes followed: in `grp_align.sv` the join wait for
+review item I5 (cf61e3c) and a register stage in front of its hold, from a
+setup miss at global route (f341838); in `cal_switch.sv` cause 7, which ends a
+switch when the set of active PHYs changes before the transmit page moves,
+from the failing run `cal_unpowered_late` (458d0e6); and in `reset_ctrl.sv`
+and `iso_clamp.sv` an enable register for each clamp group, from the port
+register skew of the single isolation enable in shim-signoff-2 (a480820). The
+partition's RTL is unchanged.
 
 ## Targets and results
 
