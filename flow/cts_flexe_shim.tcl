@@ -5,8 +5,13 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_size $::env(CTS_CLUSTER_SIZE)
 set leaf_diameter [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
 set span [expr {round(60 * $dbu)}]                 ;# longest wire one buffer drives
-# Registers that get a leaf of their own and a lead in ps (none at present).
-set launch_leads [dict create]
+# Registers that get a leaf of their own and a lead in ps. The clamp enables of PHYs 2 and 3 start paths
+# through the clamps to the transmit ports and, through grp_align, to cal_switch's handshake. Balanced with
+# their neighbours they came 70 ps after the register mean at SS, past the port register limit of 44.4 ps,
+# and missed setup by 42 ps at the handshake. A lead of 40 ps puts them near the mean.
+set launch_leads [dict create \
+  {u_reset_ctrl/pcs_enable_q\[0\]_reg} 40.0 {u_reset_ctrl/pcs_enable_q\[1\]_reg} 40.0 \
+  {u_reset_ctrl/band_enable_q\[0\]_reg} 40.0 {u_reset_ctrl/band_enable_q\[1\]_reg} 40.0]
 set clearance [expr {round(2 * $dbu)}]
 
 # KEEP-OUTS
@@ -841,3 +846,123 @@ while {abs($difference) > 25.0 && $stages < 12} {
   set difference [imbalance]
 }
 report_balance "after $stages delay stages"
+
+# CLAMP ENABLE TREES
+# Placement's repair buffered each PCS clamp enable as a chain of six BUFx6 in series, each driving 19
+# clamps and the next, 160 ps in all, and left phy3_tx_data at -83 ps after the tree. Each net is
+# rebuilt as a BUFx12 beside its pass gate in the band, a BUFx12 in the strip at the clamps' centroid,
+# and a BUFx6 at the centroid of every group of 19 clamps.
+foreach index {2 3} {
+  set net [$block findNet u_clamp$index/pass_pcs]
+  if {$net eq "NULL"} {
+    error "cts: u_clamp$index/pass_pcs not found"
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set loads {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [input_loads $current] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set strip_group [[[lindex $loads 0] getInst] getGroup]
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+
+  set items [lmap iterm $loads {list $iterm {*}[pin_center $iterm]}]
+  lassign [centroid $items] strip_x strip_y
+  lassign [$gate getLocation] gate_x gate_y
+  set stages {}
+  foreach {name master x y} [list clamp${index}_enable_band BUFx12f_ASAP7_75t_R $gate_x $gate_y \
+      clamp${index}_enable_strip BUFx12f_ASAP7_75t_R $strip_x $strip_y] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend stages $buffer
+  }
+  $strip_group addInst [lindex $stages 1]
+  set count 0
+  foreach group [bisect $items 19 [expr {round(1000 * $dbu)}]] {
+    lassign [centroid $group] x y
+    set name clamp${index}_enable_leaf_[incr count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    $strip_group addInst $buffer
+    foreach item $group {
+      [lindex $item 0] connect $leaf
+    }
+  }
+  puts "cts: u_clamp$index/pass_pcs rebuilt for [llength $loads] clamps, $count leaves, [llength $buffers] buffers removed"
+}
+global_connect
+
+# FENCES OF REPAIR BUFFERS
+# A hold buffer between a strip buffer and its partition pin joined no fence, because the partition
+# counts as a neighbour outside every fence, and was legalized in the band: phy2_rx_data[71] then ran
+# 175 um north and back and missed setup by 37 ps. At the top a partition is left out of the count.
+rename join_fences join_fences_shared
+proc join_fences {} {
+  join_fences_shared
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set groups {}
+    set anchor ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} {
+          continue
+        }
+        set group [$neighbour getGroup]
+        lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+        if {$group ne "NULL"} {
+          set anchor $neighbour
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+      [$anchor getGroup] addInst $inst
+      $inst setLocation {*}[$anchor getLocation]
+      incr joined
+    }
+  }
+  puts "cts: $joined repair buffers beside a partition pin joined their strip"
+}
