@@ -159,6 +159,26 @@ did not measure it.
      - --
      - 4,080 + 2,623 macros
      - ``phy_route_4.rst``, ``signoff/pending``
+   * - phy-route-5
+     - 70702ce
+     - routed slew ECO on phy-route-4 (8 buffers, 0 router markers), final database, GDS and views with the input-slew model
+     - +9.7
+     - 0
+     - +27.3 (SS), +3.6 (FF)
+     - 0
+     - 0 markers
+     - 4,081 + 2,623 macros
+     - ``phy_route_5.rst``
+   * - phy-signoff-10
+     - 9c45149
+     - whole ``signoff run --record`` on phy-route-5 with the partition's extra bench: SIGNOFF OPEN (mutants 25 of 30, pending), 28 passed
+     - +12.2
+     - 0
+     - +27.3 (SS), +11.5 (TT), +3.6 (FF)
+     - --
+     - 0 markers
+     - 4,081 + 2,623 macros
+     - ``phy_route_5.rst``, ``signoff/pending``
    * - shim-route-4
      - afe381a
      - final database, GDS and views on phy-route-4's views; 0 router markers
