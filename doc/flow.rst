@@ -777,6 +777,22 @@ builder's tree below the port's repair buffers is taken out and replaced, since 
   path, the partitions came about 40 ps late at SS, and the port register skew read 54.0 ps against
   44.4 ps in shim-route-3-checks, where the registers that capture the client bus inputs were also led by
   25 ps for hold. They are now balanced with the rest and their hold is repaired on the input paths.
+- The four clamp enable registers of PHYs 2 and 3 get leaves of their own and a lead of 40 ps. Balanced
+  with their neighbours they came 70 ps after the register mean at SS, past the port register limit, and
+  their paths through the band clamps and ``grp_align`` missed the handshake of ``cal_switch`` by 42 ps.
+- Each PCS clamp enable (``u_clampN/pass_pcs``) is rebuilt as a BUFx12 beside its gate in the band, a
+  BUFx12 in the strip at the clamps' centroid, and a BUFx6 for each group of 19 clamps. Placement's repair
+  had buffered it as a serial chain of six BUFx6, 160 ps in all, and ``phy3_tx_data`` missed its budget by
+  83 ps after the tree.
+- A repair buffer whose only neighbours other than a partition lie in one fence joins that fence. The
+  shared rule counts the partition as a neighbour outside every fence, so a hold buffer between a strip
+  buffer and its partition pin was legalized 132 um north in the band and a ``phy2_rx_data`` input missed
+  setup by 37 ps. The rule is widened for the tree stage only, since the global route stage shares its
+  script with the partition.
+
+In a trial of the tree stage on shim-route-5's placement the setup after repair went from -83.0 ps
+(TNS -5,013 ps) to -37.7 ps with the first two changes, and to -4.7 ps (TNS -12 ps) in shim-route-5 with
+all three.
 
 shim-route-3 was built with an earlier, uncommitted version of this script. The committed one derives from
 it with the changes above.
