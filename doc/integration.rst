@@ -587,12 +587,12 @@ Open items
 ----------
 
 Neither level has passed sign-off. The partition's last whole run,
-phy-signoff-8, is open on two items. The top's last whole run,
-shim-signoff-2, is open on the items below. Its verdict is FAIL only because
-two rows of the pending list (routing and IR drop) no longer had a failure to
-cover. Each sign-off item stays listed in the sign-off configuration's
-pending list with its figure until a run clears it. The last two rows come
-from our own checks and are not in that list.
+phy-signoff-10, is open on its mutants alone. The top's last whole run,
+shim-signoff-2, is open on the items below; the top has been rebuilt since
+with a fix for each (see the Cause and state column). Each sign-off item
+stays listed in the sign-off configuration's pending list with its figure
+until a run clears it. The last two rows come from our own checks and are not
+in that list.
 
 .. list-table::
    :header-rows: 1
@@ -604,23 +604,15 @@ from our own checks and are not in that list.
      - Cause and state
    * - ``flexe_phy``
      - mutants
-     - 24 of 30 caught against 26 (phy-signoff-8)
-     - The six survivors lie in state that only an upset reaches (parity and
-       address bits of a receive queue macro, a slice check and a
-       staged-write flush in the deskew FIFO, an inverted deskew macro clock)
-       or in inputs that the top never drives (unequal page select copies,
-       back-to-back group reads). The sign-off bench may not reach inside the
-       design. The injected-upset runs of the SEU script catch five of them.
-   * - ``flexe_phy``
-     - slew
-     - one pin at 330 ps against 320 ps at SS (phy-signoff-8)
-     - The pin ends a 68 um net in the deskew FIFO, driven by a cell that is
-       already the largest and fastest of its kind, and repair at global
-       route saw the net under the limit. The ECO's threshold swap cannot
-       reach it. A routed ECO that buffers the net (329.8 to 79.4 ps,
-       0 markers) was tried on a copy of the layout, but it moves the
-       partition's timing model by up to 3 ps, so it waits for the next
-       rebuild of both levels.
+     - 25 of 30 caught against 26 with the partition's extra bench, 24 with
+       the shim's bench alone (phy-signoff-10)
+     - The five survivors lie in state that only an upset reaches (parity
+       and address bits of a receive queue macro, a slice check and a
+       staged-write flush in the deskew FIFO) or need group reads in
+       consecutive cycles, which the interface rules out (an inverted deskew
+       macro clock). The sign-off bench may not reach inside the design. The
+       injected-upset runs of the SEU script catch three of them. The extra
+       bench counts only outside a release.
    * - ``flexe_shim``
      - setup and hold
      - setup -58.6 ps at SS at one endpoint, hold met at SS, -5.1 ps at TT
@@ -628,21 +620,19 @@ from our own checks and are not in that list.
      - Setup fails from the input ``phy0_tx_ready`` to the pin of
        ``u_phy0``. Global route's repair buffered the input as one tree with
        its branch into the band and left the partition pin at the far end.
-       The cure is a buffer of its own for the band's loads beside the strip
-       buffer. Hold fails at the scan and data inputs of the transmit
+       The input now has a buffer of its own for the band's loads beside
+       the strip buffer. Hold fails at the scan and data inputs of the transmit
        crossbar's gated return-client registers, which the ECO's threshold
        swaps do not reach.
    * - ``flexe_shim``
      - clocks
      - port registers 122.9 ps from the mean at SS against 44.4 ps, at one
        register of 1,146 (shim-signoff-2)
-     - ``u_reset_ctrl/iso_enable_reg`` is clocked 121 ps early on purpose.
-       Otherwise its paths through the clamps of PHYs 2 and 3 to the
-       calendar switch handshake and to the transmit ports miss setup by up
-       to 98 ps. Every other port register is within the limit, and clock
-       pin slew passes. The cure is an RTL change, either a copy of the
-       isolation enable near each clamp group or a register stage in the
-       join path of the group alignment.
+     - ``u_reset_ctrl/iso_enable_reg`` was clocked 121 ps early on purpose,
+       since one register drove all 686 clamps of PHYs 2 and 3. Every other
+       port register was within the limit. The RTL now has an enable
+       register for each clamp group (a480820), led by 40 ps at most, so the
+       early launch is gone; the rebuilt top is judged next.
    * - ``flexe_shim``
      - slew
      - 2 pins over 320 ps at SS, worst 382.7 ps, and 1 pin at TT and FF

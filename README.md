@@ -17,25 +17,30 @@ crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
 
 **Status: not signed off.** Both levels are routed to GDS from one `make`.
-The partition's last whole sign-off run (phy-signoff-8, commit 2d75c2d) is
-SIGNOFF OPEN, with two items open: mutants (24 of 30 against 26, the survivors
-reachable only by upsets, which the SEU script injects) and one pin 10 ps over
-the slew limit. The top was rebuilt with its own clock tree (shim-route-4) and
-signed off whole in shim-signoff-2: setup misses at one endpoint (-58.6 ps,
-the PHY 0 ready input), hold at 4 and 18 endpoints at TT and FF (-5.1 and
--6.7 ps), port register skew at one register (the isolation enable, clocked
-early on purpose), and two pins over the slew limit. Its routing check
-passes. Its drop check first ran without the partitions' current, because the
-partition's own run had judged an older stream of the partition. Run again
-with the partition's run on the merged stream (shim-ir-2), sign-off reads
-2.61% on VDD, 2.62% on VDD_SW and 2.81% on VSS, worst exactly at the
-partitions' centres, where it joins each partition's supply pins in one node.
-That is a limit of the tool's model, kept as a pending row whose reason starts
-with 'tool:'. The project's own check, `make ir-top`, shares each partition's
-current along its M6 straps and reads 1.43%, 1.52% and 1.75% against 1.8%. Flat timing of both netlists reads setup -130.8 ps
-at SS on configuration paths into the partitions, where the partitions' timing
-models pass. Every open item is in `signoff/pending` with its figure and
-reason, and `runs/shim_route_4.rst` gives the run.
+The partition's last whole sign-off run (phy-signoff-10, commit 9c45149, on
+phy-route-5) is SIGNOFF OPEN with one item open: mutants, 25 of 30 against
+26 with the partition's extra bench (24 with the shim's bench alone). The five
+survivors show only after an upset inside the design or under a group read
+that the interface rules out. Every other check passes, including slew
+(phy-route-5 buffers its long deskew nets on the routed layout) and the drop
+(0.534%). The partition's timing model now takes setup at 80 ps of input slew
+and carries that limit on every input, since the top had timed edges of over
+1 ns at partition pins as ideal ones (flat timing -130.8 ps at SS on
+shim-route-4).
+
+The top's last whole sign-off run is still shim-signoff-2 (shim-route-4):
+setup -58.6 ps at the PHY 0 ready input, hold -5.1 and -6.7 ps at TT and FF,
+port register skew at the early isolation enable, two pins over the slew
+limit and 248 M7.W.2 markers. Their causes are now addressed: the M7 straps
+of 1.6 um (the deck allows 640 nm) are three straps of 0.544 um, the
+isolation enable is one register per clamp group (RTL, a480820), the PHY 0
+ready input has its own band buffer, and the top's ECO buffers long nets. The
+top is being rebuilt on these (shim-route-5, see `runs/index.rst`). Sign-off's
+drop check joins each partition's supply pins at one node at its centre
+(2.81% on VSS, tried again with signoff 1.6d in shim-ir-3); that is a pending
+row whose reason starts with 'tool:', and the project's own check, `make
+ir-top`, reads 1.43%, 1.52% and 1.75% against 1.8% on shim-route-4. Every
+open item is in `signoff/pending` with its figure and reason.
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -55,24 +60,24 @@ partition's RTL is unchanged.
 | Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-3, 3f7ed60 |
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
 | Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,809 logic cells (13,099 synthesized with buffers and ties) | phy-signoff-8, shim-signoff-2 |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.1 ps at SS, +55.1 ps at TT (sign-off, extracted) | phy-signoff-6, 25a3906 |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-10, 9c45149 |
 | Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -58.6 ps (1 endpoint, the PHY 0 ready input) | shim-signoff-2, afe381a |
-| Hold at SS, TT and FF | 0 ps | partition +27.7, +11.8, +3.8 ps; top met at SS, -5.1 ps at TT (4 endpoints), -6.7 ps at FF (18 endpoints) | phy-signoff-8, shim-signoff-2 |
-| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 17.8 ps | phy-signoff-8, shim-signoff-2 |
+| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top met at SS, -5.1 ps at TT (4 endpoints), -6.7 ps at FF (18 endpoints) | phy-signoff-10, shim-signoff-2 |
+| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 17.8 ps | phy-signoff-10, shim-signoff-2 |
 | SLVT share, each level | at most 25% | partition 0.70%, top 1.73% | `make check-targets` on phy-route-4 and shim-route-4 |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-4 |
-| Static IR drop | 0.6% partition, 1.8% top | partition 0.535% (3.74 mV); top 1.43% VDD, 1.52% VDD_SW, 1.75% VSS with the partitions' current along their straps (the project's check); sign-off reads 2.61%, 2.62%, 2.81% with each partition's current at its centre (pending, 'tool:') | phy-signoff-9, `make ir-top` and shim-ir-2 on shim-route-4 |
+| Static IR drop | 0.6% partition, 1.8% top | partition 0.534% (3.74 mV, phy-signoff-10); top 1.43% VDD, 1.52% VDD_SW, 1.75% VSS with the partitions' current along their straps (the project's check); sign-off reads 2.61%, 2.62%, 2.81% with each partition's current at its centre (pending, 'tool:') | phy-signoff-9, `make ir-top` and shim-ir-2 on shim-route-4 |
 | Routing markers | none | partition 0, top 0 | phy-route-4, shim-route-4 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18; partition 24 of 30 and 15 of 20 (open, `runs/mutants_2.rst`) | shim-signoff-2, phy-signoff-8 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (again on the RTL with cause 7 and the clamp enables, `--only mutants`); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-2, phy-signoff-10 |
 | Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
 | Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-4 and phy-route-4 |
 | No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-4 and phy-route-4 |
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-4 |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup -130.8 / -2.9 / +63.2 ps and hold +1.8 / -5.1 / -6.7 ps at SS / TT / FF (func); the SS misses are configuration paths into the partitions that their timing models pass | `make flat-timing` on shim-route-4 and phy-route-4 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants, one slew pin); top FAIL (two pending rows that no longer fail; open: drc, slack, clocks, electrical, levels) | phy-signoff-8, shim-signoff-2 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top FAIL in shim-signoff-2 (two pending rows that no longer fail; open: drc, slack, clocks, electrical, levels), rebuilt since | phy-signoff-10, shim-signoff-2 |
 
 ## Building and testing
 
