@@ -966,3 +966,29 @@ proc join_fences {} {
   }
   puts "cts: $joined repair buffers beside a partition pin joined their strip"
 }
+
+# PARTITION PINS IN THE STRIP
+# A partition pin that its strip buffer or clamp drives, or that drives one, is a short net straight above
+# it. Repair at global route put slew buffers on those nets that joined no fence and were legalized in the
+# band (phy2_rx_data at -196 ps in shim-route-5's first global route), so the nets are left untouched.
+# Hold buffers go between the port and its strip buffer instead.
+set kept 0
+foreach index {0 1 2 3} {
+  foreach iterm [[$block findInst u_phy$index] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set others [lmap other [$net getITerms] {if {$other ne $iterm} {set other} else continue}]
+    if {[llength $others] != 1} {
+      continue
+    }
+    set cell [[lindex $others 0] getInst]
+    set group [$cell getGroup]
+    if {$group ne "NULL" && [$group getName] eq "strip_phy$index"} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: $kept nets between a partition pin and its strip cell left untouched by repair"
