@@ -179,6 +179,16 @@ did not measure it.
      - 0 markers
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
+   * - shim-route-5
+     - 35864ae
+     - detailed route (0 markers in 98 minutes); the ECO's slew buffers were being routed at the time of this record
+     - -86.0 (routed)
+     - -678
+     - +4.5 (SS), -11.1 (FF) (routed)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_5.rst``
    * - shim-route-4
      - afe381a
      - final database, GDS and views on phy-route-4's views; 0 router markers
