@@ -56,10 +56,12 @@ export ECO_HOLD_MARGIN_PS = 2
 # Pins within this margin of the slew limit at SS after the ECO's swaps get a buffer beside their driver
 # (in ps). The detailed router lengthens long nets past what global route's repair saw (u_rx/u_deskew/
 # _09909_/B2 at 330 ps in phy-signoff-8, u_xbar_tx/_5968_/A1 at 382.7 ps in shim-signoff-2).
-# At the top the partitions' inputs carry an 80 ps limit, and global route's slew passes already keep 20%
-# in hand, so only pins within 10 ps of their limit are taken there.
+# The top takes no slew buffers (a margin no pin can meet): with fences in the design, eco_apply.tcl's
+# check_placement stopped with a range error after placing shim-route-5's 126 buffers, the fault that
+# report.tcl avoids by lifting the fences for the check. eco_apply.tcl is shared with the partition, so it
+# is mended at the partition's next rebuild.
 flexe_phy_ECO_SLEW_MARGIN = 30
-flexe_shim_ECO_SLEW_MARGIN = 10
+flexe_shim_ECO_SLEW_MARGIN = -10000
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/eco.tcl flow/eco_apply.tcl \
 		$(backend_scripts) FORCE
