@@ -156,11 +156,11 @@ the partition's own insertion delay) and the top's registers arrive together
 The top's insertion delay moves by 212 ps between SS and FF, so the chip's
 tree must follow it across the corners rather than match it at SS alone.
 
-In shim-signoff-2 a single port register is over the limit.
-``u_reset_ctrl/iso_enable_reg`` is clocked 121 ps early on purpose, because
-its paths through the clamps of PHYs 2 and 3 miss setup otherwise. Every
-other port register lies within 44.4 ps of the mean, and the register spread
-of 208.1 ps includes this early register. It is one of the open items below.
+The four clamp enable registers of PHYs 2 and 3 (``pcs_enable_q`` and
+``band_enable_q``) are clocked 40 ps ahead of their neighbours on purpose,
+for their paths through the clamps. In shim-signoff-3 two of them lie
+49.7 ps from the port register mean against 44.4 ps, one of the open items
+below; every other port register lies within the limit.
 
 Clock crossing between APB and core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,51 +615,50 @@ in that list.
        bench counts only outside a release.
    * - ``flexe_shim``
      - setup and hold
-     - setup -58.6 ps at SS at one endpoint, hold met at SS, -5.1 ps at TT
-       (4 endpoints) and -6.7 ps at FF (18 endpoints) (shim-signoff-2)
-     - Setup fails from the input ``phy0_tx_ready`` to the pin of
-       ``u_phy0``. Global route's repair buffered the input as one tree with
-       its branch into the band and left the partition pin at the far end.
-       The input now has a buffer of its own for the band's loads beside
-       the strip buffer. Hold fails at the scan and data inputs of the transmit
-       crossbar's gated return-client registers, which the ECO's threshold
-       swaps do not reach.
+     - setup -78.7 ps at SS at 21 endpoints, hold -2.9 ps at TT
+       (9 endpoints) and -10.9 ps at FF (33 endpoints) (shim-signoff-3,
+       unfinished, on shim-route-5)
+     - Setup fails at PHY 3's inputs. Global route's repair buffered the
+       short nets from the strip buffers to the partition pins, the buffers
+       were legalized in the band, and a strip buffer was removed. The tree
+       stage now leaves those nets untouched (35f30d4; -44.7 ps at global
+       route in a trial). Hold fails at the scan and data inputs of the
+       transmit crossbar's return registers, which the ECO's threshold swaps
+       do not reach.
    * - ``flexe_shim``
      - clocks
-     - port registers 122.9 ps from the mean at SS against 44.4 ps, at one
-       register of 1,146 (shim-signoff-2)
-     - ``u_reset_ctrl/iso_enable_reg`` was clocked 121 ps early on purpose,
-       since one register drove all 686 clamps of PHYs 2 and 3. Every other
-       port register was within the limit. The RTL now has an enable
-       register for each clamp group (a480820), led by 40 ps at most, so the
-       early launch is gone; the rebuilt top is judged next.
+     - port registers 49.7 ps from the mean at SS against 44.4 ps, at 2 of
+       1,149 (shim-signoff-3, unfinished)
+     - The four clamp enable registers (one per clamp group, a480820) are
+       led by 40 ps for their paths through the clamps, which is about 5 ps
+       too much at the routed mean. The single early isolation enable of
+       shim-signoff-2 (122.9 ps) is gone.
    * - ``flexe_shim``
      - slew
-     - 2 pins over 320 ps at SS, worst 382.7 ps, and 1 pin at TT and FF
-       (shim-signoff-2)
-     - Both lie on band nets that the detailed router lengthened after
-       global route's slew passes. shim-signoff-1 had 130 pins over.
+     - 76 pins over their limit at SS, all partition inputs against their
+       new 80 ps limit (worst 377 ps) (shim-signoff-3, unfinished)
+     - The same strip nets as above. The partition model carries the limit
+       since phy-route-5, and the top's ECO places no slew buffers while
+       its placement check fails in the fenced top.
    * - ``flexe_shim``
      - levels
-     - partition not PASS (phy-signoff-8)
-     - The top can pass only once the partition's two items are closed. No
-       run of the partition had judged the partition stream that
-       shim-signoff-2 merged.
+     - partition not PASS (phy-signoff-10)
+     - The top can pass only once the partition's mutants item is closed.
    * - ``flexe_shim``
      - DRC
-     - 248 M7.W.2 markers (horizontal width of M7 over 640 nm)
-       (shim-signoff-2)
-     - The markers lie in the top's own cell at y = 151 to 152 um and
-       x = 338 to 346 um, over the band north of PHY 3. Their cause is not
-       found yet. The deck checks 175 of the die's 874 windows. The 2,080
-       M4.W.3 markers of shim-signoff-1 are gone with the memory supply
-       bars in the partition's stream.
+     - 248 M7.W.2 markers (shim-signoff-2); not finished in shim-signoff-3
+     - Every marker lay on the top grid's 1.6 um M7 straps. The grid now
+       has three 0.544 um M7 straps a net on every 5.4 um (36c88fc). The
+       deck checks 175 of the die's 874 windows.
    * - ``flexe_shim``
      - flat timing
      - setup -130.8 ps at SS (flat timing of shim-route-4)
-     - The paths run from the top's configuration registers into the
-       partitions, where a ``BUFx3`` drives 77 fF across all four
-       partitions. The partitions' timing models pass these paths.
+     - A ``BUFx3`` drove 401 um of wire to a partition's configuration
+       pins with a 1,216 ps edge, which the partition model timed as an
+       ideal one. The model now takes setup at 80 ps of input slew and
+       carries that limit on every input (phy-route-5); flat timing has not
+       run on shim-route-5.
 
-Flat timing has run on shim-route-4. The scan flush and the domain-off
-simulation last ran on the layouts of commit 2fd086a.
+Flat timing, the scan flush and the four-state reset last ran on
+shim-route-4 and phy-route-4. The domain-off simulation, ``make ir-top`` and
+the target check ran on shim-route-5.

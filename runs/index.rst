@@ -180,15 +180,25 @@ did not measure it.
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
    * - shim-route-5
-     - 35864ae
-     - detailed route (0 markers in 98 minutes); the ECO's slew buffers were being routed at the time of this record
-     - -86.0 (routed)
-     - -678
-     - +4.5 (SS), -11.1 (FF) (routed)
+     - 35864ae, final with 3acdcb2's top ECO setting
+     - final database, GDS and views on phy-route-5's views; 0 router markers; ECO swaps only
+     - -67.8
+     - -417
+     - +4.5 (SS), -10.9 (FF)
      - 0
      - 0 markers (router)
      - --
      - ``shim_route_5.rst``
+   * - shim-signoff-3
+     - 3acdcb2 (layout of shim-route-5)
+     - whole ``signoff run --record`` of the top, unfinished (design rule check still running at the end of the session): slack, electrical and ir open, clocks fail (port skew 49.7 ps), 21 checks pass
+     - -78.7
+     - -596
+     - -2.9 (TT), -10.9 (FF)
+     - --
+     - not finished
+     - --
+     - ``shim_route_5.rst``, ``signoff/pending``
    * - shim-route-4
      - afe381a
      - final database, GDS and views on phy-route-4's views; 0 router markers

@@ -49,7 +49,60 @@ detailed route was still running when this record was written.
 
 Detailed routing of shim-route-5 took 98 minutes to 0 markers (9,649 at the first pass). Hold at
 FF misses by up to 11.1 ps at the transmit crossbar's return-client registers, as in shim-route-4.
-The ECO swaps 92 cells and places 126 slew buffers, most on nets into the partitions' inputs,
-whose limit is now 80 ps. The ECO's detailed route of those buffers was running when this record
-was written, so the final figures, the sign-off run and the acceptance checks of this layout are
-not in this record.
+
+The ECO first chose 92 threshold swaps and 126 slew buffers, most on nets into the partitions'
+inputs, whose limit is now 80 ps. With the buffers placed, ``check_placement`` in
+``eco_apply.tcl`` stopped with a range error (``vector::_M_range_check``), the fault with fences that
+``report.tcl`` avoids by lifting them for the check. ``eco_apply.tcl`` is shared with the
+partition, whose layout would have to be built again if it changed, so the top's ECO now takes no
+slew buffers (3acdcb2), and the stage was run again with the swaps alone. The final database, its
+stream and the views were made from the same tree and route in a folder of their own, with the flow
+of a0b48ea and the top ECO setting of 3acdcb2 (the tree stage of 35f30d4 had been committed
+meanwhile and would have built the tree again).
+
+.. code-block:: text
+
+   timing: final, setup WNS -67.8 ps and TNS -416.7 ps at SS, hold WNS 4.5 ps at SS and -10.9 ps at FF
+   clock: final at SS, 3260 registers, insertion 516.6 to 619.1 ps (mean 566.3), skew 102.5 ps
+   clock: final, clock pin slew at most 32.7 ps, 831 tree buffers, 4195 hold buffers
+
+The final report lists 76 pins over their slew limit at SS, all partition inputs against 80 ps
+(worst ``u_phy3/phy_rx_data[95]`` at 377 ps). The first stream of that folder lost every cell and
+via, because its technology file, copied from the main build folder, counted its LEF paths from a
+folder of a different depth; the stream was made again with the file written for its own folder.
+
+Sign-off (shim-signoff-3)
+-------------------------
+
+The whole run (``signoff run --record``, six threads) was started on this layout at 15:32 from the
+same folder, with the partition's run phy-signoff-10 beside it. Its design rule check, which works
+through 175 windows, had not finished when this record was written, so the run has no verdict
+here and recorded no figures. The checks that had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rebuilt, size, structure, design, equiv, placement, bench, crossings, coverage, gatesim,
+       grid, rtl, power, lvs, parasitics, corners, macros, exceptions, constrained, sdc, routing
+     - pass
+   * - slack
+     - open: setup -78.7 ps at SS (21 endpoints, ``phy3_rx_data[49]`` into ``u_phy3``), hold
+       -2.9 ps at TT (9) and -10.9 ps at FF (33, the transmit crossbar's return registers)
+   * - electrical
+     - open: 76 pins over their limit at SS, 87 at FF, all partition inputs against 80 ps (worst
+       377 ps)
+   * - clocks
+     - fail: port register skew 49.7 ps against 44.4 ps at 2 of 1,149 port registers,
+       ``u_reset_ctrl/band_enable_q[1]`` at 516.6 ps against a mean of 566.3 ps; the 40 ps lead
+       is about 5 ps too large at the routed mean. The pending row was taken out before the run
+       on the expectation that the lead kept it inside; it is back in the list
+   * - ir
+     - open (tool row): 2.69% VDD, 2.79% VDD_SW, 2.59% VSS at the partitions' centre nodes
+
+The project's checks on the same final netlists (``make`` targets in that folder): domain-off
+passes (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches); ``make
+ir-top`` reads 1.39% on VDD, 1.55% on VDD_SW and 1.76% on VSS against 1.8% with the new M7 straps;
+``make check-targets`` passes 23 of 23 (SLVT 0.70% and 2.25%, channels 5.4 um). The scan flush,
+four-state reset and flat timing had not run when this record was written.
