@@ -189,6 +189,16 @@ did not measure it.
      - 0 markers (router)
      - --
      - ``shim_route_5.rst``
+   * - shim-route-6
+     - 3acdcb2 (flow as committed at 35f30d4 and 3acdcb2)
+     - final database and GDS from shim-route-5's placement with the strip nets untouched; 0 router markers; not signed off
+     - -31.7
+     - -154
+     - +0.9 (SS), -13.5 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_5.rst``
    * - shim-signoff-3
      - 3acdcb2 (layout of shim-route-5)
      - whole ``signoff run --record`` of the top, unfinished (design rule check still running at the end of the session): slack, electrical and ir open, clocks fail (port skew 49.7 ps), 21 checks pass

@@ -106,3 +106,23 @@ passes (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatc
 ir-top`` reads 1.39% on VDD, 1.55% on VDD_SW and 1.76% on VSS against 1.8% with the new M7 straps;
 ``make check-targets`` passes 23 of 23 (SLVT 0.70% and 2.25%, channels 5.4 um). The scan flush,
 four-state reset and flat timing had not run when this record was written.
+
+Trial with the strip nets untouched (shim-route-6)
+--------------------------------------------------
+
+The same placement was built on in a folder of its own with the tree stage of 35f30d4 and the top
+ECO setting of 3acdcb2, the flow as committed at the end of this work (six threads; its first ECO
+still had the old setting, stopped with the same range error, and was run again).
+
+.. code-block:: text
+
+   timing: global route repair, setup WNS -44.7 ps and TNS -3553.8 ps at SS, hold WNS 14.0 ps at SS and 4.2 ps at FF
+   timing: routed, setup WNS -36.1 ps and TNS -184.2 ps at SS, hold WNS -0.1 ps at SS and -14.1 ps at FF
+   eco: 31 pins over the slew limit at SS before the swaps, 10 after
+   timing: final, setup WNS -31.7 ps and TNS -153.6 ps at SS, hold WNS 0.9 ps at SS and -13.5 ps at FF
+
+Detailed routing took 106 minutes to 0 markers. Against shim-route-5, setup improves from -67.8 to
+-31.7 ps and the pins over their slew limit fall from 76 to 10 (now mostly partition scan inputs,
+up to 238 ps). Hold at FF is slightly worse (-13.5 ps). This layout has not been signed off, and
+its acceptance checks have not run.
+

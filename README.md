@@ -39,9 +39,9 @@ inputs over their new 80 ps limit), and clocks fails on port register skew
 (49.7 ps against 44.4 ps at two clamp enable registers, led 5 ps too far).
 The partition inputs fail because global route's repair buffered the short
 nets from the strip buffers to the partition pins and legalized those buffers
-in the band; the tree stage now leaves those nets alone (35f30d4), which read
--44.7 ps at global route in a trial build (shim-route-6) that had not finished
-routing. Sign-off's drop check joins each partition's supply pins at one node
+in the band; the tree stage now leaves those nets alone (35f30d4). Built so
+from the same placement, shim-route-6 ends at -31.7 ps of setup at SS, hold
+-13.5 ps at FF and 10 pins over their slew limit; it has not been signed off. Sign-off's drop check joins each partition's supply pins at one node
 at its centre (2.59% to 2.79%, tried again with signoff 1.6d); that is a
 pending row whose reason starts with 'tool:', and the project's own check,
 `make ir-top`, reads 1.39%, 1.55% and 1.76% against 1.8% on shim-route-5.
