@@ -616,8 +616,8 @@ in that list.
    * - ``flexe_shim``
      - setup and hold
      - setup -78.7 ps at SS at 21 endpoints, hold -2.9 ps at TT
-       (9 endpoints) and -10.9 ps at FF (33 endpoints) (shim-signoff-3,
-       unfinished, on shim-route-5)
+       (9 endpoints) and -10.9 ps at FF (33 endpoints) (shim-signoff-3 on
+       shim-route-5)
      - Setup fails at PHY 3's inputs. Global route's repair buffered the
        short nets from the strip buffers to the partition pins, the buffers
        were legalized in the band, and a strip buffer was removed. The tree
@@ -628,7 +628,7 @@ in that list.
    * - ``flexe_shim``
      - clocks
      - port registers 49.7 ps from the mean at SS against 44.4 ps, at 2 of
-       1,149 (shim-signoff-3, unfinished)
+       1,149 (shim-signoff-3)
      - The four clamp enable registers (one per clamp group, a480820) are
        led by 40 ps for their paths through the clamps, which is about 5 ps
        too much at the routed mean. The single early isolation enable of
@@ -636,7 +636,7 @@ in that list.
    * - ``flexe_shim``
      - slew
      - 76 pins over their limit at SS, all partition inputs against their
-       new 80 ps limit (worst 377 ps) (shim-signoff-3, unfinished)
+       new 80 ps limit (worst 377 ps) (shim-signoff-3)
      - The same strip nets as above. The partition model carries the limit
        since phy-route-5, and the top's ECO places no slew buffers while
        its placement check fails in the fenced top.
@@ -646,9 +646,11 @@ in that list.
      - The top can pass only once the partition's mutants item is closed.
    * - ``flexe_shim``
      - DRC
-     - 248 M7.W.2 markers (shim-signoff-2); not finished in shim-signoff-3
-     - Every marker lay on the top grid's 1.6 um M7 straps. The grid now
-       has three 0.544 um M7 straps a net on every 5.4 um (36c88fc). The
+     - 4 M6.W.3 markers (shim-signoff-3); 248 M7.W.2 in shim-signoff-2
+     - The M7.W.2 markers lay on the top grid's 1.6 um M7 straps and are
+       gone with three 0.544 um straps a net on every 5.4 um (36c88fc).
+       Two M6.W.3 markers lie at the foot of the band, where the partition
+       clock trunk runs at double width on M6, the suspected cause. The
        deck checks 175 of the die's 874 windows.
    * - ``flexe_shim``
      - flat timing
@@ -659,6 +661,6 @@ in that list.
        carries that limit on every input (phy-route-5); flat timing has not
        run on shim-route-5.
 
-Flat timing, the scan flush and the four-state reset last ran on
-shim-route-4 and phy-route-4. The domain-off simulation, ``make ir-top`` and
-the target check ran on shim-route-5.
+Flat timing last ran on shim-route-4. The domain-off simulation, the scan
+flush, the four-state reset, ``make ir-top`` and the target check ran on
+shim-route-5.

@@ -201,12 +201,12 @@ did not measure it.
      - ``shim_route_5.rst``
    * - shim-signoff-3
      - 3acdcb2 (layout of shim-route-5)
-     - whole ``signoff run --record`` of the top, unfinished (design rule check still running at the end of the session): slack, electrical and ir open, clocks fail (port skew 49.7 ps), 21 checks pass
+     - whole ``signoff run --record`` of the top: SIGNOFF FAIL (drc: 4 M6.W.3 markers; clocks: port skew 49.7 ps), ir, slack, electrical and levels open, 23 passed
      - -78.7
      - -596
      - -2.9 (TT), -10.9 (FF)
      - --
-     - not finished
+     - 4 M6.W.3 markers in a fifth of the windows
      - --
      - ``shim_route_5.rst``, ``signoff/pending``
    * - shim-route-4

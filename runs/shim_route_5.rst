@@ -74,19 +74,15 @@ folder of a different depth; the stream was made again with the file written for
 Sign-off (shim-signoff-3)
 -------------------------
 
-The whole run (``signoff run --record``, six threads) was started on this layout at 15:32 from the
-same folder, with the partition's run phy-signoff-10 beside it. Its design rule check, which works
-through 175 windows, had not finished when this record was written, so the run has no verdict
-here and recorded no figures. The checks that had finished:
+The whole run (``signoff run --record``, six threads) on this layout, with the partition's run
+phy-signoff-10 beside it, ended SIGNOFF FAIL after 71 minutes: 23 checks pass, drc and clocks fail,
+and ir, slack, electrical and levels are open.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - rebuilt, size, structure, design, equiv, placement, bench, crossings, coverage, gatesim,
-       grid, rtl, power, lvs, parasitics, corners, macros, exceptions, constrained, sdc, routing
-     - pass
    * - slack
      - open: setup -78.7 ps at SS (21 endpoints, ``phy3_rx_data[49]`` into ``u_phy3``), hold
        -2.9 ps at TT (9) and -10.9 ps at FF (33, the transmit crossbar's return registers)
@@ -98,14 +94,24 @@ here and recorded no figures. The checks that had finished:
        ``u_reset_ctrl/band_enable_q[1]`` at 516.6 ps against a mean of 566.3 ps; the 40 ps lead
        is about 5 ps too large at the routed mean. The pending row was taken out before the run
        on the expectation that the lead kept it inside; it is back in the list
+   * - drc
+     - fail: 4 markers of M6.W.3 (M6 width an even multiple of its minimum), two at the foot of
+       the band where the partition clock trunk runs at double width on M6. The row had been taken
+       out on the expectation that the M7 straps were the only cause; it is back in the list. No
+       M7.W.2 marker is left
    * - ir
      - open (tool row): 2.69% VDD, 2.79% VDD_SW, 2.59% VSS at the partitions' centre nodes
+   * - levels
+     - open: the partition is OPEN (phy-signoff-10)
+   * - the other 23 checks (mutants 28 of 30 and 18 of 20 among them)
+     - pass
 
 The project's checks on the same final netlists (``make`` targets in that folder): domain-off
 passes (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches); ``make
 ir-top`` reads 1.39% on VDD, 1.55% on VDD_SW and 1.76% on VSS against 1.8% with the new M7 straps;
-``make check-targets`` passes 23 of 23 (SLVT 0.70% and 2.25%, channels 5.4 um). The scan flush,
-four-state reset and flat timing had not run when this record was written.
+``make check-targets`` passes 23 of 23 (SLVT 0.70% and 2.25%, channels 5.4 um); ``make
+clock-check`` passes; the scan flush passes 48 of 48 chains; the four-state reset check passes at
+both levels. Flat timing was still running at the end of the session.
 
 Trial with the strip nets untouched (shim-route-6)
 --------------------------------------------------

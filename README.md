@@ -32,8 +32,9 @@ The top was rebuilt on phy-route-5's views as shim-route-5, with an enable
 register for each clamp group (RTL, a480820), M7 straps of 0.544 um in place
 of 1.6 um (the deck allows 640 nm), its own band buffer for the PHY 0 ready
 input and trees for the PCS clamp enables. Its whole sign-off run
-(shim-signoff-3) was still in its design rule check when the session ended,
-so it has no verdict. Of its finished checks, 21 pass; slack is open (setup
+(shim-signoff-3) is SIGNOFF FAIL: 23 checks pass, the M7.W.2 markers are
+gone, but 4 M6.W.3 markers remain (suspected at the clock trunk's double-width
+M6) and clocks fails as below; slack is open (setup
 -78.7 ps at 21 PHY 3 inputs, hold -10.9 ps at FF), as is slew (76 partition
 inputs over their new 80 ps limit), and clocks fails on port register skew
 (49.7 ps against 44.4 ps at two clamp enable registers, led 5 ps too far).
@@ -67,23 +68,23 @@ partition's RTL is unchanged.
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
 | Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,809 logic cells (13,099 synthesized with buffers and ties) | phy-signoff-8, shim-signoff-2 |
 | Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-10, 9c45149 |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -78.7 ps (21 endpoints, PHY 3 inputs) | shim-signoff-3 (unfinished), shim-route-5 |
-| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top met at SS, -2.9 ps at TT (9 endpoints), -10.9 ps at FF (33 endpoints) | phy-signoff-10, shim-signoff-3 (unfinished) |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -78.7 ps (21 endpoints, PHY 3 inputs) | shim-signoff-3, shim-route-5 |
+| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top met at SS, -2.9 ps at TT (9 endpoints), -10.9 ps at FF (33 endpoints) | phy-signoff-10, shim-signoff-3 |
 | Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 17.8 ps | phy-signoff-10, shim-signoff-2 |
 | SLVT share, each level | at most 25% | partition 0.70%, top 2.25% | `make check-targets` on phy-route-5 and shim-route-5 |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-5 |
-| Static IR drop | 0.6% partition, 1.8% top | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-5); sign-off reads 2.69%, 2.79%, 2.59% with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-5, shim-signoff-3 (unfinished) |
+| Static IR drop | 0.6% partition, 1.8% top | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-5); sign-off reads 2.69%, 2.79%, 2.59% with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-5, shim-signoff-3 |
 | Routing markers | none | partition 0, top 0 | phy-route-5, shim-route-5 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (again on the RTL with cause 7 and the clamp enables, `--only mutants`); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-2, phy-signoff-10 |
 | Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
-| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-4 and phy-route-4 |
-| No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-4 and phy-route-4 |
+| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-5 and phy-route-5 |
+| No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-5 and phy-route-5 |
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-5 |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup -130.8 / -2.9 / +63.2 ps and hold +1.8 / -5.1 / -6.7 ps at SS / TT / FF (func); the SS misses are configuration paths into the partitions that their timing models pass | `make flat-timing` on shim-route-4 and phy-route-4 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top: shim-signoff-3 unfinished (drc still running), clocks failing, slack, electrical, levels and ir open | phy-signoff-10, shim-signoff-3 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top FAIL (drc: 4 M6.W.3 markers; clocks: port skew 49.7 ps), slack, electrical, levels and ir open, 23 passed | phy-signoff-10, shim-signoff-3 |
 
 ## Building and testing
 
