@@ -307,12 +307,29 @@ view read at both corners, and saves its database.
   version wrote its database after extracting). The driver of a net over the slew limit goes to SLVT
   unless that takes its own hold slack below the margin. Judged on the design's worst hold instead, all
   104 such swaps at the top were undone in shim-route-3.
-- A routed ECO that buffers the nets within 30 ps of the slew limit was tried on a copy of phy-route-4. The
-  incremental global route ran without GRT-0228, the detailed route ended at 0 markers after 57 minutes,
-  and the pin over the limit went from 329.8 to 79.4 ps. The detailed router also rerouted 150 untouched
-  nets, 88 of them clock nets, which it does on this database even with no ECO at all, and the partition's
-  timing model moved by up to 3.07 ps. It is not in the flow yet, since it would change the views that the
-  top was built on.
+- In the partition, ``eco_apply.tcl`` then places a slew buffer beside the driver of each net with a pin
+  still within 30 ps of the limit at SS, for the loads beyond half the furthest, and routes again
+  (phy-route-5: 8 buffers, 47 minutes of detailed routing on four threads, 0 markers). The detailed router
+  passes over the whole die three times however few nets changed, and reroutes some 150 untouched nets.
+- At the top, ``eco_apply.tcl`` places no buffers, since its legalization with the fences in place stopped
+  ``check_placement`` with a range error after shim-route-5's 126 buffers. The top's own ECO script,
+  ``eco_flexe_shim.tcl``, runs last in the stage. It takes the fences off (``finish.tcl`` does too), times
+  the routed database on the ECO's extraction, and adds cells beside the pins that miss:
+  a BUFx6f beside the driver of a net with a pin over its slew limit at SS, for the far loads; clock
+  stages (BUFx4) in front of the clock pin of a register that misses setup, in rounds of one stage each,
+  all such registers at once, a stage being taken out again where setup did not improve or where the
+  paths that the register launches or the hold checks at its inputs fall below their margins (15 ps and
+  4 ps; hold counts only at inputs whose setup slack could pay for the hold buffers that would mend
+  them); and then BUFx2 hold buffers in front of each register or partition input below 4 ps of hold,
+  where its setup slack pays for them. Only the new cells are legalized and only the touched nets are
+  routed again. The edits are listed in ``eco_top.txt``.
+  In a trial of the edits on shim-route-6's routed database without routing them (new wires
+  unextracted), three clock stages at the handshake copies of ``cal_switch`` and two at the
+  ``pg_rx_sel`` copies and ``event_rx_unarmed`` took setup at SS from -31.7 to +25.0 ps, the scan inputs
+  behind them and the transmit crossbar's return registers took 120 hold buffers, and FF hold went from
+  -13.5 to +4.0 ps, with 6 slew buffers and 166 cells in all. With hold counted at every input, the
+  stages had stopped at the first: a handshake copy's scan input, behind its neighbouring copy in the
+  chain, had 15 ps of hold at FF, and a stage took about 14 ps of it.
 - ``finish.tcl`` reads the ECO's database, fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
   that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
   parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one
@@ -766,8 +783,9 @@ builder's tree below the port's repair buffers is taken out and replaced, since 
   each scan hop between a gated and an ungated register needed about 40 ps of hold buffers at SS.
 - The trunk to the partitions runs along the foot of the band, under the calendar memories: a buffer at
   the middle of the four clock pins, a branch buffer between each pair and a buffer at each pin. The trunk
-  and the partition taps route at double spacing, and at double width on M6. Double width on M4 and M5 left
-  24 rect-only markers at the wires' jogs in shim-route-3.
+  and the partition taps route at double spacing and the layers' own width. Double width on M4 and M5 left
+  24 rect-only markers at the wires' jogs in shim-route-3, and double width on M6 broke M6.W.3 (a width
+  that is an even multiple of the minimum) at two short pieces in shim-signoff-3.
 - Branches that reach their registers early get BUFx4 stages, judged once on placement wires and twice on
   global routes, since the router takes clock wires round the memories and leaves on M2 and M3.
 - BUFx12 stages then go in ahead of whichever side is early, the register tree or the trunk, until the
@@ -777,9 +795,11 @@ builder's tree below the port's repair buffers is taken out and replaced, since 
   path, the partitions came about 40 ps late at SS, and the port register skew read 54.0 ps against
   44.4 ps in shim-route-3-checks, where the registers that capture the client bus inputs were also led by
   25 ps for hold. They are now balanced with the rest and their hold is repaired on the input paths.
-- The four clamp enable registers of PHYs 2 and 3 get leaves of their own and a lead of 40 ps. Balanced
+- The four clamp enable registers of PHYs 2 and 3 get leaves of their own and a lead of 30 ps. Balanced
   with their neighbours they came 70 ps after the register mean at SS, past the port register limit, and
   their paths through the band clamps and ``grp_align`` missed the handshake of ``cal_switch`` by 42 ps.
+  A lead of 40 ps put ``band_enable_q[1]`` 49.7 ps before the routed mean in shim-signoff-3, against
+  44.4 ps.
 - Each PCS clamp enable (``u_clampN/pass_pcs``) is rebuilt as a BUFx12 beside its gate in the band, a
   BUFx12 in the strip at the clamps' centroid, and a BUFx6 for each group of 19 clamps. Placement's repair
   had buffered it as a serial chain of six BUFx6, 160 ps in all, and ``phy3_tx_data`` missed its budget by

@@ -56,17 +56,19 @@ export ECO_HOLD_MARGIN_PS = 2
 # Pins within this margin of the slew limit at SS after the ECO's swaps get a buffer beside their driver
 # (in ps). The detailed router lengthens long nets past what global route's repair saw (u_rx/u_deskew/
 # _09909_/B2 at 330 ps in phy-signoff-8, u_xbar_tx/_5968_/A1 at 382.7 ps in shim-signoff-2).
-# The top takes no slew buffers (a margin no pin can meet): with fences in the design, eco_apply.tcl's
-# check_placement stopped with a range error after placing shim-route-5's 126 buffers, the fault that
-# report.tcl avoids by lifting the fences for the check. eco_apply.tcl is shared with the partition, so it
-# is mended at the partition's next rebuild.
+# eco_apply.tcl places no slew buffers at the top (a margin no pin can meet): with fences in the design,
+# its check_placement stopped with a range error after placing shim-route-5's 126 buffers, the fault that
+# report.tcl avoids by lifting the fences for the check. The top's own ECO, eco_flexe_shim.tcl, places
+# them with the fences taken off, and mends hold and setup by cells beside the pins.
 flexe_phy_ECO_SLEW_MARGIN = 30
 flexe_shim_ECO_SLEW_MARGIN = -10000
 
+# A level with a script of its own (flow/eco_LEVEL.tcl) runs it last, on eco_apply.tcl's database.
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $$($$*_SDC) $$(backend_libs) flow/eco.tcl flow/eco_apply.tcl \
-		$(backend_scripts) FORCE
+		$$(wildcard flow/eco_$$*.tcl) $(backend_scripts) FORCE
 	$(call stage,eco,ECO_HOLD_MARGIN_PS $*_ECO_SLEW_MARGIN,( $(backend_env) $(TIMED) $(OPENROAD) flow/eco.tcl && \
-		$(backend_env) $(OPENROAD) flow/eco_apply.tcl ))
+		$(backend_env) $(OPENROAD) flow/eco_apply.tcl $(if $(wildcard flow/eco_$*.tcl),&& \
+		$(backend_env) $(OPENROAD) flow/eco_$*.tcl) ))
 
 # The SPEF, DEF and netlist are written with the final database.
 $(BUILD)/%/final.spef $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb

@@ -8,10 +8,11 @@ set span [expr {round(60 * $dbu)}]                 ;# longest wire one buffer dr
 # Registers that get a leaf of their own and a lead in ps. The clamp enables of PHYs 2 and 3 start paths
 # through the clamps to the transmit ports and, through grp_align, to cal_switch's handshake. Balanced with
 # their neighbours they came 70 ps after the register mean at SS, past the port register limit of 44.4 ps,
-# and missed setup by 42 ps at the handshake. A lead of 40 ps puts them near the mean.
+# and missed setup by 42 ps at the handshake. A lead of 40 ps put band_enable_q[1] 49.7 ps before the
+# routed mean at SS (shim-signoff-3, against 44.4 ps); 30 ps puts them near the mean.
 set launch_leads [dict create \
-  {u_reset_ctrl/pcs_enable_q\[0\]_reg} 40.0 {u_reset_ctrl/pcs_enable_q\[1\]_reg} 40.0 \
-  {u_reset_ctrl/band_enable_q\[0\]_reg} 40.0 {u_reset_ctrl/band_enable_q\[1\]_reg} 40.0]
+  {u_reset_ctrl/pcs_enable_q\[0\]_reg} 30.0 {u_reset_ctrl/pcs_enable_q\[1\]_reg} 30.0 \
+  {u_reset_ctrl/band_enable_q\[0\]_reg} 30.0 {u_reset_ctrl/band_enable_q\[1\]_reg} 30.0]
 set clearance [expr {round(2 * $dbu)}]
 
 # KEEP-OUTS
@@ -256,9 +257,11 @@ proc location_item {iterm} {
 }
 
 # NON-DEFAULT RULE
-# The trunk and the partition taps are routed at double spacing, and at double width on M6. Wide wires on
-# M4 and M5 left 24 rect-only markers at their jogs after twenty router passes (shim-route-3).
-create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064}
+# The trunk and the partition taps are routed at double spacing and the layers' own width. Wide wires on
+# M4 and M5 left 24 rect-only markers at their jogs after twenty router passes (shim-route-3), and the
+# double width on M6 broke M6.W.3 (no even multiple of the minimum width) at two short pieces
+# (shim-signoff-3).
+create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.032} -spacing {M4 0.048 M5 0.048 M6 0.064}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 # GATE CLONES

@@ -1,0 +1,311 @@
+# TOP ECO
+# Runs on the top's routed database after eco_apply.tcl's threshold swaps, in a session of its own. It
+# mends what the swaps leave, each by a cell beside the pin that misses:
+# - a net with a pin over its slew limit at SS gets a buffer beside its driver for the far loads, as in
+#   eco.tcl, which the top cannot use: eco_apply.tcl legalizes with the fences in place, and
+#   check_placement then stops with a range error (shim-route-5);
+# - a register that misses setup while the paths that it launches and the hold checks at its inputs
+#   have room gets its clock pin delayed by buffer stages (shim-route-6: -31.7 ps at SS at cal_switch's
+#   handshake copies, whose leaf the routed tree clocks 59 ps before the port registers' mean);
+# - then a register or partition input that misses hold gets delay buffers in front of it (shim-route-6:
+#   -13.5 ps at FF at the transmit crossbar's return-client registers, whose gated branch the swaps
+#   cannot reach), the scan inputs behind the delayed clock pins among them.
+# The edits are written to eco_top.txt. Only the new cells are legalized and only the touched nets are
+# routed again.
+set results $::env(RESULTS)
+read_db $results/eco.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/clock_report.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The swaps change no wire, so eco.tcl's extraction of the routed database still holds.
+read_spef -corner ss $results/eco.spef
+read_spef -corner ff $results/eco.spef
+report_stage "before the top ECO"
+
+# MARGINS
+# Sign-off read setup 11 ps below the flow's final report on shim-route-5 and hold equal to it.
+set setup_margin 15.0
+set hold_margin 4.0
+# A hold buffer's delay, taken low at FF for what it gains and high at SS for what it costs, in ps.
+set hold_stage_ff 9.0
+set hold_stage_ss 30.0
+set max_stages 3
+set max_hold_stages 6
+set slew_buffer BUFx6f_ASAP7_75t_L
+set hold_buffer BUFx2_ASAP7_75t_R
+set skew_buffer BUFx4_ASAP7_75t_L
+
+# FENCES
+# The fences have served once the design is routed (finish.tcl takes them off too); legalizing the new
+# cells with them in place stops check_placement with a range error.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+global_route -start_incremental
+set locked [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {set inst} else continue
+}]
+set touched {}
+set edits {}
+set count 0
+
+proc location {inst} {
+  lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+proc slack_of {pins kind} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $kind]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Each buffer goes in front of the given loads of a net, beside the cell at location.
+proc buffer_loads {kind cell net loads location} {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isDoNotTouch]} {
+    $db_net setDoNotTouch 0
+  }
+  lappend ::touched $db_net
+  set name eco_${kind}_[incr ::count]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net $net -load_pins $loads \
+    -location $location -buffer_name $name -net_name ${name}_net
+  # The names given are prefixes, to which insert_buffer may append a number.
+  set iterm [sta::sta_to_db_pin [lindex $loads 0]]
+  set buffer ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [[$other getInst] getName]
+    }
+  }
+  lappend ::edits [list $kind $buffer $cell [get_full_name $net] [lmap pin $loads {get_full_name $pin}]]
+}
+
+# SLEW
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner ss
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+# A partition input (80 ps in its model) gets a buffer beside it, in its strip: the wire's own delay
+# made most of shim-route-7's 232 ps at u_phy1/scan_in[7], which no driver could mend, while the buffer's
+# input may take the top's 320 ps. Any other net gets a buffer beside its driver for its far loads.
+set slew_before [slew_pins]
+set slow_nets {}
+foreach name $slew_before {
+  set pin [get_pins $name]
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    buffer_loads slew $slew_buffer [get_nets -of_objects $pin] [list $pin] [pin_location $pin]
+    puts "eco: slew buffer beside partition input $name"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set slow_nets [get_full_name $net] $net
+}
+dict for {name net} $slow_nets {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
+    puts "eco: net $name has a port or is no signal, no buffer"
+    continue
+  }
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set distances {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+    lappend distances [list $pin [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+  }
+  set furthest [tcl::mathfunc::max {*}[lmap load $distances {lindex $load 1}]]
+  set loads [lmap load $distances {if {[lindex $load 1] > $furthest / 2} {lindex $load 0} else continue}]
+  buffer_loads slew $slew_buffer $net $loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts [format "eco: slew buffer on %s for %d of %d loads, %.1f um from the driver" $name [llength $loads] \
+    [llength $distances] [expr {double($furthest) / $dbu}]]
+}
+
+# CLOCK SKEW
+# Registers that miss setup get clock stages in rounds, one stage each a round, all at once, since
+# registers that feed each other (triplicated copies through their voters) lose no hold to each other by
+# a common stage. After each round, a register whose setup did not improve, or whose launched paths or
+# input hold checks fell below their margins, loses the round's stage and takes no more.
+set skew_registers {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port] || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    puts "eco: setup at [get_full_name $pin] left alone, no register input"
+    continue
+  }
+  dict set skew_registers [get_full_name [$pin instance]] [$pin instance]
+}
+# Hold counts only at inputs whose setup slack could not pay for the hold buffers that mend it (a scan
+# input behind its neighbour in the chain can); the hold pass below mends the rest.
+proc register_slacks {inst} {
+  set inputs [get_pins -of_objects $inst -filter "direction == input"]
+  set data [lmap pin $inputs {if {[get_property $pin is_clock]} continue else {set pin}}]
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  set mendable [expr {$::max_hold_stages * $::hold_stage_ss + $::setup_margin}]
+  set fixed [lmap pin $data {if {[slack_of [list $pin] slack_max] >= $mendable} continue else {set pin}}]
+  return [list [slack_of $data slack_max] [slack_of $outputs slack_max] [slack_of $fixed slack_min]]
+}
+proc clock_pin {inst} {
+  return [lindex [lmap pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {set pin} else continue}] 0]
+}
+proc undo_stage {clock_iterm name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  $clock_iterm disconnect
+  foreach iterm [$buffer getITerms] {
+    $iterm disconnect
+  }
+  $clock_iterm connect $input_net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  set ::edits [lsearch -all -inline -not -index 1 $::edits $name]
+}
+set active {}
+set before {}
+dict for {name inst} $skew_registers {
+  set slacks [register_slacks $inst]
+  dict set before $name $slacks
+  dict set active $name $slacks
+}
+for {set round 1} {$round <= $max_stages && [dict size $active]} {incr round} {
+  set stage_names {}
+  dict for {name slacks} $active {
+    set inst [dict get $skew_registers $name]
+    set pin [clock_pin $inst]
+    buffer_loads skew $skew_buffer [get_nets -of_objects $pin] [list $pin] [location $inst]
+    dict set stage_names $name [lindex $::edits end 1]
+  }
+  sta::find_requireds
+  set next {}
+  dict for {name slacks} $active {
+    set inst [dict get $skew_registers $name]
+    lassign $slacks setup launched hold
+    lassign [register_slacks $inst] new_setup new_launched new_hold
+    if {$new_setup <= $setup || $new_launched < $setup_margin || $new_hold < $hold_margin} {
+      undo_stage [sta::sta_to_db_pin [clock_pin $inst]] [dict get $stage_names $name]
+      puts [format "eco: round %d clock stage at %s taken out: setup %.1f ps, launched %.1f ps, hold %.1f ps" \
+        $round $name $new_setup $new_launched $new_hold]
+    } elseif {$new_setup < $setup_margin} {
+      dict set next $name [list $new_setup $new_launched $new_hold]
+    }
+  }
+  set active $next
+}
+sta::find_requireds
+dict for {name inst} $skew_registers {
+  set stages 0
+  set net [[sta::sta_to_db_pin [clock_pin $inst]] getNet]
+  while {1} {
+    set driver [lindex [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+    if {$driver eq "" || ![string match eco_skew* [[$driver getInst] getName]]} {
+      break
+    }
+    incr stages
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [dict get $before $name] setup
+  lassign [register_slacks $inst] new_setup new_launched new_hold
+  puts [format "eco: %d clock stages at %s, setup %.1f to %.1f ps (launched %.1f ps, hold %.1f ps)" $stages \
+    $name $setup $new_setup $new_launched $new_hold]
+}
+
+# HOLD
+# After the clock stages. Register and partition inputs; a port's hold is the SDC's budget. A partition
+# input's buffer lands in its strip, beside the pin.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port]} {
+    puts "eco: hold at [get_full_name $pin] left alone, a port"
+    continue
+  }
+  lappend hold_pins $pin
+}
+foreach pin [lsort -unique $hold_pins] {
+  set hold [slack_of [list $pin] slack_min]
+  set setup [slack_of [list $pin] slack_max]
+  set stages [expr {int(ceil(($hold_margin - $hold) / $hold_stage_ff))}]
+  if {$stages > $max_hold_stages || $setup - $stages * $hold_stage_ss < $setup_margin} {
+    puts [format "eco: hold %.1f ps at %s left alone, %d stages against %.1f ps of setup" $hold \
+      [get_full_name $pin] $stages $setup]
+    continue
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    buffer_loads hold $hold_buffer [get_nets -of_objects $pin] [list $pin] [pin_location $pin]
+  }
+  puts [format "eco: %d hold buffers at %s (hold %.1f ps, setup %.1f ps)" $stages [get_full_name $pin] $hold $setup]
+}
+
+set channel [open $results/eco_top.txt w]
+puts $channel "# Written by flow/eco_flexe_shim.tcl: kind, cell name, master, net, loads"
+foreach edit $edits {
+  puts $channel $edit
+}
+close $channel
+puts "eco: [llength $edits] cells added, [llength [slew_pins]] pins over the slew limit at SS after (unextracted)"
+sta::find_requireds
+report_stage "top ECO, new wires unextracted"
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+if {[llength $edits]} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+  # The clock ports' nets are routed again too: in shim-route-7's first ECO the detailed router reached
+  # neither clk's nor pclk's port pin after its passes (DRT-0206, 1 pin not visited) on nets that the ECO
+  # had not touched.
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend touched [$bterm getNet]
+      }
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/eco_top_drc.rpt -droute_end_iter 20 -verbose 1
+}
+write_db $results/eco.odb
