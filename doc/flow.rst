@@ -330,6 +330,13 @@ view read at both corners, and saves its database.
   -13.5 to +4.0 ps, with 6 slew buffers and 166 cells in all. With hold counted at every input, the
   stages had stopped at the first: a handshake copy's scan input, behind its neighbouring copy in the
   chain, had 15 ps of hold at FF, and a stage took about 14 ps of it.
+  In shim-route-7 the script added 5 slew buffers, 3 clock stages and 132 hold buffers; routed and
+  extracted again, the final report read +16.6 ps of setup at SS and +3.9 ps of hold at FF (from
+  +10.3 and -8.4 ps after the swaps), and the detailed route took about 40 minutes on eight threads.
+  Its first run stopped in detailed routing with DRT-0206 (neither clock port pin reached, on nets the
+  ECO had not touched), so the clock ports' nets are now routed again with the touched nets. The
+  script reads slew at SS only: 22 loads of one crossbar net stay over 320 ps at FF
+  (shim-signoff-4).
 - ``finish.tcl`` reads the ECO's database, fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
   that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
   parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one

@@ -157,10 +157,12 @@ The top's insertion delay moves by 212 ps between SS and FF, so the chip's
 tree must follow it across the corners rather than match it at SS alone.
 
 The four clamp enable registers of PHYs 2 and 3 (``pcs_enable_q`` and
-``band_enable_q``) are clocked 40 ps ahead of their neighbours on purpose,
-for their paths through the clamps. In shim-signoff-3 two of them lie
-49.7 ps from the port register mean against 44.4 ps, one of the open items
-below; every other port register lies within the limit.
+``band_enable_q``) are clocked 30 ps ahead of their neighbours on purpose,
+for their paths through the clamps. In shim-route-7 the earliest of them,
+``pcs_enable_q[1]``, lies 43.0 ps before the port register mean at SS,
+within the limit of 44.4 ps. The handshake copies of ``cal_switch`` take one
+extra clock stage each from the top's ECO, for their setup paths from
+PHY 3.
 
 Clock crossing between APB and core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,21 +580,20 @@ synchronous and the scan path has no reset term.
   into always-on logic.
 
 ``make scan-flush`` shifts a pseudo-random stream through every chain at
-10 ns on the gate netlists of both levels. It last ran on the layouts of
-commit 2fd086a, whose top chains on ``clk`` held 439 and 440 flops, and
-passed all 48 chains (8 in the partition alone and 40 at the top). It has not
-run on a later layout.
+10 ns on the gate netlists of both levels. It last ran on shim-route-7 and
+phy-route-5 and passed all 48 chains (8 in the partition alone and 40 at the
+top).
 
 Open items
 ----------
 
 Neither level has passed sign-off. The partition's last whole run,
 phy-signoff-10, is open on its mutants alone. The top's last whole run,
-shim-signoff-2, is open on the items below; the top has been rebuilt since
-with a fix for each (see the Cause and state column). Each sign-off item
-stays listed in the sign-off configuration's pending list with its figure
-until a run clears it. The last two rows come from our own checks and are not
-in that list.
+shim-signoff-4 on shim-route-7, is open on slew at FF, on its levels check
+(which waits for the partition) and on the static drop, whose row is a tool
+fault; every other check passes, slack, clocks, drc and mutants among them.
+Each sign-off item stays listed in the sign-off configuration's pending list
+with its figure until a run clears it.
 
 .. list-table::
    :header-rows: 1
@@ -614,53 +615,27 @@ in that list.
        injected-upset runs of the SEU script catch three of them. The extra
        bench counts only outside a release.
    * - ``flexe_shim``
-     - setup and hold
-     - setup -78.7 ps at SS at 21 endpoints, hold -2.9 ps at TT
-       (9 endpoints) and -10.9 ps at FF (33 endpoints) (shim-signoff-3 on
-       shim-route-5)
-     - Setup fails at PHY 3's inputs. Global route's repair buffered the
-       short nets from the strip buffers to the partition pins, the buffers
-       were legalized in the band, and a strip buffer was removed. The tree
-       stage now leaves those nets untouched (35f30d4; -44.7 ps at global
-       route in a trial). Hold fails at the scan and data inputs of the
-       transmit crossbar's return registers, which the ECO's threshold swaps
-       do not reach.
-   * - ``flexe_shim``
-     - clocks
-     - port registers 49.7 ps from the mean at SS against 44.4 ps, at 2 of
-       1,149 (shim-signoff-3)
-     - The four clamp enable registers (one per clamp group, a480820) are
-       led by 40 ps for their paths through the clamps, which is about 5 ps
-       too much at the routed mean. The single early isolation enable of
-       shim-signoff-2 (122.9 ps) is gone.
-   * - ``flexe_shim``
      - slew
-     - 76 pins over their limit at SS, all partition inputs against their
-       new 80 ps limit (worst 377 ps) (shim-signoff-3)
-     - The same strip nets as above. The partition model carries the limit
-       since phy-route-5, and the top's ECO places no slew buffers while
-       its placement check fails in the fenced top.
+     - 22 pins over their limit in the flow's final report of shim-route-7,
+       all loads of one high-fanout transmit crossbar net (worst 335.5 ps
+       against 320 ps)
+     - The top's ECO buffers the partition inputs that missed their 80 ps
+       limit (up to 232 ps) beside their pins in the strips, but its own
+       reading at SS on the routed extraction did not list this net, so it
+       placed no buffer there.
    * - ``flexe_shim``
      - levels
      - partition not PASS (phy-signoff-10)
      - The top can pass only once the partition's mutants item is closed.
    * - ``flexe_shim``
-     - DRC
-     - 4 M6.W.3 markers (shim-signoff-3); 248 M7.W.2 in shim-signoff-2
-     - The M7.W.2 markers lay on the top grid's 1.6 um M7 straps and are
-       gone with three 0.544 um straps a net on every 5.4 um (36c88fc).
-       Two M6.W.3 markers lie at the foot of the band, where the partition
-       clock trunk runs at double width on M6, the suspected cause. The
-       deck checks 175 of the die's 874 windows.
-   * - ``flexe_shim``
-     - flat timing
-     - setup -130.8 ps at SS (flat timing of shim-route-4)
-     - A ``BUFx3`` drove 401 um of wire to a partition's configuration
-       pins with a 1,216 ps edge, which the partition model timed as an
-       ideal one. The model now takes setup at 80 ps of input slew and
-       carries that limit on every input (phy-route-5); flat timing has not
-       run on shim-route-5.
+     - static drop
+     - sign-off: a pending row whose reason starts with 'tool:'
+     - Sign-off joins each partition's supply pins at one node at its
+       centre, so a partition's whole current enters its straps there. The
+       project's own check, ``make ir-top``, spreads the partitions' current
+       along their straps and stands in (Power delivery, above).
 
-Flat timing last ran on shim-route-4. The domain-off simulation, the scan
-flush, the four-state reset, ``make ir-top`` and the target check ran on
-shim-route-5.
+Setup and hold (shim-signoff-4: slack passes 54 of 54 items) and the
+clock checks (port register skew and clock pin slew) pass on shim-route-7.
+Flat timing of both levels' final netlists and SPEF passes at SS, TT and FF
+in every mode on shim-route-7 (setup +9.2 ps at SS, hold +3.6 ps at FF).

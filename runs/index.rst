@@ -179,6 +179,26 @@ did not measure it.
      - 0 markers
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
+   * - shim-route-7
+     - a8f5c25
+     - final database, GDS and views on phy-route-5's views from shim-route-5's placement: clamp enable lead 30 ps, single-width M6 trunk, the top's own ECO (5 slew buffers, 3 clock stages, 132 hold buffers); 0 router markers
+     - +16.6
+     - 0
+     - +6.3 (SS), +3.9 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_7.rst``
+   * - shim-signoff-4
+     - a8f5c25 (layout of shim-route-7)
+     - whole ``signoff run --record`` of the top: SIGNOFF OPEN, 27 passed; ir (tool row), electrical (22 pins at FF) and levels open; slack, clocks, drc and mutants pass
+     - +5.1
+     - 0
+     - +14.8 (SS), +5.8 (TT), +3.9 (FF)
+     - --
+     - pass on 175 of 874 windows
+     - --
+     - ``shim_route_7.rst``, ``signoff/pending``
    * - shim-route-5
      - 35864ae, final with 3acdcb2's top ECO setting
      - final database, GDS and views on phy-route-5's views; 0 router markers; ECO swaps only

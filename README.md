@@ -11,7 +11,7 @@ isolation of PHYs 2 and 3 on their switched rail VDD_SW).
 
 ![Routed top flexe_shim](doc/images/flexe_shim_final.png)
 
-*The routed top (run shim-route-5): the four partitions in a row along the
+*The routed top (run shim-route-7): the four partitions in a row along the
 south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
@@ -28,26 +28,27 @@ and carries that limit on every input, since the top had timed edges of over
 1 ns at partition pins as ideal ones (flat timing -130.8 ps at SS on
 shim-route-4).
 
-The top was rebuilt on phy-route-5's views as shim-route-5, with an enable
-register for each clamp group (RTL, a480820), M7 straps of 0.544 um in place
-of 1.6 um (the deck allows 640 nm), its own band buffer for the PHY 0 ready
-input and trees for the PCS clamp enables. Its whole sign-off run
-(shim-signoff-3) is SIGNOFF FAIL: 23 checks pass, the M7.W.2 markers are
-gone, but 4 M6.W.3 markers remain (suspected at the clock trunk's double-width
-M6) and clocks fails as below; slack is open (setup
--78.7 ps at 21 PHY 3 inputs, hold -10.9 ps at FF), as is slew (76 partition
-inputs over their new 80 ps limit), and clocks fails on port register skew
-(49.7 ps against 44.4 ps at two clamp enable registers, led 5 ps too far).
-The partition inputs fail because global route's repair buffered the short
-nets from the strip buffers to the partition pins and legalized those buffers
-in the band; the tree stage now leaves those nets alone (35f30d4). Built so
-from the same placement, shim-route-6 ends at -31.7 ps of setup at SS, hold
--13.5 ps at FF and 10 pins over their slew limit; it has not been signed off. Sign-off's drop check joins each partition's supply pins at one node
-at its centre (2.59% to 2.79%, tried again with signoff 1.6d); that is a
+The top's last whole sign-off run (shim-signoff-4, commit a8f5c25, on
+shim-route-7) is SIGNOFF OPEN: 27 checks pass, among them slack (setup
++5.1 ps at SS, hold +3.9 ps at FF), clocks (port register skew 43.1 ps
+against 44.4 ps), drc (on the 175 of the die's 874 windows that sign-off
+draws) and mutants, and three items stay open in
+`signoff/pending`. Slew fails at FF only, on 22 loads of one transmit
+crossbar net (335.5 ps against 320 ps), which the top's ECO does not read,
+since it reads slew at SS. Levels waits on the partition's PASS. Sign-off's
+drop check joins each partition's supply pins at one node at its centre
+(2.59% to 2.79%, tried again with signoff 1.6d in this run); that is a
 pending row whose reason starts with 'tool:', and the project's own check,
-`make ir-top`, reads 1.39%, 1.55% and 1.76% against 1.8% on shim-route-5.
-Every open item is in `signoff/pending` with its figure and reason, and
-`runs/shim_route_5.rst` gives the run.
+`make ir-top`, stands in (1.39%, 1.55% and 1.76% against 1.8% on
+shim-route-5). shim-route-7 leads the clamp enables by 30 ps instead of 40,
+routes the clock trunk at single width on M6 (the double width broke
+M6.W.3), and ends with the top's own ECO script, which buffers partition
+inputs over their 80 ps limit in their strips, delays the clock of three
+handshake copies by one stage each, and adds 132 hold buffers; it runs with
+the fences taken off, since the shared ECO's placement check fails with them.
+Flat timing of both levels' final netlists meets setup and hold at SS, TT
+and FF in every mode (setup +9.2 ps at SS, hold +3.6 ps at FF). The run is
+in `runs/shim_route_7.rst`.
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -68,23 +69,23 @@ partition's RTL is unchanged.
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
 | Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,809 logic cells (13,099 synthesized with buffers and ties) | phy-signoff-8, shim-signoff-2 |
 | Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-10, 9c45149 |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | -78.7 ps (21 endpoints, PHY 3 inputs) | shim-signoff-3, shim-route-5 |
-| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top met at SS, -2.9 ps at TT (9 endpoints), -10.9 ps at FF (33 endpoints) | phy-signoff-10, shim-signoff-3 |
-| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 17.8 ps | phy-signoff-10, shim-signoff-2 |
-| SLVT share, each level | at most 25% | partition 0.70%, top 2.25% | `make check-targets` on phy-route-5 and shim-route-5 |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +5.1 ps (sign-off, extracted; +16.6 ps in the flow's final report) | shim-signoff-4, a8f5c25 |
+| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +14.8, +5.8, +3.9 ps | phy-signoff-10, shim-signoff-4 |
+| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 21.7 ps | phy-signoff-10, shim-signoff-4 |
+| SLVT share, each level | at most 25% | partition 0.70%, top 1.28% | `make check-targets` on phy-route-5 and shim-route-7 |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
-| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-5 |
+| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-7 |
 | Static IR drop | 0.6% partition, 1.8% top | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-5); sign-off reads 2.69%, 2.79%, 2.59% with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-5, shim-signoff-3 |
-| Routing markers | none | partition 0, top 0 | phy-route-5, shim-route-5 |
+| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the top (shim-signoff-4) | phy-route-5, shim-route-7 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (again on the RTL with cause 7 and the clamp enables, `--only mutants`); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-2, phy-signoff-10 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-4); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-4, phy-signoff-10 |
 | Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
-| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-5 and phy-route-5 |
-| No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-5 and phy-route-5 |
+| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-7 and phy-route-5 |
+| No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-7 and phy-route-5 |
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-5 |
-| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup -130.8 / -2.9 / +63.2 ps and hold +1.8 / -5.1 / -6.7 ps at SS / TT / FF (func); the SS misses are configuration paths into the partitions that their timing models pass | `make flat-timing` on shim-route-4 and phy-route-4 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top FAIL (drc: 4 M6.W.3 markers; clocks: port skew 49.7 ps), slack, electrical, levels and ir open, 23 passed | phy-signoff-10, shim-signoff-3 |
+| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +121.4 / +179.8 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` on shim-route-7 and phy-route-5 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', electrical: 22 pins at FF, levels), 27 passed | phy-signoff-10, shim-signoff-4 |
 
 ## Building and testing
 
