@@ -133,3 +133,10 @@ the clock check passes (no clock pin over its limit); the target check passes 23
 1.28% at the top); the TMR count passes; the scan flush passes 48 of 48 chains; the four-state
 reset check passes at both levels; each ``-bad`` target that ran fails its spoiled input as it
 must.
+``make ir-top`` on this layout, with the top's power of shim-signoff-4 and each partition's
+current along its straps, reads 1.39% on VDD, 1.55% on VDD_SW and 1.76% on VSS against 1.8%
+(it passes).
+
+``make domain-off`` on this layout passes (668 clamp gates, 3,353 top flops known, 24,536
+client blocks delivered, 0 mismatches against the recording; 26 minutes), and
+``make domain-off-bad`` fails its spoiled input as it must.

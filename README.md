@@ -40,7 +40,7 @@ drop check joins each partition's supply pins at one node at its centre
 (2.59% to 2.79%, tried again with signoff 1.6d in this run); that is a
 pending row whose reason starts with 'tool:', and the project's own check,
 `make ir-top`, stands in (1.39%, 1.55% and 1.76% against 1.8% on
-shim-route-5). shim-route-7 leads the clamp enables by 30 ps instead of 40,
+shim-route-7). shim-route-7 leads the clamp enables by 30 ps instead of 40,
 routes the clock trunk at single width on M6 (the double width broke
 M6.W.3), and ends with the top's own ECO script, which buffers partition
 inputs over their 80 ps limit in their strips, delays the clock of three
@@ -75,7 +75,7 @@ partition's RTL is unchanged.
 | SLVT share, each level | at most 25% | partition 0.70%, top 1.28% | `make check-targets` on phy-route-5 and shim-route-7 |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-7 |
-| Static IR drop | 0.6% partition, 1.8% top | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-5); sign-off reads 2.69%, 2.79%, 2.59% with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-5, shim-signoff-3 |
+| Static IR drop | 0.6% partition, 1.8% top | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-7); sign-off reads 2.69%, 2.79%, 2.59% with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-7, shim-signoff-4 |
 | Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the top (shim-signoff-4) | phy-route-5, shim-route-7 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
@@ -83,7 +83,7 @@ partition's RTL is unchanged.
 | Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
 | Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-7 and phy-route-5 |
 | No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-7 and phy-route-5 |
-| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-5 |
+| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-7 |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +121.4 / +179.8 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` on shim-route-7 and phy-route-5 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', electrical: 22 pins at FF, levels), 27 passed | phy-signoff-10, shim-signoff-4 |
 
