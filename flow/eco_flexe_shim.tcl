@@ -1,8 +1,8 @@
 # TOP ECO
 # Runs on the top's routed database after eco_apply.tcl's threshold swaps, in a session of its own. It
 # mends what the swaps leave, each by a cell beside the pin that misses:
-# - a net with a pin over its slew limit at SS gets a buffer beside its driver for the far loads, as in
-#   eco.tcl, which the top cannot use: eco_apply.tcl legalizes with the fences in place, and
+# - a net with a pin over its slew limit at SS or FF gets a buffer beside its driver for the far loads,
+#   as in eco.tcl, which the top cannot use: eco_apply.tcl legalizes with the fences in place, and
 #   check_placement then stops with a range error (shim-route-5);
 # - a register that misses setup while the paths that it launches and the hold checks at its inputs
 #   have room gets its clock pin delayed by buffer stages (shim-route-6: -31.7 ps at SS at cal_switch's
@@ -101,14 +101,19 @@ proc buffer_loads {kind cell net loads location} {
 }
 
 # SLEW
+# Both corners are read: the kit's FF pin capacitances are the larger, so a net of many loads can pass at
+# SS and miss at FF (shim-signoff-4: 22 loads of one transmit crossbar net at 335.5 ps at FF, 318.9 ps at
+# TT, none listed at SS).
 proc slew_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner ss
-  set text [sta::redirect_string_end]
   set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+  foreach corner {ss ff} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
     }
   }
   return [lsort -unique $pins]
@@ -274,7 +279,7 @@ foreach edit $edits {
   puts $channel $edit
 }
 close $channel
-puts "eco: [llength $edits] cells added, [llength [slew_pins]] pins over the slew limit at SS after (unextracted)"
+puts "eco: [llength $edits] cells added, [llength [slew_pins]] pins over the slew limit at SS or FF after (unextracted)"
 sta::find_requireds
 report_stage "top ECO, new wires unextracted"
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1
