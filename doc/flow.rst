@@ -315,7 +315,7 @@ view read at both corners, and saves its database.
   ``check_placement`` with a range error after shim-route-5's 126 buffers. The top's own ECO script,
   ``eco_flexe_shim.tcl``, runs last in the stage. It takes the fences off (``finish.tcl`` does too), times
   the routed database on the ECO's extraction, and adds cells beside the pins that miss:
-  a BUFx6f beside the driver of a net with a pin over its slew limit at SS, for the far loads; clock
+  a BUFx6f beside the driver of a net with a pin over its slew limit at SS or FF, for the far loads; clock
   stages (BUFx4) in front of the clock pin of a register that misses setup, in rounds of one stage each,
   all such registers at once, a stage being taken out again where setup did not improve or where the
   paths that the register launches or the hold checks at its inputs fall below their margins (15 ps and
@@ -334,9 +334,14 @@ view read at both corners, and saves its database.
   extracted again, the final report read +16.6 ps of setup at SS and +3.9 ps of hold at FF (from
   +10.3 and -8.4 ps after the swaps), and the detailed route took about 40 minutes on eight threads.
   Its first run stopped in detailed routing with DRT-0206 (neither clock port pin reached, on nets the
-  ECO had not touched), so the clock ports' nets are now routed again with the touched nets. The
-  script reads slew at SS only: 22 loads of one crossbar net stay over 320 ps at FF
-  (shim-signoff-4).
+  ECO had not touched), so the clock ports' nets are now routed again with the touched nets.
+  It then read slew at SS only, and 22 loads of one transmit crossbar net stayed over 320 ps at FF
+  (335.5 ps in shim-signoff-4; 318.9 ps at TT, and below the limit at SS). The kit's input
+  capacitances grow from SS to FF (0.985, 1.050 and 1.154 fF at pin B of NOR2x1 in LVT), so a net of
+  many loads can miss at FF alone. The script now reads both corners. In shim-route-8 it put one
+  BUFx6f beside the net's driver (a BUFx10 on the reset fan-out, at least 122 ps of setup slack) for
+  48 of its 76 loads, and the final report lists no pin over its slew limit; setup +16.8 ps at SS and
+  hold +3.9 ps at FF, as in shim-route-7.
 - ``finish.tcl`` reads the ECO's database, fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
   that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
   parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one
@@ -823,6 +828,16 @@ all three.
 
 shim-route-3 was built with an earlier, uncommitted version of this script. The committed one derives from
 it with the changes above.
+
+Hold at the top is still mended by buffers, not at the tree. The final database of shim-route-8 holds
+3,741 hold cells (named ``hold*`` by repair and ``eco_hold*`` by the top's ECO), in chains that end at
+797 register data inputs (1,338 cells), 665 scan inputs (943 cells), 560 input port buffers (1,246
+cells, from a port to its first register) and 201 other gates (214 cells). No class of path stands out:
+the chains follow the register tree's spread, 72.4 ps after the tree and 101.5 ps routed at SS (525.8 to
+627.3 ps), since a short path needs the capture register's lateness over its launch made up in cells,
+and the port budgets count from the registers' mean arrival with a minimum input delay of 0 ps. Mending
+hold at the tree would mean narrowing that spread where it arises (on global routes the leaves drift
+from the band's branches) and ordering each scan chain within its leaves; neither is done yet.
 
 Setup repair clones no gate in any stage. A clone of a crossbar clock gate in the top's placement took four
 of its registers, 137 um apart, off the tree. The tree builder clones gates itself, whatever

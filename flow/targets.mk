@@ -88,3 +88,34 @@ ir-top-bad:
 pin-map: $(BUILD)/flexe_phy/flexe_phy.lef $(BUILD)/flexe_shim/final.def
 	$(PYTHON) flow/pin_map.py --lef $(BUILD)/flexe_phy/flexe_phy.lef --def $(BUILD)/flexe_shim/final.def \
 		--bumps $(BUILD)/flexe_shim/bumps.toml --out doc/pin_map.rst
+
+# WHOLE-DIE DECK
+# Sign-off runs the kit's KLayout deck on a draw of the die's 10 um windows (175 of the top's 874). This
+# runs the same kit deck, where it lies, over each level's whole final GDS, and writes the markers per
+# rule as a census (flow/drc_full.py); sign-off's drc check stays the judgement. The deck sets its own
+# eight threads; DRC_CPUS pins the cores it may use. A run that does not end, or whose database cannot be
+# read, fails.
+.PHONY: drc-full drc-full-bad
+DRC_FULL_DIR ?= build/drc-full
+DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_CPUS ?= 0-7
+
+$(DRC_FULL_DIR)/%.lyrdb: $(BUILD)/%/final.gds $(DRC_DECK) FORCE
+	$(call stage,$*_deck,,taskset -c $(DRC_CPUS) klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $<) \
+		-rd report_file=$(abspath $@))
+
+$(DRC_FULL_DIR)/%.txt: $(DRC_FULL_DIR)/%.lyrdb flow/drc_full.py
+	$(PYTHON) flow/drc_full.py $< $(DRC_FULL_DIR)/$*_deck.log $@ --name $*
+
+drc-full: $(DRC_FULL_DIR)/flexe_phy.txt $(DRC_FULL_DIR)/flexe_shim.txt
+
+# The census must fail on a database cut short and on a log without the deck's end.
+drc-full-bad: $(DRC_FULL_DIR)/flexe_phy.lyrdb
+	@mkdir -p $(DRC_FULL_DIR)/bad
+	head -c 20000 $< > $(DRC_FULL_DIR)/bad/cut.lyrdb
+	head -5 $(DRC_FULL_DIR)/flexe_phy_deck.log > $(DRC_FULL_DIR)/bad/cut.log
+	@if $(PYTHON) flow/drc_full.py $(DRC_FULL_DIR)/bad/cut.lyrdb $(DRC_FULL_DIR)/flexe_phy_deck.log \
+		$(DRC_FULL_DIR)/bad/cut_db.txt --name flexe_phy; then echo "FAIL drc-full-bad: a cut database passed"; exit 1; fi
+	@if $(PYTHON) flow/drc_full.py $< $(DRC_FULL_DIR)/bad/cut.log $(DRC_FULL_DIR)/bad/cut_log.txt --name flexe_phy; \
+		then echo "FAIL drc-full-bad: a log without its end passed"; exit 1; fi
+	@echo "PASS drc-full-bad: the census fails on a cut database and on a log without its end"

@@ -102,3 +102,16 @@ check-views-bad: $(VIEWS_DIR)/flexe_shim_pg.v
 		echo "FAIL check-views-bad: the supply check passed with u_phy2 on VDD"; exit 1; fi
 	@rm -r $(VIEWS_DIR)/bad
 	@echo "PASS check-views-bad: the supply check fails with u_phy2 on VDD"
+
+# The layout pictures of the documents, from the final databases (um per pixel: about 1,000 pixels
+# across the top, 1,200 across the partition).
+.PHONY: pictures
+picture_resolution_flexe_shim = 0.476
+picture_resolution_flexe_phy = 0.1
+pictures: $(BUILD)/flexe_phy/final.odb $(BUILD)/flexe_shim/final.odb flow/picture.tcl
+	@mkdir -p doc/images
+	for design in flexe_phy flexe_shim; do \
+		QT_QPA_PLATFORM=offscreen RESULTS=$(BUILD)/$$design PICTURE=$(CURDIR)/doc/images/$${design}_final.png \
+		RESOLUTION=$$(case $$design in flexe_phy) echo $(picture_resolution_flexe_phy);; \
+			*) echo $(picture_resolution_flexe_shim);; esac) \
+		$(OPENROAD) flow/picture.tcl || exit 1; done
