@@ -451,59 +451,66 @@ Static IR drop
 The requirement allows 3% of static drop per rail at 1.25 times the power of
 the full-rate workload during a calendar switch, that is 2.4% at the
 workload's own power. The drops of the two levels add, so the budget is
-shared as 0.6% inside a partition and 1.8% at the top. The figures below are
-at the workload's power, against 0.70 V, with the bumps as ideal sources, so
-the drop in the package and board comes on top.
+shared as 0.6% inside a partition and 1.8% at the top. The figures are
+static, at TT's 0.70 V, with the bumps as ideal sources, so the drop in the
+package and board comes on top.
+
+The power is sign-off's, from the workload run of the bench (``test=workload``:
+the full-rate traffic of the specification with a calendar switch inside its
+window), at TT: 89.05 mW for a partition (phy-signoff-10, 100% of 95,974 pins
+annotated) and 380.8 mW for the whole top with its four partitions
+(shim-signoff-5, 100% of 71,985 pins annotated). The activity comes from a
+simulation without cell delays, so glitch power is left out, and the
+memories count only what their Liberty states.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Rail
-     - Drop
-     - Share
-     - Analysis
-   * - ``flexe_phy``
-     - VDD
-     - 0.535% (3.74 mV)
-     - 0.6%
-     - sign-off, phy-signoff-8, at 89.05 mW
-   * - ``flexe_phy``
-     - VSS
-     - 0.489% (3.42 mV)
-     - 0.6%
-     - sign-off, phy-signoff-8
-   * - ``flexe_shim``
-     - VDD
-     - 1.43%
-     - 1.8%
-     - ``make ir-top`` on shim-route-4
-   * - ``flexe_shim``
-     - VDD_SW
-     - 1.52%
-     - 1.8%
-     - ``make ir-top`` on shim-route-4
-   * - ``flexe_shim``
-     - VSS
-     - 1.75%
-     - 1.8%
-     - ``make ir-top`` on shim-route-4
+   * - Rail
+     - Partition (its own share 0.6%)
+     - Top (its share 1.8%)
+     - Sum at the workload's power
+     - Sum at 1.25 times (limit 3%)
+   * - VDD
+     - 0.534% (3.74 mV at ``clkbuf_memory_10``, 71.98, 59.13 um)
+     - 1.39% (9.72 mV at ``u_phy0``'s strap pin, 51.46, 16.02 um)
+     - 1.92%
+     - 2.41%
+   * - VDD_SW
+     - 0.534% (the partition's VDD, as above)
+     - 1.55% (10.88 mV at ``u_phy2``'s strap pin, 322.33, 16.02 um)
+     - 2.08%
+     - 2.61%
+   * - VSS
+     - 0.489% (3.43 mV at ``clkbuf_4_7__f_clk_regs``, 78.08, 44.28 um)
+     - 1.76% (12.29 mV at ``u_phy0``'s strap pin, 9.56, 50.73 um)
+     - 2.25%
+     - 2.81%
 
-The top's figures come from its own analysis. Sign-off joins a partition's
-supply pins at one node at the partition's centre, so ``make ir-top`` splits
-each partition strap into pins of about 10.8 um. It takes the partitions at
-89.05 mW each (phy-signoff-8) and the top's own cells at 23.83 mW
-(shim-signoff-2). Every rail is under the top's share. Added to the
-partition's own drop, the worst path is on VSS at 2.24% against 2.4%.
+The partition's figures are sign-off's (phy-signoff-10, on phy-route-5). The
+top's are the project's own analysis, ``make ir-top`` on shim-route-8: sign-off
+joins a partition's supply pins at one node at the partition's centre, so its
+drop at the top (2.69% on VDD, 2.79% on VDD_SW and 2.59% on VSS in
+shim-signoff-5) reads the whole partition current entering there, and is a
+pending row whose reason starts with 'tool:'. ``make ir-top`` splits each
+partition strap into pins of about 10.8 um, among which the partition's
+current is shared as it flows in the partition. The sum of the two levels is
+taken at their worst points, which do not coincide, so it is an upper bound.
+Every rail is under 3% at 1.25 times the workload's power, with VSS the
+closest (2.81%).
 
-Sign-off's own drop figure for the top in shim-signoff-2 (0.90% on VDD) does
-not count, because the partitions drew no current in it. The partition's own
-run had judged an older stream of the partition than the one the top
-merged. Run again with the partition's run on that stream (shim-ir-2),
-sign-off reads 2.61% on VDD, 2.62% on VDD_SW and 2.81% on VSS, worst exactly
-at the partitions' centres, because it joins each partition's supply pins in
-one node there. The figures above, with the current shared along the
-partition's M6 straps as it flows in the partition, are the project's.
+The maps below are drawn by ``make ir-maps``, from the partition's sign-off
+run and from ``make ir-top``. Each tile shows its worst node; a partition
+shows the drop at its strap pins (its own drop comes on top).
+
+.. image:: images/ir_flexe_shim_VDD.png
+   :width: 100%
+
+.. image:: images/ir_flexe_shim_VDD_SW.png
+   :width: 100%
+
+.. image:: images/ir_flexe_phy_VDD.png
+   :width: 60%
 
 Scan and test
 -------------
@@ -589,9 +596,9 @@ Open items
 
 Neither level has passed sign-off. The partition's last whole run,
 phy-signoff-10, is open on its mutants alone. The top's last whole run,
-shim-signoff-4 on shim-route-7, is open on slew at FF, on its levels check
-(which waits for the partition) and on the static drop, whose row is a tool
-fault; every other check passes, slack, clocks, drc and mutants among them.
+shim-signoff-5 on shim-route-8, is open on its levels check (which waits for
+the partition) and on the static drop, whose row is a tool fault; every other
+check passes, slack, clocks, electrical, drc and mutants among them.
 Each sign-off item stays listed in the sign-off configuration's pending list
 with its figure until a run clears it.
 
@@ -615,15 +622,6 @@ with its figure until a run clears it.
        injected-upset runs of the SEU script catch three of them. The extra
        bench counts only outside a release.
    * - ``flexe_shim``
-     - slew
-     - 22 pins over their limit in the flow's final report of shim-route-7,
-       all loads of one high-fanout transmit crossbar net (worst 335.5 ps
-       against 320 ps)
-     - The top's ECO buffers the partition inputs that missed their 80 ps
-       limit (up to 232 ps) beside their pins in the strips, but its own
-       reading at SS on the routed extraction did not list this net, so it
-       placed no buffer there.
-   * - ``flexe_shim``
      - levels
      - partition not PASS (phy-signoff-10)
      - The top can pass only once the partition's mutants item is closed.
@@ -635,7 +633,20 @@ with its figure until a run clears it.
        project's own check, ``make ir-top``, spreads the partitions' current
        along their straps and stands in (Power delivery, above).
 
-Setup and hold (shim-signoff-4: slack passes 54 of 54 items) and the
-clock checks (port register skew and clock pin slew) pass on shim-route-7.
-Flat timing of both levels' final netlists and SPEF passes at SS, TT and FF
-in every mode on shim-route-7 (setup +9.2 ps at SS, hold +3.6 ps at FF).
+Setup and hold (shim-signoff-5: slack passes 54 of 54 items), the clock
+checks (port register skew and clock pin slew) and slew at every corner pass
+on shim-route-8. Flat timing of both levels' final netlists and SPEF passes
+at SS, TT and FF in every mode on shim-route-8 (setup +9.2 ps at SS, hold
++3.6 ps at FF).
+
+Open outside sign-off:
+
+- Hold at the top is mended by 3,741 buffers in chains (shim-route-8), not
+  at the clock tree; the register tree's spread (101.5 ps routed at SS) is
+  their cause (flow notes, Clock tree of the top).
+- Sign-off's deck runs on a draw of the die's windows (175 of the top's 874).
+  ``make drc-full`` runs the kit's deck over each level's whole GDS and
+  lists the markers per rule, as a record; it judges no rule.
+- Release 1.0 has not been made: ``make signoff`` from an empty build folder
+  runs longer than one working session, and ``signoff run --release`` fails
+  on any open item.

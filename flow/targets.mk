@@ -32,10 +32,12 @@ check-targets-bad: $(PHY_TARGETS_JSON) $(SHIM_TARGETS_JSON)
 	$(PYTHON) flow/bad_targets.py $(PHY_TARGETS_JSON) $(SHIM_TARGETS_JSON) $(TARGETS_DIR)/bad
 
 # IR MAPS
-# Drawn from the node voltages of the sign-off ir check. Sign-off takes power and drop at the typical
-# corner, so the supply is TT's 0.70 V. The font comes from KLayout's Python module.
+# Drawn from node voltages: the partition's from its sign-off ir check, the top's from make ir-top, the
+# project's analysis that stands in for sign-off's at the top (sign-off joins each partition's supply pins
+# at its centre; see signoff/pending). Both take power and drop at the typical corner, so the supply is
+# TT's 0.70 V. The font comes from KLayout's Python module.
 IR_PHY_DIR ?= build/signoff/flexe_phy/ir
-IR_SHIM_DIR ?= build/signoff/flexe_shim/ir
+IR_SHIM_DIR ?= $(IR_TOP_DIR)
 IR_SUPPLY_V ?= 0.70
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

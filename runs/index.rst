@@ -179,6 +179,26 @@ did not measure it.
      - 0 markers
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
+   * - shim-route-8
+     - b12329a
+     - final database, GDS and views from shim-route-7's routed database: the top's ECO reads slew at FF as well as SS and buffers one transmit crossbar net (48 of 76 loads); 0 router markers, no pin over its slew limit
+     - +16.8
+     - 0
+     - +6.3 (SS), +3.9 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_8.rst``
+   * - shim-signoff-5
+     - b12329a (layout of shim-route-8)
+     - whole ``signoff run --record`` of the top: SIGNOFF OPEN, 28 passed; ir (tool row) and levels open; slack, clocks, electrical, drc and mutants pass
+     - +5.2
+     - 0
+     - +14.8 (SS), +5.8 (TT), +4.0 (FF)
+     - --
+     - pass on 175 of 874 windows
+     - --
+     - ``shim_route_8.rst``, ``signoff/pending``
    * - shim-route-7
      - a8f5c25
      - final database, GDS and views on phy-route-5's views from shim-route-5's placement: clamp enable lead 30 ps, single-width M6 trunk, the top's own ECO (5 slew buffers, 3 clock stages, 132 hold buffers); 0 router markers

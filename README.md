@@ -11,7 +11,7 @@ isolation of PHYs 2 and 3 on their switched rail VDD_SW).
 
 ![Routed top flexe_shim](doc/images/flexe_shim_final.png)
 
-*The routed top (run shim-route-7): the four partitions in a row along the
+*The routed top (run shim-route-8): the four partitions in a row along the
 south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
@@ -28,27 +28,28 @@ and carries that limit on every input, since the top had timed edges of over
 1 ns at partition pins as ideal ones (flat timing -130.8 ps at SS on
 shim-route-4).
 
-The top's last whole sign-off run (shim-signoff-4, commit a8f5c25, on
-shim-route-7) is SIGNOFF OPEN: 27 checks pass, among them slack (setup
-+5.1 ps at SS, hold +3.9 ps at FF), clocks (port register skew 43.1 ps
-against 44.4 ps), drc (on the 175 of the die's 874 windows that sign-off
-draws) and mutants, and three items stay open in
-`signoff/pending`. Slew fails at FF only, on 22 loads of one transmit
-crossbar net (335.5 ps against 320 ps), which the top's ECO does not read,
-since it reads slew at SS. Levels waits on the partition's PASS. Sign-off's
-drop check joins each partition's supply pins at one node at its centre
-(2.59% to 2.79%, tried again with signoff 1.6d in this run); that is a
+The top's last whole sign-off run (shim-signoff-5, commit b12329a, on
+shim-route-8) is SIGNOFF OPEN: 28 checks pass, among them slack (setup
++5.2 ps at SS, hold +4.0 ps at FF), clocks (port register skew 43.1 ps
+against 44.4 ps), electrical (no pin over its slew limit at SS, TT or FF),
+drc (on the 175 of the die's 874 windows that sign-off draws) and mutants,
+and two items stay open in `signoff/pending`. Levels waits on the
+partition's PASS. Sign-off's drop check joins each partition's supply pins at
+one node at its centre (2.59% to 2.79%, tried again in this run); that is a
 pending row whose reason starts with 'tool:', and the project's own check,
 `make ir-top`, stands in (1.39%, 1.55% and 1.76% against 1.8% on
-shim-route-7). shim-route-7 leads the clamp enables by 30 ps instead of 40,
-routes the clock trunk at single width on M6 (the double width broke
-M6.W.3), and ends with the top's own ECO script, which buffers partition
-inputs over their 80 ps limit in their strips, delays the clock of three
-handshake copies by one stage each, and adds 132 hold buffers; it runs with
-the fences taken off, since the shared ECO's placement check fails with them.
-Flat timing of both levels' final netlists meets setup and hold at SS, TT
-and FF in every mode (setup +9.2 ps at SS, hold +3.6 ps at FF). The run is
-in `runs/shim_route_7.rst`.
+shim-route-8). shim-route-8 differs from shim-route-7 in one buffer: the
+top's ECO script now reads slew at FF as well as at SS, since the kit's input
+capacitances are largest at FF, and buffers the 48 far loads of a transmit
+crossbar net whose 22 pins had read 335.5 ps against 320 ps at FF in
+shim-signoff-4. Flat timing of both levels' final netlists meets setup and
+hold at SS, TT and FF in every mode (setup +9.2 ps at SS, hold +3.6 ps at
+FF). The run is in `runs/shim_route_8.rst`.
+
+Open beyond sign-off: hold at the top is still mended by 3,741 buffers, not
+at the clock tree (flow notes, Clock tree of the top); release 1.0 has not
+been made, since `make signoff` from an empty build folder runs longer than
+a working session.
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -69,23 +70,23 @@ partition's RTL is unchanged.
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
 | Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,809 logic cells (13,099 synthesized with buffers and ties) | phy-signoff-8, shim-signoff-2 |
 | Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-10, 9c45149 |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +5.1 ps (sign-off, extracted; +16.6 ps in the flow's final report) | shim-signoff-4, a8f5c25 |
-| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +14.8, +5.8, +3.9 ps | phy-signoff-10, shim-signoff-4 |
-| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 21.7 ps | phy-signoff-10, shim-signoff-4 |
-| SLVT share, each level | at most 25% | partition 0.70%, top 1.28% | `make check-targets` on phy-route-5 and shim-route-7 |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +5.2 ps (sign-off, extracted; +16.8 ps in the flow's final report) | shim-signoff-5, b12329a |
+| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +14.8, +5.8, +4.0 ps | phy-signoff-10, shim-signoff-5 |
+| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 21.7 ps | phy-signoff-10, shim-signoff-5 |
+| SLVT share, each level | at most 25% | partition 0.70%, top 1.28% | `make check-targets` on phy-route-5 and shim-route-8 |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
-| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-7 |
-| Static IR drop | 0.6% partition, 1.8% top | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-7); sign-off reads 2.69%, 2.79%, 2.59% with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-7, shim-signoff-4 |
-| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the top (shim-signoff-4) | phy-route-5, shim-route-7 |
+| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-8 |
+| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-8); both levels at 1.25 times: 2.41%, 2.61%, 2.81%; sign-off reads 2.69%, 2.79%, 2.59% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-8, shim-signoff-5 |
+| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (shim-signoff-5) | phy-route-5, shim-route-8 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-4); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-4, phy-signoff-10 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-5); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-5, phy-signoff-10 |
 | Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
-| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-7 and phy-route-5 |
-| No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-7 and phy-route-5 |
-| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-7 |
-| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +121.4 / +179.8 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` on shim-route-7 and phy-route-5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', electrical: 22 pins at FF, levels), 27 passed | phy-signoff-10, shim-signoff-4 |
+| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-8 and phy-route-5 |
+| No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-8 and phy-route-5 |
+| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-8 |
+| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +122.5 / +180.5 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` on shim-route-8 and phy-route-5 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-10, shim-signoff-5 |
 
 ## Building and testing
 
@@ -101,11 +102,13 @@ which is the project's sign-off.
 | `make place-phy`, `make place-shim` | each level through detailed placement |
 | `make gds-phy`, `make gds-shim`, `make gds` | each level to GDS, with the partition's LEF and Liberty views |
 | `make check-floorplan`, `make check-tmr`, `make seu` | own checks: floorplan and scan targets, TMR copies, SEU injection |
+| `make drc-full` | the kit's deck over each level's whole GDS, markers per rule as a record (hours; sign-off judges the deck on its windows) |
+| `make ir-top`, `make ir-maps`, `make pictures` | the top's drop with the partitions' current along their straps; the drop maps and the layout pictures of the documents |
 | `make scan-flush`, `make reset-x`, `make domain-off`, `make check-targets`, `make flat-timing`, `make clock-check` | own checks on the final databases (each with a `-bad` target where it applies) |
 | `make mode-change`, `make mode-change-bad` | the mode-change runs with the rail modelled, and their broken sequences |
 | `make views`, `make update-views` | the hand-off views of both levels and their manifest; the small ones are copied to `views/` |
 | `make pin-map` | the pin, budget and bump tables of the integration notes |
-| `make signoff` | from an empty build folder: both levels to GDS, the views, the whole sign-off of the partition and then the top, and every acceptance check above (about eight hours on eight threads) |
+| `make signoff` | from an empty build folder: both levels to GDS, the views, the whole sign-off of the partition and then the top, and every acceptance check above (about eight hours on eight threads, estimated from the stages' own run times; not yet run whole) |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` holds every result and is rebuilt from the committed files; a stage
