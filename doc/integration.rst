@@ -644,9 +644,14 @@ Open outside sign-off:
 - Hold at the top is mended by 3,741 buffers in chains (shim-route-8), not
   at the clock tree; the register tree's spread (101.5 ps routed at SS) is
   their cause (flow notes, Clock tree of the top).
-- Sign-off's deck runs on a draw of the die's windows (175 of the top's 874).
-  ``make drc-full`` runs the kit's deck over each level's whole GDS and
-  lists the markers per rule, as a record; it judges no rule.
+- Sign-off's deck runs on a draw of the die's 10 um windows (175 of the
+  top's 874, 36 of the partition's 121). Three draws of each level pass
+  (shim-route-8 and phy-route-5, ``runs/shim_route_8.rst``); the windows
+  that no draw reached are unchecked. The kit's deck as installed did not
+  get past one of its active-layer rules in an hour over either level's
+  whole GDS.
 - Release 1.0 has not been made: ``make signoff`` from an empty build folder
-  runs longer than one working session, and ``signoff run --release`` fails
-  on any open item.
+  has not yet been run to its end (its stages add up to about eight hours on
+  eight threads), and ``signoff run --release`` fails on any open item. Its
+  first run, release-run-1, rebuilt the partition and the top's placement
+  byte for byte as recorded before it was stopped.

@@ -179,6 +179,16 @@ did not measure it.
      - 0 markers
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
+   * - release-run-1
+     - 710c291
+     - ``make signoff`` from an empty build folder, stopped in the top's tree stage: the partition and the top's placement match phy-route-5 and shim-route-8 byte for byte
+     - +9.7 (partition)
+     - 0
+     - +27.3 (SS), +3.6 (FF), partition
+     - --
+     - --
+     - --
+     - ``release_run_1.rst``
    * - shim-route-8
      - b12329a
      - final database, GDS and views from shim-route-7's routed database: the top's ECO reads slew at FF as well as SS and buffers one transmit crossbar net (48 of 76 loads); 0 router markers, no pin over its slew limit

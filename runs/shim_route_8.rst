@@ -111,11 +111,42 @@ The acceptance checks ran on this layout as ``make`` targets in the checkout, at
      - pass: 1.39% on VDD, 1.55% on VDD_SW and 1.76% on VSS against 1.8% (9.72, 10.88 and
        12.29 mV), at the top's power of shim-signoff-5 and the partition's of phy-signoff-10
 
+The RTL-level checks of the acceptance list ran again too (02:01 to 02:30 UTC, two threads), though
+no RTL changed: ``make seu`` (every upset run), ``make mode-change`` and ``make mode-change-bad`` pass,
+as do ``make ir-top-bad`` (the check fails at three times the partitions' power) and ``make
+check-views-bad`` (the supply check fails with ``u_phy2`` on VDD).
+
 Whole-die deck
 --------------
 
-``make drc-full`` runs the kit's deck, as the kit installs it (deep mode, its own eight threads), over
-each level's whole final GDS, and writes the markers per rule. On this layout the top's run started at
-00:21 UTC with four cores and eight from 01:27; the deck's steps run mostly on one thread, and at
-02:00 it had reached the ACTIVE rules (line 186 of 561). The partition's run on phy-route-5 started at
-01:45. Neither had ended when this record was written; a run that has not ended counts as not run.
+Sign-off's drc check runs the kit's deck on a draw of the die's 10 um windows: 175 of the top's
+874 and 36 of the partition's 121. To look at more of them, the check was run again alone on other
+draws (``signoff run ... --only drc --seed N``, each in a folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Windows
+     - Result
+   * - ``flexe_shim`` (shim-route-8)
+     - shim-signoff-5 (the whole run), seed 2, seed 3
+     - 175 each, of 874
+     - pass in each: 0 markers in the rules that sign-off judges (42 and 45 minutes for the
+       second and third draws at ``-j 6``)
+   * - ``flexe_phy`` (phy-route-5)
+     - phy-signoff-10 (the whole run), seed 2, seed 3
+     - 36 each, of 121
+     - pass in each: 0 markers in the rules that sign-off judges (19 and 16 minutes at ``-j 2``)
+
+The draws overlap, so together they cover fewer windows than the sum of their sizes: at most 525 of
+the top's 874 and 108 of the partition's 121. How many distinct windows they reached was not
+counted.
+
+The kit's deck as installed (deep mode) was also started over each level's whole GDS. Neither run
+got past the rule ACTIVE.W.2 (line 186 of 561, a chain of twelve ``without_bbox_height`` filters):
+the top's stayed on it for 70 minutes and the partition's for 55, each on one core, and both were
+stopped. A copy of the deck in tiled mode (its ``deep`` line taken out, tiles of 40 um, six threads)
+spent over 11 minutes on the partition's well rules (line 160) and was stopped as well. The whole-die
+target that ran the deck was taken out again; the windows that no draw reached stay unchecked.

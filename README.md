@@ -48,8 +48,10 @@ FF). The run is in `runs/shim_route_8.rst`.
 
 Open beyond sign-off: hold at the top is still mended by 3,741 buffers, not
 at the clock tree (flow notes, Clock tree of the top); release 1.0 has not
-been made, since `make signoff` from an empty build folder runs longer than
-a working session.
+been made: `make signoff` from an empty build folder has not yet been run to
+its end (its stages add up to about eight hours on eight threads); its first
+run rebuilt the partition and the top's placement byte for byte as recorded
+(`runs/release_run_1.rst`).
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -77,7 +79,7 @@ partition's RTL is unchanged.
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-8 |
 | Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-8); both levels at 1.25 times: 2.41%, 2.61%, 2.81%; sign-off reads 2.69%, 2.79%, 2.59% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-8, shim-signoff-5 |
-| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (shim-signoff-5) | phy-route-5, shim-route-8 |
+| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws, in three draws at each level (175 of the top's 874 windows and 36 of the partition's 121 each; the rest unchecked) | phy-route-5, shim-route-8, shim-signoff-5 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-5); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-5, phy-signoff-10 |
@@ -102,7 +104,6 @@ which is the project's sign-off.
 | `make place-phy`, `make place-shim` | each level through detailed placement |
 | `make gds-phy`, `make gds-shim`, `make gds` | each level to GDS, with the partition's LEF and Liberty views |
 | `make check-floorplan`, `make check-tmr`, `make seu` | own checks: floorplan and scan targets, TMR copies, SEU injection |
-| `make drc-full` | the kit's deck over each level's whole GDS, markers per rule as a record (hours; sign-off judges the deck on its windows) |
 | `make ir-top`, `make ir-maps`, `make pictures` | the top's drop with the partitions' current along their straps; the drop maps and the layout pictures of the documents |
 | `make scan-flush`, `make reset-x`, `make domain-off`, `make check-targets`, `make flat-timing`, `make clock-check` | own checks on the final databases (each with a `-bad` target where it applies) |
 | `make mode-change`, `make mode-change-bad` | the mode-change runs with the rail modelled, and their broken sequences |
