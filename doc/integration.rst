@@ -653,5 +653,5 @@ Open outside sign-off:
 - Release 1.0 has not been made: ``make signoff`` from an empty build folder
   has not yet been run to its end (its stages add up to about eight hours on
   eight threads), and ``signoff run --release`` fails on any open item. Its
-  first run, release-run-1, rebuilt the partition and the top's placement
-  byte for byte as recorded before it was stopped.
+  first run, release-run-1, rebuilt the partition and the top through
+  global route byte for byte as recorded before it was stopped.

@@ -181,7 +181,7 @@ did not measure it.
      - ``phy_route_5.rst``, ``signoff/pending``
    * - release-run-1
      - 710c291
-     - ``make signoff`` from an empty build folder, stopped in the top's tree stage: the partition and the top's placement match phy-route-5 and shim-route-8 byte for byte
+     - ``make signoff`` from an empty build folder, not finished (in the top's detailed route): the partition and the top through global route match phy-route-5 and shim-route-8 byte for byte
      - +9.7 (partition)
      - 0
      - +27.3 (SS), +3.6 (FF), partition

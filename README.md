@@ -50,8 +50,8 @@ Open beyond sign-off: hold at the top is still mended by 3,741 buffers, not
 at the clock tree (flow notes, Clock tree of the top); release 1.0 has not
 been made: `make signoff` from an empty build folder has not yet been run to
 its end (its stages add up to about eight hours on eight threads); its first
-run rebuilt the partition and the top's placement byte for byte as recorded
-(`runs/release_run_1.rst`).
+run rebuilt the partition and the top through global route byte for byte as
+recorded (`runs/release_run_1.rst`).
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
