@@ -342,6 +342,10 @@ view read at both corners, and saves its database.
   BUFx6f beside the net's driver (a BUFx10 on the reset fan-out, at least 122 ps of setup slack) for
   48 of its 76 loads, and the final report lists no pin over its slew limit; setup +16.8 ps at SS and
   hold +3.9 ps at FF, as in shim-route-7.
+  The hold endpoints are taken in the order of their names. Sorted as OpenSTA objects, whose names are
+  memory addresses, they came in another order in each run: release-run-1's ECO on a routed database
+  byte for byte shim-route-8's put the same 120 hold buffer sites in another order, with other net names
+  and wires, so that the top's views differed from the committed ones (``runs/release_run_1.rst``).
 - ``finish.tcl`` reads the ECO's database, fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
   that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
   parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one
@@ -832,12 +836,34 @@ it with the changes above.
 Hold at the top is still mended by buffers, not at the tree. The final database of shim-route-8 holds
 3,741 hold cells (named ``hold*`` by repair and ``eco_hold*`` by the top's ECO), in chains that end at
 797 register data inputs (1,338 cells), 665 scan inputs (943 cells), 560 input port buffers (1,246
-cells, from a port to its first register) and 201 other gates (214 cells). No class of path stands out:
-the chains follow the register tree's spread, 72.4 ps after the tree and 101.5 ps routed at SS (525.8 to
-627.3 ps), since a short path needs the capture register's lateness over its launch made up in cells,
-and the port budgets count from the registers' mean arrival with a minimum input delay of 0 ps. Mending
-hold at the tree would mean narrowing that spread where it arises (on global routes the leaves drift
-from the band's branches) and ordering each scan chain within its leaves; neither is done yet.
+cells, from a port to its first register) and 201 other gates (214 cells). A census of the same tree
+before repair (placement parasitics, the 6 ps margin) sorts the endpoints by what they need:
+
+- Paths from input ports: 539 endpoints at SS, 30.1 ns of delay in all, 528 of them client bus data
+  inputs. An input's minimum delay is 0 ps from the registers' mean arrival, and the early clock path
+  to that mean and the late clock path to the capturing register each carry the 5% derates over about
+  600 ps of insertion, with no common path credited. On ``cl_tx_data[100]`` into
+  ``u_xbar_tx/port_data_q[100]_reg`` the two clock paths stood 85.7 ps apart at SS, of which 60.5 ps
+  were the derates and 25.2 ps the register's lateness behind its clock gate. These cells follow from
+  the port budgets and the top's insertion, which the partitions' own insertion sets; clocking the
+  capturing registers earlier than the mean would save some, within the port register skew limit of
+  44.4 ps (43.1 ps in shim-signoff-5, at a led clamp enable). That is not done.
+- Scan inputs: 105 endpoints at SS and 251 at FF (2.2 and 3.8 ns). The chains are stitched by location
+  after global placement, before there is a tree, so that neighbours in a chain often stand on leaves far
+  apart in it.
+- Register data inputs from registers: 134 endpoints at SS (2.8 ns).
+
+Ordering each chain by its leaves' clock arrival after the tree was tried in shim-route-9
+(``runs/shim_route_9.rst``; the script change is ``runs/shim_route_9.patch``, not in the flow). A chain
+keeps its flops, its first and its last flop; the flops between are taken leaf by leaf in falling order
+of the leaves' mean arrival at SS, the nearest within 5 ps of the latest first, and within a leaf the
+nearest flop next. Scan inputs below the margin fell to 7 at SS and 27 at FF, the chains' hops from
+28.7 mm to 12.0 mm, and the final database held 3,202 hold cells (110 on scan inputs) against 3,741,
+with global route's setup at -21.5 ps against -40.2 ps before detailed routing. The scan flush passes
+on its netlists. Flat timing, however, read -1.5 ps of setup at SS from ``scan_in[16]`` into
+``u_phy1``'s first receive queue flop, on the test port paths that also bind shim-route-8 (+9.2 ps
+there), where the ECO had put slew buffers beside four of ``u_phy1``'s scan inputs. The order goes into
+the flow once the top's ECO keeps a margin on those paths.
 
 Setup repair clones no gate in any stage. A clone of a crossbar clock gate in the top's placement took four
 of its registers, 137 um apart, off the tree. The tree builder clones gates itself, whatever

@@ -642,16 +642,21 @@ at SS, TT and FF in every mode on shim-route-8 (setup +9.2 ps at SS, hold
 Open outside sign-off:
 
 - Hold at the top is mended by 3,741 buffers in chains (shim-route-8), not
-  at the clock tree; the register tree's spread (101.5 ps routed at SS) is
-  their cause (flow notes, Clock tree of the top).
+  at the clock tree. Most of the delay that they add serves input port
+  paths, where the minimum input delay of 0 ps from the mean clock arrival meets the 5% derates on about
+  600 ps of insertion; ordering the scan chains by clock arrival saved about
+  540 in a trial (shim-route-9) that missed setup by 1.5 ps in flat timing
+  and is not in the flow (flow notes, Clock tree of the top).
 - Sign-off's deck runs on a draw of the die's 10 um windows (175 of the
   top's 874, 36 of the partition's 121). Three draws of each level pass
   (shim-route-8 and phy-route-5, ``runs/shim_route_8.rst``); the windows
   that no draw reached are unchecked. The kit's deck as installed did not
   get past one of its active-layer rules in an hour over either level's
   whole GDS.
-- Release 1.0 has not been made: ``make signoff`` from an empty build folder
-  has not yet been run to its end (its stages add up to about eight hours on
-  eight threads), and ``signoff run --release`` fails on any open item. Its
-  first run, release-run-1, rebuilt the partition and the top through
-  global route byte for byte as recorded before it was stopped.
+- Release 1.0 has not been made. ``make signoff`` from an empty build
+  folder (release-run-1) reproduced the partition byte for byte and the top
+  up to its routed database; the top's ECO placed its hold buffers in
+  another order, so the top's views differed from the committed ones. The
+  ECO now takes them by name. ``signoff run --release`` fails at both
+  levels: on the partition's mutants, and at the top on ``rebuilt``, the
+  drop row and levels (``runs/release_run_1.rst``).

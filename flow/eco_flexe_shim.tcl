@@ -256,9 +256,13 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -gro
     puts "eco: hold at [get_full_name $pin] left alone, a port"
     continue
   }
-  lappend hold_pins $pin
+  dict set hold_pins [get_full_name $pin] $pin
 }
-foreach pin [lsort -unique $hold_pins] {
+# By name: sorted as objects, the pins came in the order of their addresses, which differ from run to run,
+# and so did the order of the buffers, their nets' names and the detailed route (release-run-1 against
+# shim-route-8, on the same routed database).
+foreach name [lsort [dict keys $hold_pins]] {
+  set pin [dict get $hold_pins $name]
   set hold [slack_of [list $pin] slack_min]
   set setup [slack_of [list $pin] slack_max]
   set stages [expr {int(ceil(($hold_margin - $hold) / $hold_stage_ff))}]

@@ -180,15 +180,55 @@ did not measure it.
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
    * - release-run-1
-     - 710c291
-     - ``make signoff`` from an empty build folder, not finished (in the top's detailed route): the partition and the top through global route match phy-route-5 and shim-route-8 byte for byte
-     - +9.7 (partition)
+     - 710c291, then 18b9ab8 (documents only)
+     - ``make signoff`` from an empty build folder, whole: the partition matches phy-route-5 and its sign-off figures phy-signoff-10's; the top matches shim-route-8 through detailed route, but its ECO placed the same hold buffers in another order (views differ, sign-off FAIL on ``rebuilt``)
+     - +16.8 (top, flow)
      - 0
-     - +27.3 (SS), +3.6 (FF), partition
+     - +6.3 (SS), +3.9 (FF), top
+     - 0
+     - 0 markers (router)
+     - --
+     - ``release_run_1.rst``
+   * - phy-release-1
+     - 18b9ab8 (layout of release-run-1)
+     - ``signoff run --release`` of the partition: SIGNOFF FAIL on mutants (24 of 30 without the extra bench), 29 passed
+     - +12.2
+     - 0
+     - +3.6 (FF)
      - --
      - --
      - --
      - ``release_run_1.rst``
+   * - shim-release-1
+     - 18b9ab8 (layout of release-run-1)
+     - ``signoff run --release`` of the top: SIGNOFF FAIL on rebuilt, ir and levels, 28 passed
+     - +5.1
+     - 0
+     - +4.0 (FF)
+     - --
+     - pass on its windows
+     - --
+     - ``release_run_1.rst``
+   * - shim-route-10
+     - this commit's ECO script (hold endpoints by name)
+     - the top's ECO again on shim-route-8's routed database, final database, GDS and views: the same edits in name order; 0 router markers, no pin over its slew limit
+     - +16.7
+     - 0
+     - +6.3 (SS), +3.9 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_10.rst``
+   * - shim-route-9
+     - 18b9ab8 with ``shim_route_9.patch`` and the ECO by name
+     - trial: scan chains in clock order after the tree, from shim-route-8's placement to GDS; 3,202 hold cells against 3,741; flat timing -1.5 ps of setup at SS on a test port path into ``u_phy1``; not taken into the flow
+     - +7.7
+     - 0
+     - +5.3 (SS), +2.1 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_9.rst``
    * - shim-route-8
      - b12329a
      - final database, GDS and views from shim-route-7's routed database: the top's ECO reads slew at FF as well as SS and buffers one transmit crossbar net (48 of 76 loads); 0 router markers, no pin over its slew limit

@@ -46,12 +46,30 @@ shim-signoff-4. Flat timing of both levels' final netlists meets setup and
 hold at SS, TT and FF in every mode (setup +9.2 ps at SS, hold +3.6 ps at
 FF). The run is in `runs/shim_route_8.rst`.
 
+**Release 1.0 has not been made.** `make signoff` was run whole from an
+empty build folder (release-run-1, `runs/release_run_1.rst`): it rebuilt the
+partition byte for byte as phy-route-5, and its sign-off gave every figure
+of phy-signoff-10; it rebuilt the top byte for byte as shim-route-8 up to
+the routed database. The top's ECO then placed the same hold buffers in
+another order, since it took the endpoints in the order of their memory
+addresses, so the top's views differed from the committed ones and the
+top's sign-off failed on `rebuilt`. The ECO now takes them by name.
+The committed top views are now those of shim-route-10,
+the top's ECO in that order on shim-route-8's routed database (final
+report setup +16.7 ps at SS, hold +3.9 ps at FF, `runs/shim_route_10.rst`);
+the sign-off figures below are still shim-route-8's. `signoff run --release` failed at both levels: the
+partition on its mutants (24 of 30, since the extra bench does not count at
+a release), the top on `rebuilt`, the drop row and levels. A release needs
+another `make signoff` from a clean checkout of a commit whose views it
+reproduces, and the open items closed.
+
 Open beyond sign-off: hold at the top is still mended by 3,741 buffers, not
-at the clock tree (flow notes, Clock tree of the top); release 1.0 has not
-been made: `make signoff` from an empty build folder has not yet been run to
-its end (its stages add up to about eight hours on eight threads); its first
-run rebuilt the partition and the top through global route byte for byte as
-recorded (`runs/release_run_1.rst`).
+at the clock tree. Most of the delay that they add serves input port
+paths, whose minimum delay of 0 ps from the mean clock arrival meets 5% derates on about 600 ps
+of insertion; ordering the scan chains by clock arrival after the tree
+saved about 540 in the trial shim-route-9 but missed setup by 1.5 ps in
+flat timing on a test port path into a partition, and is not in the flow
+(flow notes, Clock tree of the top).
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -89,6 +107,7 @@ partition's RTL is unchanged.
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-8 |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +122.5 / +180.5 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` on shim-route-8 and phy-route-5 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-10, shim-signoff-5 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench); top FAIL (rebuilt, ir, levels), 28 passed | phy-release-1, shim-release-1 on release-run-1, 18b9ab8 |
 
 ## Building and testing
 
@@ -109,7 +128,8 @@ which is the project's sign-off.
 | `make mode-change`, `make mode-change-bad` | the mode-change runs with the rail modelled, and their broken sequences |
 | `make views`, `make update-views` | the hand-off views of both levels and their manifest; the small ones are copied to `views/` |
 | `make pin-map` | the pin, budget and bump tables of the integration notes |
-| `make signoff` | from an empty build folder: both levels to GDS, the views, the whole sign-off of the partition and then the top, and every acceptance check above (about eight hours on eight threads, estimated from the stages' own run times; not yet run whole) |
+| `make signoff` | from an empty build folder: both levels to GDS, the views, the whole sign-off of the partition and then the top, and every acceptance check above (about 8.5 hours on eight threads in release-run-1) |
+| `python3 flow/gds_compare.py A B` | compares two GDS streams record by record, leaving out their date stamps |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` holds every result and is rebuilt from the committed files; a stage
