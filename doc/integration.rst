@@ -596,7 +596,7 @@ Open items
 
 Neither level has passed sign-off. The partition's last whole run,
 phy-signoff-10, is open on its mutants alone. The top's last whole run,
-shim-signoff-5 on shim-route-8, is open on its levels check (which waits for
+shim-signoff-6 on shim-route-10, is open on its levels check (which waits for
 the partition) and on the static drop, whose row is a tool fault; every other
 check passes, slack, clocks, electrical, drc and mutants among them.
 Each sign-off item stays listed in the sign-off configuration's pending list
@@ -633,9 +633,9 @@ with its figure until a run clears it.
        project's own check, ``make ir-top``, spreads the partitions' current
        along their straps and stands in (Power delivery, above).
 
-Setup and hold (shim-signoff-5: slack passes 54 of 54 items), the clock
+Setup and hold (shim-signoff-6: slack passes 54 of 54 items), the clock
 checks (port register skew and clock pin slew) and slew at every corner pass
-on shim-route-8. Flat timing of both levels' final netlists and SPEF passes
+on shim-route-10. Flat timing of both levels' final netlists and SPEF passes
 at SS, TT and FF in every mode on shim-route-8 (setup +9.2 ps at SS, hold
 +3.6 ps at FF).
 

@@ -210,7 +210,7 @@ did not measure it.
      - --
      - ``release_run_1.rst``
    * - shim-route-10
-     - this commit's ECO script (hold endpoints by name)
+     - 7eb2b13
      - the top's ECO again on shim-route-8's routed database, final database, GDS and views: the same edits in name order; 0 router markers, no pin over its slew limit
      - +16.7
      - 0
@@ -219,6 +219,16 @@ did not measure it.
      - 0 markers (router)
      - --
      - ``shim_route_10.rst``
+   * - shim-signoff-6
+     - 7eb2b13 (layout of shim-route-10)
+     - whole ``signoff run --record`` of the top: SIGNOFF OPEN, 28 passed (rebuilt among them); ir (tool row) and levels open
+     - +5.1
+     - 0
+     - +14.8 (SS), +5.8 (TT), +4.0 (FF)
+     - --
+     - pass on its windows
+     - --
+     - ``shim_route_10.rst``, ``signoff/pending``
    * - shim-route-9
      - 18b9ab8 with ``shim_route_9.patch`` and the ECO by name
      - trial: scan chains in clock order after the tree, from shim-route-8's placement to GDS; 3,202 hold cells against 3,741; flat timing -1.5 ps of setup at SS on a test port path into ``u_phy1``; not taken into the flow

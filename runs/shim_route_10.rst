@@ -25,5 +25,19 @@ first pass and none after the seventh. The final report lists no pin over its sl
 The views of both levels were rebuilt from this database and copied to ``views/`` (``make
 update-views``); the partition's are unchanged.
 
-No sign-off run on this layout is recorded here yet; the figures of shim-signoff-5 (shim-route-8) stand
-for it in the README until one is.
+Checks
+------
+
+- shim-signoff-6 (``signoff run signoff/flexe_shim.toml -j 8 --out build/signoff/flexe_shim --record``,
+  signoff 1.6d, commit 7eb2b13, 56 minutes beside other runs): SIGNOFF OPEN, 28 passed. ``rebuilt``
+  passes (the committed views are this layout's). Slack passes: setup +5.1 ps at SS, +116.2 ps at TT,
+  +174.7 ps at FF; hold +14.8 / +5.8 / +4.0 ps at SS / TT / FF. Port register skew is 43.1 ps against
+  44.4 ps, clock pin slew 21.7 ps at TT, power 380.8 mW. drc passes on its windows and mutants pass.
+  Open, as listed in ``signoff/pending``: ir (the 'tool:' row, tried again: 2.69% VDD, 2.79% VDD_SW,
+  2.59% VSS at the partitions' centre nodes) and levels (the partition is OPEN).
+- ``make flat-timing``: setup +9.2 / +122.5 / +180.4 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF in
+  func (func_200g the same; shift met).
+- ``make scan-flush``: 48 of 48 chains pass.
+- The other acceptance checks were not run on this layout. It differs from shim-route-8 only in the
+  order and wiring of the ECO's hold buffers, and release-run-1 passed every one of them on its own
+  such variant.

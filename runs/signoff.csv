@@ -22,11 +22,11 @@ flexe_shim,core_area_um2,82447.9
 flexe_shim,die_area_um2,85209.9
 flexe_shim,excepted_endpoints,502
 flexe_shim,exceptions,20
-flexe_shim,hold_slack_ns,0.004002
+flexe_shim,hold_slack_ns,0.003992
 flexe_shim,max_delays_ns,14.888
 flexe_shim,period_ns,0.888
 flexe_shim,power_mw,380.766
-flexe_shim,setup_slack_ns,0.005175
+flexe_shim,setup_slack_ns,0.005128
 flexe_shim,synth_cells,13167
 flexe_shim,timed_endpoints,27350
-flexe_shim,wire_length_um,482109
+flexe_shim,wire_length_um,482116

@@ -28,14 +28,16 @@ and carries that limit on every input, since the top had timed edges of over
 1 ns at partition pins as ideal ones (flat timing -130.8 ps at SS on
 shim-route-4).
 
-The top's last whole sign-off run (shim-signoff-5, commit b12329a, on
-shim-route-8) is SIGNOFF OPEN: 28 checks pass, among them slack (setup
-+5.2 ps at SS, hold +4.0 ps at FF), clocks (port register skew 43.1 ps
+The top's last whole sign-off run (shim-signoff-6, commit 7eb2b13, on
+shim-route-10, the ECO of shim-route-8 again with its hold buffers in name
+order) is SIGNOFF OPEN: 28 checks pass, among them rebuilt (the committed
+views), slack (setup +5.1 ps at SS, hold +4.0 ps at FF), clocks (port register skew 43.1 ps
 against 44.4 ps), electrical (no pin over its slew limit at SS, TT or FF),
 drc (on the 175 of the die's 874 windows that sign-off draws) and mutants,
 and two items stay open in `signoff/pending`. Levels waits on the
 partition's PASS. Sign-off's drop check joins each partition's supply pins at
-one node at its centre (2.59% to 2.79%, tried again in this run); that is a
+one node at its centre (2.59% to 2.79%, the same when tried again in
+shim-signoff-6); that is a
 pending row whose reason starts with 'tool:', and the project's own check,
 `make ir-top`, stands in (1.39%, 1.55% and 1.76% against 1.8% on
 shim-route-8). shim-route-8 differs from shim-route-7 in one buffer: the
@@ -44,7 +46,8 @@ capacitances are largest at FF, and buffers the 48 far loads of a transmit
 crossbar net whose 22 pins had read 335.5 ps against 320 ps at FF in
 shim-signoff-4. Flat timing of both levels' final netlists meets setup and
 hold at SS, TT and FF in every mode (setup +9.2 ps at SS, hold +3.6 ps at
-FF). The run is in `runs/shim_route_8.rst`.
+FF; the same on shim-route-10 but +180.4 ps of setup at FF). The runs
+are in `runs/shim_route_8.rst` and `runs/shim_route_10.rst`.
 
 **Release 1.0 has not been made.** `make signoff` was run whole from an
 empty build folder (release-run-1, `runs/release_run_1.rst`): it rebuilt the
@@ -57,7 +60,7 @@ top's sign-off failed on `rebuilt`. The ECO now takes them by name.
 The committed top views are now those of shim-route-10,
 the top's ECO in that order on shim-route-8's routed database (final
 report setup +16.7 ps at SS, hold +3.9 ps at FF, `runs/shim_route_10.rst`);
-the sign-off figures below are still shim-route-8's. `signoff run --release` failed at both levels: the
+its sign-off is shim-signoff-6 above. `signoff run --release` failed at both levels: the
 partition on its mutants (24 of 30, since the extra bench does not count at
 a release), the top on `rebuilt`, the drop row and levels. A release needs
 another `make signoff` from a clean checkout of a commit whose views it
@@ -90,9 +93,9 @@ partition's RTL is unchanged.
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
 | Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,809 logic cells (13,099 synthesized with buffers and ties) | phy-signoff-8, shim-signoff-2 |
 | Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-10, 9c45149 |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +5.2 ps (sign-off, extracted; +16.8 ps in the flow's final report) | shim-signoff-5, b12329a |
-| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +14.8, +5.8, +4.0 ps | phy-signoff-10, shim-signoff-5 |
-| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 21.7 ps | phy-signoff-10, shim-signoff-5 |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +5.1 ps (sign-off, extracted; +16.7 ps in the flow's final report) | shim-signoff-6, 7eb2b13 |
+| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +14.8, +5.8, +4.0 ps | phy-signoff-10, shim-signoff-6 |
+| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 21.7 ps | phy-signoff-10, shim-signoff-6 |
 | SLVT share, each level | at most 25% | partition 0.70%, top 1.28% | `make check-targets` on phy-route-5 and shim-route-8 |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-8 |
@@ -100,13 +103,13 @@ partition's RTL is unchanged.
 | Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws, in three draws at each level (175 of the top's 874 windows and 36 of the partition's 121 each; the rest unchecked) | phy-route-5, shim-route-8, shim-signoff-5 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-5); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-5, phy-signoff-10 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-6); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-6, phy-signoff-10 |
 | Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
 | Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-8 and phy-route-5 |
 | No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-8 and phy-route-5 |
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-8 |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +122.5 / +180.5 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` on shim-route-8 and phy-route-5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-10, shim-signoff-5 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-10, shim-signoff-6 |
 | Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench); top FAIL (rebuilt, ir, levels), 28 passed | phy-release-1, shim-release-1 on release-run-1, 18b9ab8 |
 
 ## Building and testing
