@@ -1,5 +1,5 @@
 shim-route-10: the top's ECO with its hold endpoints in name order
-=================================================================
+==================================================================
 
 release-run-1 rebuilt shim-route-8's routed database byte for byte, and its ECO then placed the same
 hold buffers in another order (``runs/release_run_1.rst``). ``eco_flexe_shim.tcl`` now takes the hold

@@ -11,7 +11,7 @@ isolation of PHYs 2 and 3 on their switched rail VDD_SW).
 
 ![Routed top flexe_shim](doc/images/flexe_shim_final.png)
 
-*The routed top (run shim-route-8): the four partitions in a row along the
+*The routed top (run shim-route-10): the four partitions in a row along the
 south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
