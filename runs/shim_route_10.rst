@@ -37,7 +37,7 @@ Checks
   2.59% VSS at the partitions' centre nodes) and levels (the partition is OPEN).
 - ``make flat-timing``: setup +9.2 / +122.5 / +180.4 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF in
   func (func_200g the same; shift met).
-- ``make scan-flush``: 48 of 48 chains pass.
+- ``make scan-flush``: 48 of 48 chains pass. ``make clock-check``: 0 clock pins over the limit.
 - The other acceptance checks were not run on this layout. It differs from shim-route-8 only in the
   order and wiring of the ECO's hold buffers, and release-run-1 passed every one of them on its own
   such variant.
