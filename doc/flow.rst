@@ -865,6 +865,18 @@ on its netlists. Flat timing, however, read -1.5 ps of setup at SS from ``scan_i
 there), where the ECO had put slew buffers beside four of ``u_phy1``'s scan inputs. The order goes into
 the flow once the top's ECO keeps a margin on those paths.
 
+The flow keeps every cell whose name matches ``*xp*`` out of repair, for the kit's weak cells, and that
+pattern also takes the kit's hold buffers HB1xp67 to HB4xp67. Every hold buffer is therefore a BUFx2,
+which delays 30 ps at SS and 17 ps at FF, where HB4xp67 delays 89 and 45 ps for 1.4 times the area.
+Allowing the RVT hold buffers for the tree stage's repair alone was tried in shim-route-11
+(``runs/shim_route_11.rst``; the script change is ``runs/shim_route_11.patch``, not in the flow). Repair
+took HB4xp67 throughout: 1,494 cells at the tree against 2,824, and 2,110 hold cells in the final database
+against 3,741, with the final report at +11.2 ps of setup at SS and +3.6 ps of hold at FF. Flat timing,
+however, read -4.2 ps of hold at FF on the receive data of PHYs 2 and 3, from ``phyN_rx_data`` into the
+partition's first ingress registers, where the ECO had judged its 139 hold buffers at those pins against
+the partition's timing model. The kit's hold buffers go into the flow once the tree stage's repair or the
+top's ECO keeps a margin at those partition inputs.
+
 Setup repair clones no gate in any stage. A clone of a crossbar clock gate in the top's placement took four
 of its registers, 137 um apart, off the tree. The tree builder clones gates itself, whatever
 ``-skip_gate_cloning`` says, and the clones' loads are moved back to their gates.

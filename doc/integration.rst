@@ -646,7 +646,11 @@ Open outside sign-off:
   paths, where the minimum input delay of 0 ps from the mean clock arrival meets the 5% derates on about
   600 ps of insertion; ordering the scan chains by clock arrival saved about
   540 in a trial (shim-route-9) that missed setup by 1.5 ps in flat timing
-  and is not in the flow (flow notes, Clock tree of the top).
+  and is not in the flow. The kit's hold buffers (HB1xp67 to HB4xp67),
+  which the flow's list of cells kept from repair leaves out, brought the
+  count to 2,110 in another trial (shim-route-11), which missed hold by
+  4.2 ps at FF in flat timing on the receive data inputs of PHYs 2 and 3
+  and is not in the flow either (flow notes, Clock tree of the top).
 - Sign-off's deck runs on a draw of the die's 10 um windows (175 of the
   top's 874, 36 of the partition's 121). Three draws of each level pass
   (shim-route-8 and phy-route-5, ``runs/shim_route_8.rst``); the windows

@@ -229,6 +229,16 @@ did not measure it.
      - pass on its windows
      - --
      - ``shim_route_10.rst``, ``signoff/pending``
+   * - shim-route-11
+     - ac00df2 with ``shim_route_11.patch``
+     - trial: the kit's hold buffers allowed at the top's tree stage, from shim-route-8's placement to the final database, outside ``make``; 2,110 hold cells against 3,741; flat timing -4.2 ps of hold at FF on the receive data inputs of PHYs 2 and 3; not taken into the flow
+     - +11.2
+     - 0
+     - +13.6 (SS), +3.6 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_11.rst``
    * - shim-route-9
      - 18b9ab8 with ``shim_route_9.patch`` and the ECO by name
      - trial: scan chains in clock order after the tree, from shim-route-8's placement to GDS; 3,202 hold cells against 3,741; flat timing -1.5 ps of setup at SS on a test port path into ``u_phy1``; not taken into the flow

@@ -71,8 +71,12 @@ at the clock tree. Most of the delay that they add serves input port
 paths, whose minimum delay of 0 ps from the mean clock arrival meets 5% derates on about 600 ps
 of insertion; ordering the scan chains by clock arrival after the tree
 saved about 540 in the trial shim-route-9 but missed setup by 1.5 ps in
-flat timing on a test port path into a partition, and is not in the flow
-(flow notes, Clock tree of the top).
+flat timing on a test port path into a partition, and is not in the flow.
+The flow's list of cells kept from repair also keeps out the kit's hold
+buffers (HB1xp67 to HB4xp67); allowed at the top's tree stage in the trial
+shim-route-11 they left 2,110 hold cells, but flat timing read -4.2 ps of
+hold at FF on the receive data inputs of PHYs 2 and 3, so that change is not
+in the flow either (flow notes, Clock tree of the top).
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
