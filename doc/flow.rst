@@ -873,9 +873,11 @@ Allowing the RVT hold buffers for the tree stage's repair alone was tried in shi
 took HB4xp67 throughout: 1,494 cells at the tree against 2,824, and 2,110 hold cells in the final database
 against 3,741, with the final report at +11.2 ps of setup at SS and +3.6 ps of hold at FF. Flat timing,
 however, read -4.2 ps of hold at FF on the receive data of PHYs 2 and 3, from ``phyN_rx_data`` into the
-partition's first ingress registers, where the ECO had judged its 139 hold buffers at those pins against
-the partition's timing model. The kit's hold buffers go into the flow once the tree stage's repair or the
-top's ECO keeps a margin at those partition inputs.
+partition's first ingress registers. A longer route of the trunk net ahead of PHYs 2 and 3 in that run's
+detailed route (17.0 fF of wire against 10.9 fF) clocked them 19 ps later at FF, and the ECO's 139 hold
+buffers at those pins were judged against the partition's timing model, whose hold there reads about
+7 ps more than flat timing (+2.6 against -4.2 ps). The kit's hold buffers go into the flow once the
+top's ECO keeps a hold margin at partition inputs that covers that difference.
 
 Setup repair clones no gate in any stage. A clone of a crossbar clock gate in the top's placement took four
 of its registers, 137 um apart, off the tree. The tree builder clones gates itself, whatever

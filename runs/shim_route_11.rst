@@ -144,12 +144,20 @@ Checks on the final netlist
 
 The hold misses at FF are all on the receive data of PHYs 2 and 3, from ``phyN_rx_data`` through the
 strip buffer into the first register of the partition's ingress (``u_phy2/u_rx/u_ingress/pair_data[17]``
-at -4.2 ps, behind one BUFx2 that global route added and the partition's own hold buffers). The same pins
-took 139 of the ECO's hold buffers, which the ECO judged against the partition's timing model; flat timing
-times the partition's gates, and there the margin was short. In 200G mode PHYs 2 and 3 are off and the
-paths are not timed.
+at -4.2 ps, behind one BUFx2 that global route's repair added and the partition's own hold buffers). In
+200G mode PHYs 2 and 3 are off and the paths are not timed.
+
+The cause is in the clock trunk to the partitions, not in the hold cells. At FF the trunk clocked
+``u_phy2/clk`` at 245.0 ps in this run against 226.2 ps in shim-route-10, nearly all of the difference in one
+stage: the net from ``clkbuf_partition_639`` to ``clkbuf_partition_640``, the trunk ahead of PHYs 2 and
+3, carries 17.0 fF of wire against 10.9 fF (a longer route in this run's detailed route), and the stage takes
+45.4 ps against 26.7 ps. Partition input hold at FF is therefore about 19 ps tighter for PHYs 2 and 3.
+The ECO saw it and put 139 hold buffers at those pins, judged against the partition's timing model with
+its margin; on the model ``pair_data[17]``'s pin ``u_phy2/phy_rx_data[17]`` reads +2.6 ps at FF (+20.9 ps
+in shim-route-10), while flat timing of the same path reads -4.2 ps. The model's hold at these inputs is
+thus about 7 ps more hopeful than the partition's gates, more than the ECO's margin.
 
 The change is therefore not taken into the flow. It saves 1,631 hold cells (44%), 630 of them on the
-input port paths, but the receive data inputs of the switched PHYs need a margin against the partition
-model at FF that this run did not keep. Either the tree stage's repair or the top's ECO needs that margin
-before the kit's hold buffers go into the flow.
+input port paths. Before it goes in, the top's ECO needs a hold margin at the partitions' inputs that
+covers the model's 7 ps, and the trunk nets to the partitions need a guard against long routes in detailed
+routing; either would have caught this run's miss.
