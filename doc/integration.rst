@@ -663,4 +663,7 @@ Open outside sign-off:
   another order, so the top's views differed from the committed ones. The
   ECO now takes them by name. ``signoff run --release`` fails at both
   levels: on the partition's mutants, and at the top on ``rebuilt``, the
-  drop row and levels (``runs/release_run_1.rst``).
+  drop row and levels (``runs/release_run_1.rst``). A second run from an
+  empty build folder (release-run-2) reproduced both levels' final
+  netlists and every committed view, and is still to run the top's
+  sign-off and the acceptance checks (``runs/release_run_2.rst``).

@@ -179,6 +179,16 @@ did not measure it.
      - 0 markers
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
+   * - release-run-2
+     - ac00df2
+     - ``make signoff`` from an empty build folder, first part (to the partition's sign-off): the partition matches phy-route-5, the top's final netlist and every committed view match shim-route-10's; partition sign-off OPEN on mutants with phy-signoff-10's figures; the top's sign-off and the acceptance checks are still to run
+     - +16.7 (top, flow)
+     - 0
+     - +6.3 (SS), +3.9 (FF), top
+     - 0
+     - 0 markers (router)
+     - --
+     - ``release_run_2.rst``
    * - release-run-1
      - 710c291, then 18b9ab8 (documents only)
      - ``make signoff`` from an empty build folder, whole: the partition matches phy-route-5 and its sign-off figures phy-signoff-10's; the top matches shim-route-8 through detailed route, but its ECO placed the same hold buffers in another order (views differ, sign-off FAIL on ``rebuilt``)

@@ -64,7 +64,13 @@ its sign-off is shim-signoff-6 above. `signoff run --release` failed at both lev
 partition on its mutants (24 of 30, since the extra bench does not count at
 a release), the top on `rebuilt`, the drop row and levels. A release needs
 another `make signoff` from a clean checkout of a commit whose views it
-reproduces, and the open items closed.
+reproduces, and the open items closed. A second `make signoff` from an empty
+build folder (release-run-2, commit ac00df2, `runs/release_run_2.rst`) has
+run to the partition's sign-off: it rebuilt the partition byte for byte,
+and the top's final netlist and every committed view byte for byte as
+shim-route-10; the partition's sign-off gave phy-signoff-10's figures. The
+top's sign-off, the acceptance checks and the release bars are still to
+run.
 
 Open beyond sign-off: hold at the top is still mended by 3,741 buffers, not
 at the clock tree. Most of the delay that they add serves input port
