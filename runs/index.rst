@@ -239,6 +239,16 @@ did not measure it.
      - pass on its windows
      - --
      - ``shim_route_10.rst``, ``signoff/pending``
+   * - shim-route-12
+     - ac00df2 with ``shim_route_11.patch`` and ``shim_route_12.patch``
+     - trial: the top's ECO again on shim-route-11's routed database, with a hold margin of 17 ps at partition inputs for the partition model's hopeful hold arcs, outside ``make``; 2,428 hold cells against 3,741; flat timing meets setup and hold at SS, TT and FF in every mode (setup +3.8 ps at SS, hold +3.6 ps at FF); scan flush 48 of 48; sign-off not run
+     - +11.2
+     - 0
+     - +13.6 (SS), +3.8 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_12.rst``
    * - shim-route-11
      - ac00df2 with ``shim_route_11.patch``
      - trial: the kit's hold buffers allowed at the top's tree stage, from shim-route-8's placement to the final database, outside ``make``; 2,110 hold cells against 3,741; flat timing -4.2 ps of hold at FF on the receive data inputs of PHYs 2 and 3; not taken into the flow

@@ -1,0 +1,114 @@
+shim-route-12: a hold margin for the partition model at the top's ECO
+=====================================================================
+
+shim-route-11 allowed the kit's hold buffers at the top's tree stage and missed flat hold at FF by 4.2 ps
+on the receive data inputs of PHYs 2 and 3, where the top's ECO had judged hold on the partition's timing
+model. We measured how far that model is from the partition's gates at every partition input and gave
+the ECO a margin to match.
+
+The model against the gates
+---------------------------
+
+``runs/model_hold.tcl`` reads hold at FF at each partition input twice: on the top's final netlist and
+SPEF with the partition's Liberty model, and flat, with phy-route-5's gates and SPEF in each partition
+instance, at the worst path through the same pin. The flat session traced every input within 25 ps of
+hold on the model (223 pins on shim-route-10, 282 on shim-route-11). The model minus the gates, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Slew at its clk pin (model)
+     - shim-route-10
+     - shim-route-11
+   * - ``u_phy0``, ``u_phy1``
+     - 12.2 to 12.5 ps
+     - 5.9 to 6.2
+     - 7.2 to 7.4
+   * - ``u_phy2``
+     - 22.4 ps (22.6 in shim-route-11)
+     - 8.6 to 10.9
+     - 4.6 to 12.5
+   * - ``u_phy3``
+     - 24.9 ps (22.1 in shim-route-11)
+     - 8.8 to 11.4
+     - 9.0 to 12.6
+
+The model is always the more hopeful, for two reasons:
+
+- Its check arcs are single values taken with an ideal edge at ``clk``. Written again from phy-route-5
+  with 25 ps of transition at ``clk``, the FF hold arc of ``phy_rx_data[17]`` grows from 75.69 to 79.63 ps
+  and every clock-to-output arc by the same 3.9 ps. Flat, the first clock buffers inside the partitions
+  see 30 ps (PHYs 0 and 1) and 43 to 46 ps (PHYs 2 and 3) of slew.
+- ``write_timing_model`` ignores ``set_timing_derate``: written with the top's 5% derates in the model's
+  SDC, the arcs came out byte for byte the same. Flat timing derates the partition's clock tree late
+  and its data path early, which makes up the remaining 4 to 8 ps.
+
+The ECO's margin of 4 ps covered neither. In shim-route-10 the miss stayed hidden, since the partition
+inputs had over 17 ps of hold on the model.
+
+Change
+------
+
+The top's ECO (``eco_flexe_shim.tcl``) mends hold at a partition input up to 17 ps on the model (the
+largest difference above, 12.6 ps, plus the ECO's 4 ps), and at every other pin up to 4 ps as before (``shim_route_12.patch`` beside this record). The
+run started from shim-route-11's routed database and repeated the ECO stage and the final stage outside
+``make``, on six threads, in the study's build folder. It is not a reference run.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - shim-route-10
+     - shim-route-11
+     - shim-route-12
+   * - ECO hold cells (pins)
+     - 132
+     - 232 (224)
+     - 550 (345; 458 cells at 261 partition inputs)
+   * - Final report, setup at SS
+     - +16.7 ps
+     - +11.2 ps
+     - +11.2 ps
+   * - Final report, hold at SS / FF
+     - +6.3 / +3.9 ps
+     - +13.6 / +3.6 ps
+     - +13.6 / +3.8 ps
+   * - Hold cells in the final database
+     - 3,741
+     - 2,110
+     - 2,428
+   * - Flat timing, setup at SS
+     - +9.2 ps (shim-route-8)
+     - +3.8 ps
+     - +3.8 ps
+   * - Flat timing, hold at SS / TT / FF, func
+     - +14.8 / +5.8 / +3.6 ps (shim-route-8)
+     - +5.0 / +9.1 / -4.2 ps
+     - +5.0 / +9.1 / +3.6 ps
+   * - Flat timing, hold at FF, shift
+     - met
+     - -2.8 ps
+     - +4.8 ps
+   * - Scan flush
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+
+Flat timing (``make flat-timing`` with this run's netlist and SPEF and phy-route-5's) meets setup and
+hold at SS, TT and FF in every mode. The worst hold at a partition boundary at FF is now +7.4 ps. The
+census of hold cells by the ends of their chains gives 616 on input port paths, 464 at register data
+inputs, 649 at scan inputs, 458 at partition inputs and 241 elsewhere.
+
+The ECO stage's detailed route ended with 0 markers. Sign-off was not run on this database, nor the
+clock check, domain-off, reset or drop checks.
+
+Next
+----
+
+Both changes, the hold buffers at the tree stage (``shim_route_11.patch``) and this margin, are to go
+into the flow together and the top is to be rebuilt from shim-route-8's placement by ``make``, then
+signed off. That rebuild changes the top's layout and views, so it follows release 1.0.
