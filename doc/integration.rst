@@ -7,10 +7,13 @@ port on its own clock. PHYs 2 and 3 sit on the switchable rail VDD_SW and
 are used only by 400G groups. These notes give what the chip around the shim
 must do. Port and register details are in the interface specification.
 
-The shim is not signed off. Every figure below names the run it comes from.
-The partition's figures are from its last whole sign-off run, phy-signoff-8,
-which repeats those of phy-signoff-6. The top's figures are from
-shim-signoff-2, the whole sign-off run of the layout shim-route-4.
+Release 1.0 is made from release-run-2, a ``make signoff`` from an empty
+build folder at commit dc2cc21. It rebuilt both levels byte for byte as their
+recorded layouts, the partition as phy-route-5 and the top as shim-route-10.
+The shim is not signed off. The last whole sign-off runs of both levels are
+those of release-run-2: phy-signoff-11 for the partition, SIGNOFF OPEN on its
+mutants, and shim-signoff-7 for the top, SIGNOFF OPEN on the static drop and
+on levels (see Open items). Every figure below names the run it comes from.
 
 Pin map and port budgets
 ------------------------
@@ -127,24 +130,25 @@ clock pins, each taken midway between early and late arrival.
      - Port registers from the mean, SS (ps)
      - Register spread, SS (ps)
    * - ``flexe_phy``, ``clk``
-     - phy-signoff-8
-     - 250.5 / 181.1 / 142.9
+     - phy-signoff-11
+     - 250.7 / 181.2 / 143.0
      - 17.5 (limit 44.4)
-     - 41.7
+     - 42.0
    * - ``flexe_shim``, ``clk``
-     - shim-signoff-2
-     - 550.8 / 415.7 / 338.7
-     - 122.9 (limit 44.4, 1 of 1,146 registers over)
-     - 208.1
+     - shim-signoff-7
+     - 569.0 / 428.5 / 348.2
+     - 43.1 (limit 44.4)
+     - 101.5
    * - ``flexe_shim``, ``pclk``
-     - shim-signoff-2
-     - 91.6 / 65.2 / 50.7
-     - 3.2 (limit 200)
+     - shim-signoff-7
+     - 120.6 / 86.4 / 67.1
+     - 3.0 (limit 200)
      - not reported
 
 The limit on port registers is 5% of the period. The register spread is the
-latest register arrival less the earliest. Clock pin slew at the top is
-17.8 ps at TT against 60 ps (shim-signoff-2).
+latest register arrival less the earliest. Clock pin slew at TT is 36.6 ps in
+the partition (phy-signoff-11) and 21.7 ps at the top (shim-signoff-7),
+against 60 ps.
 
 The PCS ports are registered inside the partitions, so the partitions'
 registers must meet the same mean as the top's. The top drives each
@@ -153,16 +157,41 @@ whichever side is early until the partitions' registers (pin arrival plus
 the partition's own insertion delay) and the top's registers arrive together
 (implementation flow, section Clock tree of the top).
 
-The top's insertion delay moves by 212 ps between SS and FF, so the chip's
-tree must follow it across the corners rather than match it at SS alone.
+The top's insertion delay moves by 221 ps between SS and FF (shim-signoff-7),
+so the chip's tree must follow it across the corners rather than match it at
+SS alone.
 
 The four clamp enable registers of PHYs 2 and 3 (``pcs_enable_q`` and
 ``band_enable_q``) are clocked 30 ps ahead of their neighbours on purpose,
-for their paths through the clamps. In shim-route-7 the earliest of them,
-``pcs_enable_q[1]``, lies 43.0 ps before the port register mean at SS,
+for their paths through the clamps. In shim-signoff-7 the earliest of them,
+``pcs_enable_q[1]``, lies 43.1 ps before the port register mean at SS,
 within the limit of 44.4 ps. The handshake copies of ``cal_switch`` take one
 extra clock stage each from the top's ECO, for their setup paths from
 PHY 3.
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty models of both levels are written by OpenSTA's
+``write_timing_model``, one corner a session and without a driving cell.
+Their setup and hold arcs at each input are single values, taken with an ideal
+clock edge at the ``clk`` pin, and they carry none of the 5% OCV derates
+inside the level, because ``write_timing_model`` ignores
+``set_timing_derate``.
+
+We measured what this hides on the partition at FF on shim-route-10, against
+flat timing of the same paths with the gates and SPEF of phy-route-5
+(``runs/shim_route_12.rst``). The model reads hold at the partition's inputs
+5.9 to 6.2 ps more hopeful than the gates at PHYs 0 and 1, whose ``clk`` pins
+see 12 ps of slew, and 8.6 to 11.4 ps more hopeful at PHYs 2 and 3, which see
+22 to 25 ps. Taken at 25 ps of slew at ``clk`` the hold arc grows by 3.9 ps,
+and the derate makes up the rest.
+
+The top is therefore signed off on flat timing of both levels' netlists and
+SPEF as well. A chip that times the shim by its own model should time the
+shim's ports flat from the delivered netlists and SPEF, or add 5% of the
+top's insertion delay in the table above to every setup and hold check at the
+shim's ports (for ``clk`` that is 28.4 ps at SS and 17.4 ps at FF).
 
 Clock crossing between APB and core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,9 +486,9 @@ package and board comes on top.
 
 The power is sign-off's, from the workload run of the bench (``test=workload``:
 the full-rate traffic of the specification with a calendar switch inside its
-window), at TT: 89.05 mW for a partition (phy-signoff-10, 100% of 95,974 pins
+window), at TT: 89.05 mW for a partition (phy-signoff-11, 100% of 95,974 pins
 annotated) and 380.8 mW for the whole top with its four partitions
-(shim-signoff-5, 100% of 71,985 pins annotated). The activity comes from a
+(shim-signoff-7, 100% of 71,985 pins annotated). The activity comes from a
 simulation without cell delays, so glitch power is left out, and the
 memories count only what their Liberty states.
 
@@ -487,11 +516,11 @@ memories count only what their Liberty states.
      - 2.25%
      - 2.81%
 
-The partition's figures are sign-off's (phy-signoff-10, on phy-route-5). The
-top's are the project's own analysis, ``make ir-top`` on shim-route-8: sign-off
+The partition's figures are sign-off's (phy-signoff-11, on phy-route-5). The
+top's are the project's own analysis, ``make ir-top`` in release-run-2: sign-off
 joins a partition's supply pins at one node at the partition's centre, so its
 drop at the top (2.69% on VDD, 2.79% on VDD_SW and 2.59% on VSS in
-shim-signoff-5) reads the whole partition current entering there, and is a
+shim-signoff-7) reads the whole partition current entering there, and is a
 pending row whose reason starts with 'tool:'. ``make ir-top`` splits each
 partition strap into pins of about 10.8 um, among which the partition's
 current is shared as it flows in the partition. The sum of the two levels is
@@ -561,17 +590,17 @@ synchronous and the scan path has no reset term.
      - 8
      - 7:0
      - ``clk``
-     - 640, and 641 in chain 7 (phy-signoff-8)
+     - 640, and 641 in chain 7 (release-run-2)
    * - ``flexe_shim``, own logic
      - 7
      - 6:0
      - ``clk``
-     - 464 (shim-route-3)
+     - 465 in chains 0 and 3, 466 in the others (release-run-2)
    * - ``flexe_shim``, own logic
      - 1
      - 7
      - ``pclk``
-     - 93 (shim-route-3)
+     - 93 (release-run-2)
    * - ``flexe_shim``, PHY ``n``
      - 8
      - 8n+15 to 8n+8
@@ -587,20 +616,20 @@ synchronous and the scan path has no reset term.
   into always-on logic.
 
 ``make scan-flush`` shifts a pseudo-random stream through every chain at
-10 ns on the gate netlists of both levels. It last ran on shim-route-7 and
-phy-route-5 and passed all 48 chains (8 in the partition alone and 40 at the
-top).
+10 ns on the gate netlists of both levels. It last ran in release-run-2 and
+passed all 48 chains (8 in the partition alone and 40 at the top).
 
 Open items
 ----------
 
-Neither level has passed sign-off. The partition's last whole run,
-phy-signoff-10, is open on its mutants alone. The top's last whole run,
-shim-signoff-6 on shim-route-10, is open on its levels check (which waits for
-the partition) and on the static drop, whose row is a tool fault; every other
-check passes, slack, clocks, electrical, drc and mutants among them.
-Each sign-off item stays listed in the sign-off configuration's pending list
-with its figure until a run clears it.
+Neither level has passed sign-off. Both last whole runs are part of
+release-run-2. The partition's, phy-signoff-11 on phy-route-5, is SIGNOFF
+OPEN on its mutants alone, with the figures of phy-signoff-10. The top's,
+shim-signoff-7 on shim-route-10, is SIGNOFF OPEN on its levels check, which
+waits for the partition, and on the static drop, whose row is a tool fault.
+Its other 29 checks pass, slack, clocks, electrical, drc and mutants among
+them. Each sign-off item stays listed in the sign-off configuration's pending
+list with its figure until a run clears it.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +642,7 @@ with its figure until a run clears it.
    * - ``flexe_phy``
      - mutants
      - 25 of 30 caught against 26 with the partition's extra bench, 24 with
-       the shim's bench alone (phy-signoff-10)
+       the shim's bench alone (phy-signoff-11)
      - The five survivors lie in state that only an upset reaches (parity
        and address bits of a receive queue macro, a slice check and a
        staged-write flush in the deskew FIFO) or need group reads in
@@ -623,47 +652,46 @@ with its figure until a run clears it.
        bench counts only outside a release.
    * - ``flexe_shim``
      - levels
-     - partition not PASS (phy-signoff-10)
+     - partition not PASS (phy-signoff-11)
      - The top can pass only once the partition's mutants item is closed.
    * - ``flexe_shim``
      - static drop
-     - sign-off: a pending row whose reason starts with 'tool:'
+     - 2.69% on VDD, 2.79% on VDD_SW, 2.59% on VSS against 1.8%
+       (shim-signoff-7), a pending row whose reason starts with 'tool:'
      - Sign-off joins each partition's supply pins at one node at its
        centre, so a partition's whole current enters its straps there. The
        project's own check, ``make ir-top``, spreads the partitions' current
        along their straps and stands in (Power delivery, above).
 
-Setup and hold (shim-signoff-6: slack passes 54 of 54 items), the clock
-checks (port register skew and clock pin slew) and slew at every corner pass
-on shim-route-10. Flat timing of both levels' final netlists and SPEF passes
-at SS, TT and FF in every mode on shim-route-8 (setup +9.2 ps at SS, hold
-+3.6 ps at FF).
+Setup and hold (shim-signoff-7: slack passes 54 of 54 items, setup +5.1 ps
+at SS, hold +4.0 ps at FF), the clock checks (port register skew and clock
+pin slew) and slew at every corner pass on shim-route-10. Flat timing of both
+levels' final netlists and SPEF passes at SS, TT and FF in every mode in
+release-run-2 (setup +9.2 ps at SS, hold +3.6 ps at FF).
 
 Open outside sign-off:
 
 - Hold at the top is mended by 3,741 buffers in chains (shim-route-8), not
   at the clock tree. Most of the delay that they add serves input port
-  paths, where the minimum input delay of 0 ps from the mean clock arrival meets the 5% derates on about
-  600 ps of insertion; ordering the scan chains by clock arrival saved about
+  paths, where the minimum input delay of 0 ps from the mean clock arrival
+  meets the 5% derates on about 600 ps of insertion; ordering the scan chains by clock arrival saved about
   540 in a trial (shim-route-9) that missed setup by 1.5 ps in flat timing
   and is not in the flow. The kit's hold buffers (HB1xp67 to HB4xp67),
   which the flow's list of cells kept from repair leaves out, brought the
   count to 2,110 in another trial (shim-route-11), which missed hold by
   4.2 ps at FF in flat timing on the receive data inputs of PHYs 2 and 3
-  and is not in the flow either (flow notes, Clock tree of the top).
+  and is not in the flow either (flow notes, Clock tree of the top). The
+  miss came from the partition's model (Timing models, above). With a hold
+  margin of 17 ps at partition inputs in the top's ECO, the trial
+  shim-route-12 left 2,428 hold cells and met flat timing at SS, TT and FF
+  in every mode. Both changes are to go into the flow after release 1.0.
 - Sign-off's deck runs on a draw of the die's 10 um windows (175 of the
-  top's 874, 36 of the partition's 121). Three draws of each level pass
-  (shim-route-8 and phy-route-5, ``runs/shim_route_8.rst``); the windows
-  that no draw reached are unchecked. The kit's deck as installed did not
-  get past one of its active-layer rules in an hour over either level's
-  whole GDS.
-- Release 1.0 has not been made. ``make signoff`` from an empty build
-  folder (release-run-1) reproduced the partition byte for byte and the top
-  up to its routed database; the top's ECO placed its hold buffers in
-  another order, so the top's views differed from the committed ones. The
-  ECO now takes them by name. ``signoff run --release`` fails at both
-  levels: on the partition's mutants, and at the top on ``rebuilt``, the
-  drop row and levels (``runs/release_run_1.rst``). A second run from an
-  empty build folder (release-run-2) reproduced both levels' final
-  netlists and every committed view, and is still to run the top's
-  sign-off and the acceptance checks (``runs/release_run_2.rst``).
+  top's 874 in shim-signoff-7, 36 of the partition's 121 in
+  phy-signoff-11). Three draws of each level pass (shim-route-8 and
+  phy-route-5, ``runs/shim_route_8.rst``); the windows that no draw reached
+  are unchecked. The kit's deck as installed did not get past one of its
+  active-layer rules in an hour over either level's whole GDS.
+- Release 1.0 is made from release-run-2 (``runs/release_run_2.rst``).
+  ``signoff run --release`` fails there on the pending items: the partition
+  on its mutants, 24 of 30 without the extra bench, and the top on the
+  static drop and levels.

@@ -180,13 +180,53 @@ did not measure it.
      - 4,081 + 2,623 macros
      - ``phy_route_5.rst``, ``signoff/pending``
    * - release-run-2
-     - ac00df2
-     - ``make signoff`` from an empty build folder, first part (to the partition's sign-off): the partition matches phy-route-5, the top's final netlist and every committed view match shim-route-10's; partition sign-off OPEN on mutants with phy-signoff-10's figures; the top's sign-off and the acceptance checks are still to run
+     - ac00df2, then dc2cc21 (documents only)
+     - ``make signoff`` from an empty build folder, whole: the partition matches phy-route-5, the top's final netlist and every committed view match shim-route-10's; both sign-offs OPEN on the pending items alone with the figures of phy-signoff-10 and shim-signoff-6; every acceptance check passes; release 1.0
      - +16.7 (top, flow)
      - 0
      - +6.3 (SS), +3.9 (FF), top
      - 0
      - 0 markers (router)
+     - --
+     - ``release_run_2.rst``
+   * - phy-signoff-11
+     - dc2cc21 (layout of release-run-2)
+     - whole ``signoff run`` of the partition in release-run-2: SIGNOFF OPEN (mutants 25 of 30, pending), 29 passed
+     - +12.2
+     - 0
+     - +27.3 (SS), +11.5 (TT), +3.6 (FF)
+     - --
+     - 0 markers
+     - 4,081 + 2,623 macros
+     - ``release_run_2.rst``
+   * - shim-signoff-7
+     - dc2cc21 (layout of release-run-2)
+     - whole ``signoff run`` of the top in release-run-2: SIGNOFF OPEN, 29 passed; ir (tool row, tried again) and levels open
+     - +5.1
+     - 0
+     - +14.8 (SS), +5.8 (TT), +4.0 (FF)
+     - --
+     - pass on its windows
+     - --
+     - ``release_run_2.rst``
+   * - phy-release-2
+     - dc2cc21 (layout of release-run-2)
+     - ``signoff run --release`` of the partition: SIGNOFF FAIL on mutants (24 of 30 without the extra bench), 29 passed
+     - +12.2
+     - 0
+     - +3.6 (FF)
+     - --
+     - --
+     - --
+     - ``release_run_2.rst``
+   * - shim-release-2
+     - dc2cc21 (layout of release-run-2)
+     - ``signoff run --release`` of the top: SIGNOFF FAIL on ir and levels, 29 passed
+     - +5.1
+     - 0
+     - +4.0 (FF)
+     - --
+     - pass on its windows
      - --
      - ``release_run_2.rst``
    * - release-run-1

@@ -16,73 +16,44 @@ south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
 
-**Status: not signed off.** Both levels are routed to GDS from one `make`.
-The partition's last whole sign-off run (phy-signoff-10, commit 9c45149, on
-phy-route-5) is SIGNOFF OPEN with one item open: mutants, 25 of 30 against
-26 with the partition's extra bench (24 with the shim's bench alone). The five
-survivors show only after an upset inside the design or under a group read
-that the interface rules out. Every other check passes, including slew
-(phy-route-5 buffers its long deskew nets on the routed layout) and the drop
-(0.534%). The partition's timing model now takes setup at 80 ps of input slew
-and carries that limit on every input, since the top had timed edges of over
-1 ns at partition pins as ideal ones (flat timing -130.8 ps at SS on
-shim-route-4).
+**Status: release 1.0 (tag `v1.0`), not signed off.** Release 1.0 is
+both levels as `make signoff` rebuilt them from an empty build folder in
+release-run-2: the partition byte for byte as phy-route-5, and the top's
+final netlist, report and every committed view byte for byte as
+shim-route-10. Its contents, figures and open items are in
+`doc/release_1.0.rst`, and the run in `runs/release_run_2.rst`.
 
-The top's last whole sign-off run (shim-signoff-6, commit 7eb2b13, on
-shim-route-10, the ECO of shim-route-8 again with its hold buffers in name
-order) is SIGNOFF OPEN: 28 checks pass, among them rebuilt (the committed
-views), slack (setup +5.1 ps at SS, hold +4.0 ps at FF), clocks (port register skew 43.1 ps
-against 44.4 ps), electrical (no pin over its slew limit at SS, TT or FF),
-drc (on the 175 of the die's 874 windows that sign-off draws) and mutants,
-and two items stay open in `signoff/pending`. Levels waits on the
-partition's PASS. Sign-off's drop check joins each partition's supply pins at
-one node at its centre (2.59% to 2.79%, the same when tried again in
-shim-signoff-6); that is a
-pending row whose reason starts with 'tool:', and the project's own check,
-`make ir-top`, stands in (1.39%, 1.55% and 1.76% against 1.8% on
-shim-route-8). shim-route-8 differs from shim-route-7 in one buffer: the
-top's ECO script now reads slew at FF as well as at SS, since the kit's input
-capacitances are largest at FF, and buffers the 48 far loads of a transmit
-crossbar net whose 22 pins had read 335.5 ps against 320 ps at FF in
-shim-signoff-4. Flat timing of both levels' final netlists meets setup and
-hold at SS, TT and FF in every mode (setup +9.2 ps at SS, hold +3.6 ps at
-FF; the same on shim-route-10 but +180.4 ps of setup at FF). The runs
-are in `runs/shim_route_8.rst` and `runs/shim_route_10.rst`.
+The partition's sign-off (phy-signoff-11, equal in every figure to
+phy-signoff-10) is SIGNOFF OPEN with one item open: mutants, 25 of 30
+against 26 with the partition's extra bench (24 with the shim's bench
+alone). The five survivors show only after an upset inside the design or
+under a group read that the interface rules out. The top's sign-off
+(shim-signoff-7, equal in every figure to shim-signoff-6) is SIGNOFF OPEN
+on two items, with 29 checks passed, slack, clocks, electrical, drc and
+mutants among them. Levels waits on the partition's PASS. Sign-off's drop
+check joins each partition's supply pins at one node at its centre
+(2.59% to 2.79%, the same again in shim-signoff-7), so that row is pending
+with a reason that starts with 'tool:', and the project's own check,
+`make ir-top`, stands in (1.39%, 1.55% and 1.76% against 1.8%).
+`signoff run --release` fails at both levels on these pending items
+(phy-release-2 on the mutants, 24 of 30 without the extra bench;
+shim-release-2 on the drop and levels). Flat timing of both levels' final
+netlists and SPEF meets setup and hold at SS, TT and FF in every mode
+(setup +9.2 ps at SS, hold +3.6 ps at FF), and every acceptance check of
+`make signoff` passes on the release netlists.
 
-**Release 1.0 has not been made.** `make signoff` was run whole from an
-empty build folder (release-run-1, `runs/release_run_1.rst`): it rebuilt the
-partition byte for byte as phy-route-5, and its sign-off gave every figure
-of phy-signoff-10; it rebuilt the top byte for byte as shim-route-8 up to
-the routed database. The top's ECO then placed the same hold buffers in
-another order, since it took the endpoints in the order of their memory
-addresses, so the top's views differed from the committed ones and the
-top's sign-off failed on `rebuilt`. The ECO now takes them by name.
-The committed top views are now those of shim-route-10,
-the top's ECO in that order on shim-route-8's routed database (final
-report setup +16.7 ps at SS, hold +3.9 ps at FF, `runs/shim_route_10.rst`);
-its sign-off is shim-signoff-6 above. `signoff run --release` failed at both levels: the
-partition on its mutants (24 of 30, since the extra bench does not count at
-a release), the top on `rebuilt`, the drop row and levels. A release needs
-another `make signoff` from a clean checkout of a commit whose views it
-reproduces, and the open items closed. A second `make signoff` from an empty
-build folder (release-run-2, commit ac00df2, `runs/release_run_2.rst`) has
-run to the partition's sign-off: it rebuilt the partition byte for byte,
-and the top's final netlist and every committed view byte for byte as
-shim-route-10; the partition's sign-off gave phy-signoff-10's figures. The
-top's sign-off, the acceptance checks and the release bars are still to
-run.
-
-Open beyond sign-off: hold at the top is still mended by 3,741 buffers, not
-at the clock tree. Most of the delay that they add serves input port
-paths, whose minimum delay of 0 ps from the mean clock arrival meets 5% derates on about 600 ps
-of insertion; ordering the scan chains by clock arrival after the tree
-saved about 540 in the trial shim-route-9 but missed setup by 1.5 ps in
-flat timing on a test port path into a partition, and is not in the flow.
-The flow's list of cells kept from repair also keeps out the kit's hold
-buffers (HB1xp67 to HB4xp67); allowed at the top's tree stage in the trial
-shim-route-11 they left 2,110 hold cells, but flat timing read -4.2 ps of
-hold at FF on the receive data inputs of PHYs 2 and 3, so that change is not
-in the flow either (flow notes, Clock tree of the top).
+Open beyond sign-off: hold at the top is still mended by 3,741 buffers in
+chains, most of them on input port paths, not at the clock tree. The flow's
+list of cells kept from repair also kept out the kit's hold buffers
+(HB1xp67 to HB4xp67). Allowed at the top's tree stage (trial shim-route-11)
+they left 2,110 hold cells but missed flat hold at FF by 4.2 ps at the
+receive data inputs of PHYs 2 and 3, because the partition's timing model
+reads hold at its inputs 5.9 to 12.6 ps more hopeful than its gates (its
+check arcs take an ideal clock edge and no derates; integration notes,
+Timing models). With a hold margin of 17 ps at partition inputs in the top's
+ECO (trial shim-route-12) the count is 2,428 and flat timing meets setup and
+hold everywhere. Both changes are to go into the flow after release 1.0,
+with a new sign-off of the top.
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -99,28 +70,28 @@ partition's RTL is unchanged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-3, 3f7ed60 |
-| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-3, 3f7ed60 |
-| Cells, partition and top | 22,000 and 12,000 planned | 22,092 and 11,809 logic cells (13,099 synthesized with buffers and ties) | phy-signoff-8, shim-signoff-2 |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-10, 9c45149 |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +5.1 ps (sign-off, extracted; +16.7 ps in the flow's final report) | shim-signoff-6, 7eb2b13 |
-| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +14.8, +5.8, +4.0 ps | phy-signoff-10, shim-signoff-6 |
-| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 21.7 ps | phy-signoff-10, shim-signoff-6 |
-| SLVT share, each level | at most 25% | partition 0.70%, top 1.28% | `make check-targets` on phy-route-5 and shim-route-8 |
+| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-11, shim-signoff-7 |
+| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-11, shim-signoff-7 |
+| Cells, partition and top | 22,000 and 12,000 planned | 22,092 synthesized (20,423 without buffers and ties) and 11,854 logic cells (13,167 synthesized) | phy-signoff-11, shim-signoff-7 (release-run-2, dc2cc21) |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-11 (release-run-2, dc2cc21), as phy-signoff-10 |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +5.1 ps (sign-off, extracted; +16.7 ps in the flow's final report) | shim-signoff-7 (release-run-2, dc2cc21), as shim-signoff-6 |
+| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +14.8, +5.8, +4.0 ps | phy-signoff-11, shim-signoff-7 |
+| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 21.7 ps | phy-signoff-11, shim-signoff-7 |
+| SLVT share, each level | at most 25% | partition 0.70%, top 1.28% | `make check-targets` (release-run-2, dc2cc21) |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
-| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-8 |
-| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.534% (3.74 mV, phy-signoff-10); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-8); both levels at 1.25 times: 2.41%, 2.61%, 2.81%; sign-off reads 2.69%, 2.79%, 2.59% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-10, shim-route-8, shim-signoff-5 |
-| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws, in three draws at each level (175 of the top's 874 windows and 36 of the partition's 121 each; the rest unchecked) | phy-route-5, shim-route-8, shim-signoff-5 |
-| TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` |
-| SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-6); partition 25 of 30 and 17 of 20 with its extra bench, 24 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-6, phy-signoff-10 |
-| Coverage (sign-off) | 90% lines and branches | 100% and 99.6% at both levels | phy-signoff-3, shim-signoff-1 |
-| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` on shim-route-8 and phy-route-5 |
-| No unknown control output after reset | none | none at either level | `make reset-x` on shim-route-8 and phy-route-5 |
-| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` on shim-route-8 |
-| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +122.5 / +180.5 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` on shim-route-8 and phy-route-5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-10, shim-signoff-6 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench); top FAIL (rebuilt, ir, levels), 28 passed | phy-release-1, shim-release-1 on release-run-1, 18b9ab8 |
+| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` (release-run-2, dc2cc21) |
+| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.534% (3.74 mV, phy-signoff-11); top 1.39% VDD, 1.55% VDD_SW, 1.76% VSS with the partitions' current along their straps (the project's check, `make ir-top` in release-run-2); both levels at 1.25 times: 2.41%, 2.61%, 2.81%; sign-off reads 2.69%, 2.79%, 2.59% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-11, shim-signoff-7, `make ir-top` (release-run-2, dc2cc21) |
+| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws, in three draws at each level (175 of the top's 874 windows and 36 of the partition's 121 each; the rest unchecked) | phy-route-5, shim-route-8, phy-signoff-11, shim-signoff-7 |
+| TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` (release-run-2, dc2cc21) |
+| SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` (release-run-2, dc2cc21) |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-7); partition 25 of 30 and 17 of 20 with its extra bench, 24 and 15 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-7, phy-signoff-11, phy-release-2 |
+| Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.7% | phy-signoff-11, shim-signoff-7 |
+| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` (release-run-2, dc2cc21) |
+| No unknown control output after reset | none | none at either level | `make reset-x` (release-run-2, dc2cc21) |
+| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` (release-run-2, dc2cc21) |
+| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +9.2 / +122.5 / +180.4 ps and hold +14.8 / +5.8 / +3.6 ps at SS / TT / FF (func; func_200g and shift also met) | `make flat-timing` (release-run-2, dc2cc21) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants), 29 passed; top OPEN (ir 'tool:', levels), 29 passed | phy-signoff-11, shim-signoff-7 (release-run-2, dc2cc21) |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench), 29 passed; top FAIL (ir, levels), 29 passed | phy-release-2, shim-release-2 (release-run-2, dc2cc21) |
 
 ## Building and testing
 
@@ -141,7 +112,7 @@ which is the project's sign-off.
 | `make mode-change`, `make mode-change-bad` | the mode-change runs with the rail modelled, and their broken sequences |
 | `make views`, `make update-views` | the hand-off views of both levels and their manifest; the small ones are copied to `views/` |
 | `make pin-map` | the pin, budget and bump tables of the integration notes |
-| `make signoff` | from an empty build folder: both levels to GDS, the views, the whole sign-off of the partition and then the top, and every acceptance check above (about 8.5 hours on eight threads in release-run-1) |
+| `make signoff` | from an empty build folder: both levels to GDS, the views, the whole sign-off of the partition and then the top, and every acceptance check above (about 8 hours on eight threads in release-run-2) |
 | `python3 flow/gds_compare.py A B` | compares two GDS streams record by record, leaving out their date stamps |
 | `make model` | the two Murphi models (outside CI) |
 
@@ -153,6 +124,7 @@ reruns when the content of its inputs changes.
 - `doc/specification.rst`: the design, its budgets, floorplan and clocking
 - `doc/interface.rst`: ports, overhead format, calendar switch, registers and resets
 - `doc/integration.rst`: notes for the chip team
+- `doc/release_1.0.rst`: release 1.0, its contents, figures and open items
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `doc/verification.rst`, `doc/flow.rst`, `doc/units/`: testbench, flow and unit notes
 - `runs/`: the table of runs and a record of each run that decided something
