@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of Zabrze-FlexE is the partition ``flexe_phy`` and the top ``flexe_shim`` as the run
 release-run-2 rebuilt them with ``make signoff`` from an empty build folder: the partition byte for byte
 as phy-route-5 and the top as shim-route-10, the ECO of shim-route-8's routed database. The release is
-the commit tagged ``v1.0``. The flow, RTL and constraints are those of commit ac00df2, from which the run was
+the commit tagged ``v1.0`` (8f4cf26). The flow, RTL and constraints are those of commit ac00df2, from which the run was
 built; the commits since then change documents, run records and the wording of the pending rows only.
 
 The release is not signed off. Both levels pass every sign-off check but three, which stay open as

@@ -16,7 +16,7 @@ south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
 
-**Status: release 1.0 (tag `v1.0`), not signed off.** Release 1.0 is
+**Status: release 1.0 (tag `v1.0`, commit 8f4cf26), not signed off.** Release 1.0 is
 both levels as `make signoff` rebuilt them from an empty build folder in
 release-run-2: the partition byte for byte as phy-route-5, and the top's
 final netlist, report and every committed view byte for byte as
