@@ -184,8 +184,9 @@ flat timing of the same paths with the gates and SPEF of phy-route-5
 (``runs/shim_route_12.rst``). The model reads hold at the partition's inputs
 5.9 to 6.2 ps more hopeful than the gates at PHYs 0 and 1, whose ``clk`` pins
 see 12 ps of slew, and 8.6 to 11.4 ps more hopeful at PHYs 2 and 3, which see
-22 to 25 ps. Taken at 25 ps of slew at ``clk`` the hold arc grows by 3.9 ps,
-and the derate makes up the rest.
+22 to 25 ps. Most of it is the derate: a trial model with the derates folded
+into its check arcs reads within 2.3 ps of the gates, and taking 25 ps of slew
+at ``clk`` raises the hold arc by 3.9 ps.
 
 The top is therefore signed off on flat timing of both levels' netlists and
 SPEF as well. A chip that times the shim by its own model should time the

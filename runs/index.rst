@@ -280,8 +280,8 @@ did not measure it.
      - --
      - ``shim_route_10.rst``, ``signoff/pending``
    * - shim-route-12
-     - ac00df2 with ``shim_route_11.patch`` and ``shim_route_12.patch``
-     - trial: the top's ECO again on shim-route-11's routed database, with a hold margin of 17 ps at partition inputs for the partition model's hopeful hold arcs, outside ``make``; 2,428 hold cells against 3,741; flat timing meets setup and hold at SS, TT and FF in every mode (setup +3.8 ps at SS, hold +3.6 ps at FF); scan flush 48 of 48; sign-off not run
+     - ac00df2 with ``shim_route_11.patch`` and ``shim_route_12.patch``; ``model_derates.patch`` on phy-route-5
+     - trial: the top's ECO again on shim-route-11's routed database, with a hold margin of 17 ps at partition inputs for the partition model's hopeful hold arcs, outside ``make``; 2,428 hold cells against 3,741; flat timing meets setup and hold at SS, TT and FF in every mode (setup +3.8 ps at SS, hold +3.6 ps at FF); scan flush 48 of 48; sign-off not run; a trial partition model with its derates folded into the check arcs (``model_derates.patch``) reads hold within 2.3 ps of the gates
      - +11.2
      - 0
      - +13.6 (SS), +3.8 (FF)

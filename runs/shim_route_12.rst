@@ -44,7 +44,8 @@ The model is always the more hopeful, for two reasons:
   SDC, the arcs came out byte for byte the same. Flat timing derates the partition's clock tree late
   and its data path early, which makes up the remaining 4 to 8 ps.
 
-The ECO's margin of 4 ps covered neither. In shim-route-10 the miss stayed hidden, since the partition
+Each was measured alone on the arc; which of them makes the difference at the top is shown by a trial
+model below. The ECO's margin of 4 ps covered neither. In shim-route-10 the miss stayed hidden, since the partition
 inputs had over 17 ps of hold on the model.
 
 Change
@@ -106,9 +107,51 @@ inputs, 649 at scan inputs, 458 at partition inputs and 241 elsewhere.
 The ECO stage's detailed route ended with 0 markers. Sign-off was not run on this database, nor the
 clock check, domain-off, reset or drop checks.
 
+The derates in the model
+------------------------
+
+``model_derates.patch`` beside this record (not in the flow) folds the derates into the model's check
+arcs. After the merged model is written, each data input gets an input delay of 0 ps, its worst setup
+and hold slack are read inside the partition without and with the partition's own derates (5%, and 10%
+on the memories), and each setup and hold value of that input is raised by the slack that the derates
+take away. On phy-route-5 at FF that raised 1,368 values, those of the 342 inputs with a timed path,
+by about 10 ps at ``phy_rx_data[17]`` (hold 75.69 to 85.79 ps, setup -45.00 to -34.24 ps). The same
+comparison with that model, against the same flat paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - shim-route-10, ideal edge at clk
+     - shim-route-10, 25 ps at clk
+     - shim-route-11, ideal edge at clk
+     - shim-route-11, 25 ps at clk
+   * - ``u_phy0``, ``u_phy1``
+     - -2.1 to -1.8
+     - -6.2 to -5.9
+     - -0.9 to -0.6
+     - -5.0 to -4.7
+   * - ``u_phy2``
+     - +0.4 to +0.9
+     - -3.7 to -3.2
+     - -3.9 to +2.3
+     - -8.1 to -1.8
+   * - ``u_phy3``
+     - +0.6 to +1.6
+     - -3.5 to -2.6
+     - -0.2 to +2.3
+     - -4.3 to -1.9
+
+The derates make up most of the difference: with them in the arcs and an ideal edge at ``clk`` the model
+reads within 2.3 ps of the gates on both layouts, and with 25 ps at ``clk`` it is the more pessimistic
+everywhere. Folding the derates into the partition's (and the top's) models fixes the fault at its cause,
+so that the top's flow, its ECO and sign-off read hold at partition inputs as flat timing does. It
+changes the partition's views, so the top is then rebuilt from its floorplan.
+
 Next
 ----
 
-Both changes, the hold buffers at the tree stage (``shim_route_11.patch``) and this margin, are to go
-into the flow together and the top is to be rebuilt from shim-route-8's placement by ``make``, then
-signed off. That rebuild changes the top's layout and views, so it follows release 1.0.
+The hold buffers at the tree stage (``shim_route_11.patch``) are to go into the flow together with one
+of the two cures for the model: the ECO's margin of this run, or the derates in the models' check arcs,
+which cures the cause and lets the margin at partition inputs return to a few ps. Either rebuild changes
+the top's layout and views, so it follows release 1.0.
