@@ -107,6 +107,16 @@ inputs, 649 at scan inputs, 458 at partition inputs and 241 elsewhere.
 The ECO stage's detailed route ended with 0 markers. Sign-off was not run on this database, nor the
 clock check, domain-off, reset or drop checks.
 
+Under ``make``
+--------------
+
+With both patches (``shim_route_11.patch`` and ``shim_route_12.patch``) applied to a clean checkout of
+dc2cc21, ``make build/flow/flexe_shim/final.odb THREADS=8``, in a build folder of its own with
+shim-route-8's placement and phy-route-5's views, rebuilt the tree, global-route and routed databases
+byte for byte as shim-route-11's, and the final netlist byte for byte and the SPEF (but its date line) as
+this run's, with the same final report. The figures above therefore hold for the flow with both
+changes at eight threads. Sign-off was not run on it.
+
 The derates in the model
 ------------------------
 
