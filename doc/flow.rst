@@ -706,6 +706,16 @@ of that layout with only the bumps moved read 1.41% and 1.52%. Moving the VSS ro
 to 2.06%, since its worst point lies at PHY 0's west edge, 39 um from the first VSS column, so VSS keeps its
 rows.
 
+Each bump is one pin of the strap's width on one strap of its pair, and one point of sign-off's power
+sources. M9 has 0.401 ohm a square here, so the current of a bump crowds into 1.6 um of one strap.
+Sign-off's own analysis of shim-route-10 with the sources moved to the points of 16 um pads (both
+straps of the bump's pair, a point every 2 um along 16 um of each, 16 points a bump; nothing else
+changed) read 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS, against 2.69%, 2.79% and 2.59% with one
+point a bump (shim-ir-4, ``signoff run --only ir``). The worst points stayed at the centres of PHYs 0, 1
+and 2, where sign-off joins each partition's supply pins. The pads, drawn as pins on both straps, are
+part of trial shim-route-13 (``runs/shim_route_13.patch``), on whose layout ``make ir-top`` read 0.85% on
+VDD, 0.74% on VDD_SW and 1.11% on VSS, against 1.39%, 1.55% and 1.76% on release-run-2's.
+
 Power intent
 ------------
 
@@ -876,8 +886,21 @@ however, read -4.2 ps of hold at FF on the receive data of PHYs 2 and 3, from ``
 partition's first ingress registers. A longer route of the trunk net ahead of PHYs 2 and 3 in that run's
 detailed route (17.0 fF of wire against 10.9 fF) clocked them 19 ps later at FF, and the ECO's 139 hold
 buffers at those pins were judged against the partition's timing model, whose hold there reads about
-7 ps more than flat timing (+2.6 against -4.2 ps). The kit's hold buffers go into the flow once the
-top's ECO keeps a hold margin at partition inputs that covers that difference.
+7 ps more than flat timing (+2.6 against -4.2 ps). That model's check arcs carried none of the
+partition's derates (``runs/shim_route_12.rst``).
+
+Trial shim-route-13 (``runs/shim_route_13.rst``; ``runs/shim_route_13.patch``, not in the flow) built
+the top again from its floorplan with the hold buffers allowed at the tree stage, both levels' models
+with their derates folded into their check arcs, and a hold margin of 6.5 ps at partition inputs in the
+top's ECO. The tree stage left 1,731 hold cells and the final database 2,267 (1,724 of them HB4xp67)
+against 3,741; flat timing met setup and hold at SS, TT and FF in every mode, with the least hold at a
+partition input at FF +12.1 ps. Sign-off read -2.0 ps of setup at SS from ``scan_in[16]`` into
+``u_phy1/scan_in[0]``, where the flow's final report read +13.5 ps. An sta session on the same netlist,
+SPEF and SDC read -0.6 ps with SS alone and -0.1 ps with SS and FF loaded, with the same required time as
+the flow's report (1,198.1 ps), so the flow's report takes the data 15 ps earlier; why was not traced.
+The model's setup arc at that pin, taken at the 80 ps slew limit, rose from -10.7 to +8.7 ps with the
+derates, and the path runs from the port's buffer over a long wire to a slew buffer beside the
+partition's pin (145 ps). Flat timing of the same path reads +21.3 ps.
 
 Setup repair clones no gate in any stage. A clone of a crossbar clock gate in the top's placement took four
 of its registers, 137 um apart, off the tree. The tree builder clones gates itself, whatever

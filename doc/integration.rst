@@ -186,7 +186,10 @@ flat timing of the same paths with the gates and SPEF of phy-route-5
 see 12 ps of slew, and 8.6 to 11.4 ps more hopeful at PHYs 2 and 3, which see
 22 to 25 ps. Most of it is the derate: a trial model with the derates folded
 into its check arcs reads within 2.3 ps of the gates, and taking 25 ps of slew
-at ``clk`` raises the hold arc by 3.9 ps.
+at ``clk`` raises the hold arc by 3.9 ps. On the trial layout shim-route-13,
+built with such models, the partition's model read hold within 0.8 ps of its
+gates at the 263 inputs within 25 ps of hold (``runs/shim_route_13.rst``).
+The delivered models are still those without the derates.
 
 The top is therefore signed off on flat timing of both levels' netlists and
 SPEF as well. A chip that times the shim by its own model should time the
@@ -685,7 +688,12 @@ Open outside sign-off:
   miss came from the partition's model (Timing models, above). With a hold
   margin of 17 ps at partition inputs in the top's ECO, the trial
   shim-route-12 left 2,428 hold cells and met flat timing at SS, TT and FF
-  in every mode. Both changes are to go into the flow after release 1.0.
+  in every mode. The trial shim-route-13 built the top again with the hold
+  buffers at the tree, both models' derates folded into their check arcs
+  and a margin of 6.5 ps: 2,267 hold cells, flat timing met everywhere, but
+  sign-off missed setup at SS by 2.0 ps on a test port path into a
+  partition's scan input (``runs/shim_route_13.rst``), so the flow is
+  unchanged.
 - Sign-off's deck runs on a draw of the die's 10 um windows (175 of the
   top's 874 in shim-signoff-7, 36 of the partition's 121 in
   phy-signoff-11). Three draws of each level pass (shim-route-8 and

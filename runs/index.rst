@@ -259,6 +259,46 @@ did not measure it.
      - pass on its windows
      - --
      - ``release_run_1.rst``
+   * - shim-route-13
+     - f3d4287 with ``shim_route_13.patch``
+     - trial: the kit's hold buffers at the top's tree stage, both levels' timing models with their derates folded into their check arcs, a hold margin of 6.5 ps at partition inputs and bumps drawn as 16 um pads, built by ``make`` from the top's floorplan; 2,267 hold cells against 3,741; flat timing meets setup and hold at SS, TT and FF in every mode (setup +16.7 ps at SS, hold +2.1 ps at FF); sign-off fails on one setup path at SS (-2.0 ps); not taken into the flow
+     - +10.9
+     - 0
+     - +8.4 (SS), +2.1 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_13.rst``
+   * - shim-signoff-8
+     - f3d4287 with ``shim_route_13.patch`` (layout of shim-route-13)
+     - whole ``signoff run`` of the trial top: SIGNOFF FAIL on slack (setup -2.0 ps at SS from ``scan_in[16]`` into ``u_phy1/scan_in[0]``, 1 of 8,118 endpoints); ir (tool row, tried again with the pads: 2.10%, 1.96%, 1.97%) and levels open
+     - -2.0
+     - -2.0
+     - +8.4 (SS), +6.4 (TT), +2.1 (FF)
+     - --
+     - not finished at this writing
+     - --
+     - ``shim_route_13.rst``
+   * - phy-signoff-12
+     - f3d4287 with ``shim_route_13.patch`` (phy-route-5, models with derates)
+     - whole ``signoff run`` of the partition with the trial's timing models in ``views/``: SIGNOFF OPEN (mutants 25 of 30, pending), 28 passed; its figures equal phy-signoff-11's
+     - +12.2
+     - 0
+     - +3.6 (FF)
+     - --
+     - 0 markers
+     - 4,081 + 2,623 macros
+     - ``shim_route_13.rst``
+   * - shim-ir-4
+     - f3d4287 (layout of shim-route-10)
+     - ``signoff run --only ir`` of the top with the power sources of 16 um pads, 16 points a bump: 2.10% VDD, 1.96% VDD_SW, 1.97% VSS against 2.69%, 2.79%, 2.59% with one point a bump, worst still at the partitions' centre nodes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``shim_route_13.rst``
    * - shim-route-10
      - 7eb2b13
      - the top's ECO again on shim-route-8's routed database, final database, GDS and views: the same edits in name order; 0 router markers, no pin over its slew limit

@@ -45,15 +45,19 @@ netlists and SPEF meets setup and hold at SS, TT and FF in every mode
 Open beyond sign-off: hold at the top is still mended by 3,741 buffers in
 chains, most of them on input port paths, not at the clock tree. The flow's
 list of cells kept from repair also kept out the kit's hold buffers
-(HB1xp67 to HB4xp67). Allowed at the top's tree stage (trial shim-route-11)
-they left 2,110 hold cells but missed flat hold at FF by 4.2 ps at the
-receive data inputs of PHYs 2 and 3, because the partition's timing model
-reads hold at its inputs 5.9 to 12.6 ps more hopeful than its gates (its
-check arcs take an ideal clock edge and no derates; integration notes,
-Timing models). With a hold margin of 17 ps at partition inputs in the top's
-ECO (trial shim-route-12) the count is 2,428 and flat timing meets setup and
-hold everywhere. Both changes are to go into the flow after release 1.0,
-with a new sign-off of the top.
+(HB1xp67 to HB4xp67), and the partition's timing model reads hold at its
+inputs 5.9 to 12.6 ps more hopeful than its gates, because
+`write_timing_model` leaves the derates out of its check arcs (integration
+notes, Timing models). Trial shim-route-13 (`runs/shim_route_13.rst`) took
+both into a full build of the top: the hold buffers at the tree stage, both
+levels' models with their derates folded into their check arcs (the
+partition's model then read hold within 0.8 ps of its gates), and bumps
+drawn as 16 um pads. It left 2,267 hold cells and met flat timing at SS, TT
+and FF in every mode (setup +16.7 ps at SS, hold +2.1 ps at FF), but its
+sign-off (shim-signoff-8) missed setup at SS by 2.0 ps on one test port path
+into a partition's scan input, which the flow's own report read at
++13.5 ps. So the flow is unchanged, and the changes wait in
+`runs/shim_route_13.patch`.
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
