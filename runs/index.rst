@@ -271,12 +271,12 @@ did not measure it.
      - ``shim_route_13.rst``
    * - shim-signoff-8
      - f3d4287 with ``shim_route_13.patch`` (layout of shim-route-13)
-     - whole ``signoff run`` of the trial top: SIGNOFF FAIL on slack (setup -2.0 ps at SS from ``scan_in[16]`` into ``u_phy1/scan_in[0]``, 1 of 8,118 endpoints); ir (tool row, tried again with the pads: 2.10%, 1.96%, 1.97%) and levels open
+     - whole ``signoff run`` of the trial top: SIGNOFF FAIL on slack (setup -2.0 ps at SS from ``scan_in[16]`` into ``u_phy1/scan_in[0]``, 1 of 8,118 endpoints); ir (tool row, tried again with the pads: 2.10%, 1.96%, 1.97%) and levels open; 27 passed, drc among them
      - -2.0
      - -2.0
      - +8.4 (SS), +6.4 (TT), +2.1 (FF)
      - --
-     - not finished at this writing
+     - pass on its windows (175 of 874)
      - --
      - ``shim_route_13.rst``
    * - phy-signoff-12
