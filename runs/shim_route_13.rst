@@ -181,7 +181,7 @@ Checks
   signoff 1.6d, 66 minutes beside other runs): SIGNOFF FAIL on slack (above). ``rebuilt`` passes on the trial's views; setup at TT and
   FF, hold at every corner, clocks, electrical, corners, sdc, constrained, exceptions, lvs, grid and
   power pass (hold +8.4, +6.4 and +2.1 ps at SS, TT and FF). ir stays open on its ``tool:`` row, tried again: 2.10% on VDD, 1.96% on VDD_SW and 1.97%
-  on VSS with the pads, at the centres of PHYs 0, 2 and 1. routing, mutants, bench, coverage, equiv, gatesim, rtl and drc (on 175 of the die's 874 windows) pass, 27 checks in all; levels is open, the partition being OPEN. Power 380.4 mW. Its figures were written to the
+  on VSS with the pads, at the centres of PHYs 0, 2 and 1. Routing, mutants, bench, coverage, equiv, gatesim, rtl and drc (on 175 of the die's 874 windows) pass, 27 checks in all; levels is open, the partition being OPEN. Power 380.4 mW. Its figures were written to the
   trial checkout's ``runs/signoff.csv``, not to this one's, whose figures stay those of release 1.0's
   layout.
 - phy-signoff-12 (``signoff run signoff/flexe_phy.toml -j 4 --record``, signoff 1.6d, on phy-route-5
