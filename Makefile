@@ -121,7 +121,8 @@ $(BUILD)/flexe_phy/flexe_phy.lef: $(BUILD)/flexe_phy/final.odb flow/abstract.tcl
 	$(call stage,abstract,,$(phy_views) VIEW_STAGE=final VIEWS=$(@D) $(OPENROAD) flow/abstract.tcl)
 
 $(BUILD)/flexe_phy/flexe_phy_%.lib: $(BUILD)/flexe_phy/final.odb $(BUILD)/flexe_phy/final.spef \
-		constraints/flexe_phy_model.sdc flow/timing_model.tcl flow/views.tcl FORCE
+		constraints/flexe_phy_model.sdc constraints/flexe_phy_func.sdc flow/timing_model.tcl flow/model_derates.tcl \
+		flow/views.tcl FORCE
 	$(call stage,timing_model_$*,,CORNER=$* $(phy_views) MACROS="$(flexe_phy_MACROS)" BLOCK_LIBS= \
 		VIEW_STAGE=final VIEWS=$(@D) $(TIMED) $(OPENROAD) flow/timing_model.tcl)
 

@@ -1,6 +1,7 @@
 # CLOCKS
 # The top's timing models are written from this file alone. write_timing_model would count an input's
 # driving cell into every arc, so none is set here. The chip applies its own drivers, loads, uncertainty
-# and derates to the model's arcs.
+# and derates to the model's delay arcs; the derates inside the top are folded into its setup and hold
+# values by flow/model_derates.tcl.
 create_clock -name clk -period 888 [get_ports clk]
 create_clock -name pclk -period 4000 [get_ports pclk]

@@ -1,7 +1,7 @@
 Implementation flow
 ===================
 
-Both levels are built by our own Yosys and OpenROAD scripts in ``flow/``, one script for each stage,
+Both levels are built by the project's own Yosys and OpenROAD scripts in ``flow/``, one script for each stage,
 driven by the ``Makefile``. Each stage reads the previous checkpoint from ``build/flow/LEVEL/`` and writes
 its own, so a stage can be repeated alone. The ASAP7 views are read in place from the installed
 platform.
@@ -281,7 +281,7 @@ view read at both corners, and saves its database.
 - The 21 clock pins of the 13 memories are taken off ``clk`` before the tree is built, since the tree
   builder would otherwise give them a macro tree of their own, clocked apart from the flops. Afterwards
   each memory gets a BUFx12 of its own beside the nearest ungated register leaf, driven from the same
-  branch, so it is clocked at leaf level. We first hung the pins on the leaf itself. A leaf with two
+  branch, so it is clocked at leaf level. The pins were first hung on the leaf itself. A leaf with two
   register files then carried 100 fF, reached 143 ps of slew and clocked its 20 flops 50 ps late.
 - The SDC is then read again with ``clock_tree_built`` set, so the port budgets count from the registers'
   mean clock arrival. Setup is repaired at SS, then hold at SS and FF with 6 ps in hand, and the cells
@@ -320,8 +320,9 @@ view read at both corners, and saves its database.
   all such registers at once, a stage being taken out again where setup did not improve or where the
   paths that the register launches or the hold checks at its inputs fall below their margins (15 ps and
   4 ps; hold counts only at inputs whose setup slack could pay for the hold buffers that would mend
-  them); and then BUFx2 hold buffers in front of each register or partition input below 4 ps of hold,
-  where its setup slack pays for them. Only the new cells are legalized and only the touched nets are
+  them); and then BUFx2 hold buffers in front of each register input below 4 ps of hold, or partition
+  input below 6.5 ps (the partition model's check arcs read up to 2.3 ps more hopeful than its gates,
+  see Timing models in the integration notes), where its setup slack pays for them. Only the new cells are legalized and only the touched nets are
   routed again. The edits are listed in ``eco_top.txt``.
   In a trial of the edits on shim-route-6's routed database without routing them (new wires
   unextracted), three clock stages at the handshake copies of ``cal_switch`` and two at the
@@ -614,13 +615,16 @@ apart between wide straps).
 - The platform gives M8 and M9 no resistance, which the grid check needs, so the script sets 8.4e-3 and
   8.9e-3 ohm/um on them.
 
-Each bump is a supply pin of the top: a square of the strap's width on the M9 strap of its net under the
-bump's centre. pdngen pins every strap that reaches the die edge, and those pins are removed, so the bumps
-alone feed the grid. Every rail has its own lattice of 50 um pitch. VDD is centred on the die in x, and its
+Each bump is a pad of 16 um square centred on its point, on a layer above M9, joined by vias to the two
+M9 straps of its net's pair beneath it. The top gives each of those straps a supply pin of the strap's
+width and the pad's length, so a bump feeds the grid along 16 um of two straps. pdngen pins every strap
+that reaches the die edge, and those pins are removed, so the bumps alone feed the grid. Every rail has its own lattice of 50 um pitch. VDD is centred on the die in x, and its
 rows lie 25 um either side of the partitions' centre line. VDD_SW is shifted by 18.75 um in x and kept over
 PHYs 2 and 3. VSS is shifted by 12.5 um in x, and its rows lie 25 um either side of the die's centre line.
-Neighbouring bumps of different rails stand at least 18.75 um apart. ``bumps.toml`` lists them as sign-off
-power sources.
+Neighbouring bumps of different rails stand at least 18.75 um apart, which leaves 2.75 um between their
+pads, and every bump stands at least 8 um inside the die. ``bumps.toml`` lists the bumps' centres, which
+the pin map reads, and ``power_sources.toml`` the points of their pins, every 2 um along each pin (16 a
+bump), which the top's sign-off configuration takes as its power sources.
 
 .. list-table:: Bumps
    :header-rows: 1
@@ -663,7 +667,7 @@ cut carried its share the joints would cost about 1 mV. Two things did not:
 - M8 and M9 straps of 1.6 um on a 25 um pitch for each net cover 6.4% of each layer per net, about
   6 ohm a square for a net's mesh in each direction. Across the VDD_SW mesh the average drop was 111 mV.
 
-We worked the grid out in trial analyses of shim-route-2's floorplan, VDD_SW only, with PHYs 2 and 3 at
+The grid was worked out in trial analyses of shim-route-2's floorplan, VDD_SW only, with PHYs 2 and 3 at
 88.9 mW each. The same trial runs with the partition abstract's straps split into pins of about 10.8 um
 (``flow/split_supply_pins.py``), so that the current enters along the straps as it does in the partition.
 
@@ -706,15 +710,15 @@ of that layout with only the bumps moved read 1.41% and 1.52%. Moving the VSS ro
 to 2.06%, since its worst point lies at PHY 0's west edge, 39 um from the first VSS column, so VSS keeps its
 rows.
 
-Each bump is one pin of the strap's width on one strap of its pair, and one point of sign-off's power
-sources. M9 has 0.401 ohm a square here, so the current of a bump crowds into 1.6 um of one strap.
-Sign-off's own analysis of shim-route-10 with the sources moved to the points of 16 um pads (both
-straps of the bump's pair, a point every 2 um along 16 um of each, 16 points a bump; nothing else
-changed) read 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS, against 2.69%, 2.79% and 2.59% with one
-point a bump (shim-ir-4, ``signoff run --only ir``). The worst points stayed at the centres of PHYs 0, 1
-and 2, where sign-off joins each partition's supply pins. The pads, drawn as pins on both straps, are
-part of trial shim-route-13 (``runs/shim_route_13.patch``), on whose layout ``make ir-top`` read 0.85% on
-VDD, 0.74% on VDD_SW and 1.11% on VSS, against 1.39%, 1.55% and 1.76% on release-run-2's.
+Up to shim-route-12 each bump was one pin of the strap's width on one strap of its pair, and one point of
+sign-off's power sources. M9 has 0.401 ohm a square here, so the current of a bump crowded into 1.6 um of
+one strap. Sign-off's own analysis of shim-route-10 with the sources moved to the points of the pads'
+pins (16 a bump, see Top power grid above, and nothing else changed) read 2.10% on VDD, 1.96% on VDD_SW and
+1.97% on VSS, against 2.69%, 2.79% and 2.59% with one point a bump (shim-ir-4, ``signoff run --only ir``).
+The worst points stayed at the centres of PHYs 0, 1 and 2, where sign-off joins each partition's supply
+pins (the pending ``tool:`` row of the top's ir). The pads were tried in shim-route-13 and are in the flow
+from shim-route-14 on. On shim-route-14 ``make ir-top`` reads 0.85% on VDD, 0.74% on VDD_SW and 1.11% on
+VSS, against 1.39%, 1.55% and 1.76% on release-run-2's layout, and sign-off 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS (shim-signoff-9).
 
 Power intent
 ------------
@@ -843,7 +847,7 @@ all three.
 shim-route-3 was built with an earlier, uncommitted version of this script. The committed one derives from
 it with the changes above.
 
-Hold at the top is still mended by buffers, not at the tree. The final database of shim-route-8 holds
+Hold at the top is mended by buffers, not by the tree's arrivals. The final database of shim-route-8 held
 3,741 hold cells (named ``hold*`` by repair and ``eco_hold*`` by the top's ECO), in chains that end at
 797 register data inputs (1,338 cells), 665 scan inputs (943 cells), 560 input port buffers (1,246
 cells, from a port to its first register) and 201 other gates (214 cells). A census of the same tree
@@ -876,8 +880,9 @@ there), where the ECO had put slew buffers beside four of ``u_phy1``'s scan inpu
 the flow once the top's ECO keeps a margin on those paths.
 
 The flow keeps every cell whose name matches ``*xp*`` out of repair, for the kit's weak cells, and that
-pattern also takes the kit's hold buffers HB1xp67 to HB4xp67. Every hold buffer is therefore a BUFx2,
-which delays 30 ps at SS and 17 ps at FF, where HB4xp67 delays 89 and 45 ps for 1.4 times the area.
+pattern also takes the kit's hold buffers HB1xp67 to HB4xp67. Up to shim-route-10 every hold buffer was
+therefore a BUFx2, which delays 30 ps at SS and 17 ps at FF, where HB4xp67 delays 89 and 45 ps for 1.4
+times the area.
 Allowing the RVT hold buffers for the tree stage's repair alone was tried in shim-route-11
 (``runs/shim_route_11.rst``; the script change is ``runs/shim_route_11.patch``, not in the flow). Repair
 took HB4xp67 throughout: 1,494 cells at the tree against 2,824, and 2,110 hold cells in the final database
@@ -889,22 +894,50 @@ buffers at those pins were judged against the partition's timing model, whose ho
 7 ps more than flat timing (+2.6 against -4.2 ps). That model's check arcs carried none of the
 partition's derates (``runs/shim_route_12.rst``).
 
-Trial shim-route-13 (``runs/shim_route_13.rst``; ``runs/shim_route_13.patch``, not in the flow) built
-the top again from its floorplan with the hold buffers allowed at the tree stage, both levels' models
-with their derates folded into their check arcs, and a hold margin of 6.5 ps at partition inputs in the
-top's ECO. The tree stage left 1,731 hold cells and the final database 2,267 (1,724 of them HB4xp67)
-against 3,741; flat timing met setup and hold at SS, TT and FF in every mode, with the least hold at a
-partition input at FF +12.1 ps. Sign-off read -2.0 ps of setup at SS from ``scan_in[16]`` into
-``u_phy1/scan_in[0]``, where the flow's final report read +13.5 ps. An sta session on the same netlist,
-SPEF and SDC read -0.6 ps with SS alone and -0.1 ps with SS and FF loaded, with the same required time as
-the flow's report (1,198.1 ps), so the flow's report takes the data 15 ps earlier; why was not traced.
-The model's setup arc at that pin, taken at the 80 ps slew limit, rose from -10.7 to +8.7 ps with the
-derates, and the path runs from the port's buffer over a long wire to a slew buffer beside the
-partition's pin (145 ps). Flat timing of the same path reads +21.3 ps.
+Trial shim-route-13 (``runs/shim_route_13.rst``) built the top again from its floorplan with the RVT
+hold buffers allowed at the tree stage, both levels' models with their derates folded into their check
+arcs (``flow/model_derates.tcl``), and a hold margin of 6.5 ps at partition inputs in the top's ECO. The
+tree stage left 1,731 hold cells and the final database 2,267 (1,724 of them HB4xp67) against 3,741, flat
+timing met setup and hold at SS, TT and FF in every mode, the least hold at a partition input at FF being
++12.1 ps, and the partition's model read hold at its inputs within 0.8 ps of its gates. Sign-off
+(shim-signoff-8) read -2.0 ps of setup at SS from ``scan_in[16]`` into ``u_phy1/scan_in[0]``, where the
+flow's final report read +13.5 ps. The cause is in Port budgets and parasitics below. Shim-route-14
+(``runs/shim_route_14.rst``) mends it in the top's ECO, and the changes of both runs are in the flow
+from shim-route-14 on.
 
 Setup repair clones no gate in any stage. A clone of a crossbar clock gate in the top's placement took four
 of its registers, 137 um apart, off the tree. The tree builder clones gates itself, whatever
 ``-skip_gate_cloning`` says, and the clones' loads are moved back to their gates.
+
+Port budgets and parasitics
+---------------------------
+
+Both levels' SDCs count their port delays from ``at_mean_arrival``, which adds as ``-reference_pin`` the
+register whose clock arrival lies nearest the mean at every corner that the session holds, read from the
+arrivals that the timer holds when the SDC is read. Sign-off reads its SPEF before its SDC, one corner a
+session. The flow's stages after the tree read the SDC first and their parasitics after it, so the
+register was picked on a tree without wires.
+
+On shim-route-13's final database, read the flow's way, the top's reference for ``clk`` was
+``u_xbar_rx/cl_rx_valid[7]_reg``, whose late arrival at SS is 610.2 ps. Sign-off's, with wires, was
+``u_xbar_rx/g_out[6].data_out_q[34]_reg`` at 625.7 ps. Every input budget at SS was read 15.5 ps early,
+and every output budget as much late: the flow's final report read +13.5 ps at ``u_phy1/scan_in[0]``, where
+shim-signoff-8 read -2.0 ps. Read with the SPEF first, the same two-corner session picked
+``u_xbar_rx/g_out[4].data_out_q[14]_reg`` and read -1.75 ps there; two partition inputs of PHY 3
+(``oh_spacing[7]`` and ``[2]``, +10.9 and +14.1 ps) were the only other endpoints within 15 ps of setup.
+
+From shim-route-14 on, the top's own ECO (``eco_flexe_shim.tcl``) reads its SPEF, then the SDC, then the
+SPEF again (the SDC's loads reach no net whose reduced model was read before them). It also puts a repeater
+in the middle of any span of more than 80 um on the way into a partition input: in front of each slew buffer
+that it places beside a partition input, whose new wire it cannot time, and on the longest span of a path
+into a partition input that misses setup by its margin. The miss at ``u_phy1/scan_in[0]`` was such a path:
+the port's buffer drove 203 um of wire into the slew buffer beside the pin, 145 ps at SS.
+
+The stages that both levels share (the tree stage after the tree, global route, detailed route, the ECO's
+threshold swaps and the final report) still read the SDC first. On phy-route-5's final database the
+partition's worst port path reads +9.7 ps the flow's way and +12.0 ps with the SPEF first. Changing those
+scripts rebuilds both levels, which waits for their next rebuild; until then the top's final report reads
+its port paths against the register picked without wires, and sign-off's reading stands.
 
 Flow check
 ----------

@@ -10,10 +10,17 @@ must do. Port and register details are in the interface specification.
 Release 1.0 is made from release-run-2, a ``make signoff`` from an empty
 build folder at commit dc2cc21. It rebuilt both levels byte for byte as their
 recorded layouts, the partition as phy-route-5 and the top as shim-route-10.
-The shim is not signed off. The last whole sign-off runs of both levels are
-those of release-run-2: phy-signoff-11 for the partition, SIGNOFF OPEN on its
-mutants, and shim-signoff-7 for the top, SIGNOFF OPEN on the static drop and
-on levels (see Open items). Every figure below names the run it comes from.
+Since release 1.0 the top has been built again with the changes of
+shim-route-13 and shim-route-14: the kit's hold buffers at the tree stage,
+both levels' timing models with their derates in their check arcs, bumps
+drawn as 16 um pads, and a top ECO that reads its parasitics before its SDC
+and puts repeaters on the long wires into the partitions' scan inputs. The
+partition's layout is still phy-route-5's. The shim is not signed off. The
+last whole sign-off runs are phy-signoff-12 for the partition, with the new
+models, SIGNOFF OPEN on its mutants, and shim-signoff-9 for the top on
+shim-route-14, SIGNOFF OPEN on the static drop and on levels (see Open
+items). Figures of release 1.0 name release-run-2 or its runs; every figure
+below names the run it comes from.
 
 Pin map and port budgets
 ------------------------
@@ -175,27 +182,34 @@ Timing models
 The Liberty models of both levels are written by OpenSTA's
 ``write_timing_model``, one corner a session and without a driving cell.
 Their setup and hold arcs at each input are single values, taken with an ideal
-clock edge at the ``clk`` pin, and they carry none of the 5% OCV derates
-inside the level, because ``write_timing_model`` ignores
-``set_timing_derate``.
+clock edge at the ``clk`` pin. ``write_timing_model`` ignores
+``set_timing_derate``, so on their own these arcs carry none of the 5% OCV
+derates inside the level.
 
-We measured what this hides on the partition at FF on shim-route-10, against
+What this hid was measured on the partition at FF on shim-route-10, against
 flat timing of the same paths with the gates and SPEF of phy-route-5
-(``runs/shim_route_12.rst``). The model reads hold at the partition's inputs
+(``runs/shim_route_12.rst``). The model read hold at the partition's inputs
 5.9 to 6.2 ps more hopeful than the gates at PHYs 0 and 1, whose ``clk`` pins
 see 12 ps of slew, and 8.6 to 11.4 ps more hopeful at PHYs 2 and 3, which see
-22 to 25 ps. Most of it is the derate: a trial model with the derates folded
-into its check arcs reads within 2.3 ps of the gates, and taking 25 ps of slew
-at ``clk`` raises the hold arc by 3.9 ps. On the trial layout shim-route-13,
-built with such models, the partition's model read hold within 0.8 ps of its
-gates at the 263 inputs within 25 ps of hold (``runs/shim_route_13.rst``).
-The delivered models are still those without the derates.
+22 to 25 ps. Most of it was the derate: taking 25 ps of slew at ``clk`` raises
+the hold arc by 3.9 ps.
 
-The top is therefore signed off on flat timing of both levels' netlists and
-SPEF as well. A chip that times the shim by its own model should time the
-shim's ports flat from the delivered netlists and SPEF, or add 5% of the
-top's insertion delay in the table above to every setup and hold check at the
-shim's ports (for ``clk`` that is 28.4 ps at SS and 17.4 ps at FF).
+Both levels' models therefore carry the derates in their check arcs
+(``flow/model_derates.tcl``, tried in shim-route-13 and in the flow from
+shim-route-14 on). After writing a model,
+the flow times each input inside the level with and without the functional
+SDC's derates, at the input slew at which the arc was taken and with an input
+delay of 0 on the arc's clock, and raises the input's setup and hold values by
+the slack that the derates take. In the partition's FF model that raised all
+684 check arcs, ``phy_rx_data[17]``'s hold from 75.7 to 85.8 ps; a model so
+written read hold within 2.3 ps of the gates on shim-route-10 and
+shim-route-11 (-2.1 to +2.3 ps). The top's ECO keeps 6.5 ps of hold at
+partition inputs, against 4 ps elsewhere, for that difference.
+
+The top is signed off on flat timing of both levels' netlists and SPEF as
+well. The top's model folds in the derates inside the top up to its
+registers and the partitions' pins; the delay arcs, such as clock to output,
+carry none, and a chip applies its own derates to them.
 
 Clock crossing between APB and core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,31 +520,32 @@ memories count only what their Liberty states.
      - Sum at 1.25 times (limit 3%)
    * - VDD
      - 0.534% (3.74 mV at ``clkbuf_memory_10``, 71.98, 59.13 um)
-     - 1.39% (9.72 mV at ``u_phy0``'s strap pin, 51.46, 16.02 um)
-     - 1.92%
-     - 2.41%
+     - 0.85% (5.96 mV at ``clkbuf_gate_438``, 240.84, 139.59 um)
+     - 1.39%
+     - 1.73%
    * - VDD_SW
      - 0.534% (the partition's VDD, as above)
-     - 1.55% (10.88 mV at ``u_phy2``'s strap pin, 322.33, 16.02 um)
-     - 2.08%
-     - 2.61%
+     - 0.74% (5.20 mV at ``u_phy2``'s strap pin, 322.33, 115.92 um)
+     - 1.28%
+     - 1.60%
    * - VSS
      - 0.489% (3.43 mV at ``clkbuf_4_7__f_clk_regs``, 78.08, 44.28 um)
-     - 1.76% (12.29 mV at ``u_phy0``'s strap pin, 9.56, 50.73 um)
-     - 2.25%
-     - 2.81%
+     - 1.11% (7.78 mV at ``u_phy0``'s strap pin, 9.56, 50.73 um)
+     - 1.60%
+     - 2.00%
 
-The partition's figures are sign-off's (phy-signoff-11, on phy-route-5). The
-top's are the project's own analysis, ``make ir-top`` in release-run-2: sign-off
-joins a partition's supply pins at one node at the partition's centre, so its
-drop at the top (2.69% on VDD, 2.79% on VDD_SW and 2.59% on VSS in
-shim-signoff-7) reads the whole partition current entering there, and is a
-pending row whose reason starts with 'tool:'. ``make ir-top`` splits each
+The partition's figures are sign-off's (phy-signoff-11, on phy-route-5, and
+phy-signoff-12 alike). The top's are the project's own analysis, ``make
+ir-top`` on shim-route-14, whose bumps are 16 um pads (1.39%, 1.55% and
+1.76% on release 1.0's layout, with one pin a bump): sign-off joins a
+partition's supply pins at one node at the partition's centre, so its drop
+at the top (2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS in shim-signoff-9) reads the whole partition current
+entering there, and is a pending row whose reason starts with 'tool:'. ``make ir-top`` splits each
 partition strap into pins of about 10.8 um, among which the partition's
 current is shared as it flows in the partition. The sum of the two levels is
 taken at their worst points, which do not coincide, so it is an upper bound.
 Every rail is under 3% at 1.25 times the workload's power, with VSS the
-closest (2.81%).
+closest (2.00%).
 
 The maps below are drawn by ``make ir-maps``, from the partition's sign-off
 run and from ``make ir-top``. Each tile shows its worst node; a partition
@@ -626,14 +641,14 @@ passed all 48 chains (8 in the partition alone and 40 at the top).
 Open items
 ----------
 
-Neither level has passed sign-off. Both last whole runs are part of
-release-run-2. The partition's, phy-signoff-11 on phy-route-5, is SIGNOFF
-OPEN on its mutants alone, with the figures of phy-signoff-10. The top's,
-shim-signoff-7 on shim-route-10, is SIGNOFF OPEN on its levels check, which
+Neither level has passed sign-off. The partition's last whole run,
+phy-signoff-12 on phy-route-5 with the models of shim-route-13, is SIGNOFF
+OPEN on its mutants alone, with the figures of phy-signoff-11. The top's,
+shim-signoff-9 on shim-route-14, is SIGNOFF OPEN on its levels check, which
 waits for the partition, and on the static drop, whose row is a tool fault.
-Its other 29 checks pass, slack, clocks, electrical, drc and mutants among
-them. Each sign-off item stays listed in the sign-off configuration's pending
-list with its figure until a run clears it.
+Its other 28 checks pass, slack, clocks, electrical, drc and mutants
+among them. Each sign-off item stays listed in the sign-off configuration's
+pending list with its figure until a run clears it.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +661,7 @@ list with its figure until a run clears it.
    * - ``flexe_phy``
      - mutants
      - 25 of 30 caught against 26 with the partition's extra bench, 24 with
-       the shim's bench alone (phy-signoff-11)
+       the shim's bench alone (phy-signoff-12, as phy-signoff-11)
      - The five survivors lie in state that only an upset reaches (parity
        and address bits of a receive queue macro, a slice check and a
        staged-write flush in the deskew FIFO) or need group reads in
@@ -656,47 +671,43 @@ list with its figure until a run clears it.
        bench counts only outside a release.
    * - ``flexe_shim``
      - levels
-     - partition not PASS (phy-signoff-11)
+     - partition not PASS (phy-signoff-12)
      - The top can pass only once the partition's mutants item is closed.
    * - ``flexe_shim``
      - static drop
-     - 2.69% on VDD, 2.79% on VDD_SW, 2.59% on VSS against 1.8%
-       (shim-signoff-7), a pending row whose reason starts with 'tool:'
+     - 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS against 1.8% (shim-signoff-9, with the pads' 1,168 source
+       points), a pending row whose reason starts with 'tool:'
      - Sign-off joins each partition's supply pins at one node at its
        centre, so a partition's whole current enters its straps there. The
        project's own check, ``make ir-top``, spreads the partitions' current
        along their straps and stands in (Power delivery, above).
 
-Setup and hold (shim-signoff-7: slack passes 54 of 54 items, setup +5.1 ps
-at SS, hold +4.0 ps at FF), the clock checks (port register skew and clock
-pin slew) and slew at every corner pass on shim-route-10. Flat timing of both
-levels' final netlists and SPEF passes at SS, TT and FF in every mode in
-release-run-2 (setup +9.2 ps at SS, hold +3.6 ps at FF).
+Setup and hold (shim-signoff-9: slack passes 54 of 54 items, setup +11.0 ps
+at SS, hold +2.0 ps at FF), the clock checks (port register skew and clock
+pin slew) and slew at every corner pass on shim-route-14. Flat timing of both
+levels' final netlists and SPEF passes at SS, TT and FF in every mode on
+shim-route-14 (setup +16.7 ps at SS, hold +2.0 ps at FF).
 
 Open outside sign-off:
 
-- Hold at the top is mended by 3,741 buffers in chains (shim-route-8), not
-  at the clock tree. Most of the delay that they add serves input port
-  paths, where the minimum input delay of 0 ps from the mean clock arrival
-  meets the 5% derates on about 600 ps of insertion; ordering the scan chains by clock arrival saved about
-  540 in a trial (shim-route-9) that missed setup by 1.5 ps in flat timing
-  and is not in the flow. The kit's hold buffers (HB1xp67 to HB4xp67),
-  which the flow's list of cells kept from repair leaves out, brought the
-  count to 2,110 in another trial (shim-route-11), which missed hold by
-  4.2 ps at FF in flat timing on the receive data inputs of PHYs 2 and 3
-  and is not in the flow either (flow notes, Clock tree of the top). The
-  miss came from the partition's model (Timing models, above). With a hold
-  margin of 17 ps at partition inputs in the top's ECO, the trial
-  shim-route-12 left 2,428 hold cells and met flat timing at SS, TT and FF
-  in every mode. The trial shim-route-13 built the top again with the hold
-  buffers at the tree, both models' derates folded into their check arcs
-  and a margin of 6.5 ps: 2,267 hold cells, flat timing met everywhere, but
-  sign-off missed setup at SS by 2.0 ps on a test port path into a
-  partition's scan input (``runs/shim_route_13.rst``), so the flow is
-  unchanged.
+- Hold at the top is mended by 2,092 cells in chains (shim-route-14),
+  most of them on input port paths and at scan inputs, where the minimum
+  input delay of 0 ps from the mean clock arrival meets the 5% derates on
+  about 600 ps of insertion. The tree stage may use the kit's hold buffers
+  (HB1xp67 to HB4xp67) from shim-route-14 on; before, 3,741 buffers did
+  (shim-route-10, release 1.0). Ordering the scan chains by clock arrival
+  saved about 540 in a trial (shim-route-9) that missed setup by 1.5 ps in
+  flat timing and is not in the flow.
+- The flow's stages that both levels share read their SDC before their
+  parasitics, so their port budgets count from a register picked on a tree
+  without wires (flow notes, Port budgets and parasitics): at the top's SS
+  15.5 ps early against sign-off's on shim-route-13. The top's ECO reads
+  them the other way from shim-route-14 on; the shared stages wait for
+  both levels' next rebuild, and until then the top's final report reads
+  its port paths that way.
 - Sign-off's deck runs on a draw of the die's 10 um windows (175 of the
-  top's 874 in shim-signoff-7, 36 of the partition's 121 in
-  phy-signoff-11). Three draws of each level pass (shim-route-8 and
+  top's 874 in shim-signoff-9, 36 of the partition's 121 in
+  phy-signoff-12). Three draws of each level pass (shim-route-8 and
   phy-route-5, ``runs/shim_route_8.rst``); the windows that no draw reached
   are unchecked. The kit's deck as installed did not get past one of its
   active-layer rules in an hour over either level's whole GDS.

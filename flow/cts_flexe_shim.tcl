@@ -995,3 +995,15 @@ foreach index {0 1 2 3} {
   }
 }
 puts "cts: $kept nets between a partition pin and its strip cell left untouched by repair"
+
+# HOLD CELLS
+# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the pattern that keeps the weak xp cells out of
+# repair (flow/corners.tcl). At 1.5 fF and 20 ps of input slew a BUFx2 delays 30 ps at SS and 17 ps at FF,
+# and HB4xp67 89 and 45 ps for 1.4 times the area. The tree stage mends most of the top's hold, above all
+# on paths from input ports, whose budget starts at the mean clock arrival and needs about 56 ps each at
+# SS: shim-route-8 put 2,824 BUFx2 there. The RVT hold buffers are allowed for this stage's repair,
+# which takes the one with the most delay for its area. Global route and the ECO keep BUFx2 for the
+# smaller amounts that they add.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
+  */HB4xp67_ASAP7_75t_R}]
+puts "cts: the kit's RVT hold buffers allowed for the tree stage's repair"

@@ -15,13 +15,21 @@
 set results $::env(RESULTS)
 read_db $results/eco.odb
 source flow/corners.tcl
+# PARASITICS BEFORE CONSTRAINTS
+# The swaps change no wire, so eco.tcl's extraction of the routed database still holds. It is read before
+# the SDC: the SDC's port budgets count from the register that at_mean_arrival finds nearest the mean clock
+# arrival when the SDC is read, and sign-off reads its SPEF first. Read the other way round, the timer held
+# a tree without wires and picked u_xbar_rx/cl_rx_valid[7]_reg, 12.6 ps below the SS mean with wires,
+# where sign-off picked a register at the mean: this session read +13.5 ps at u_phy1/scan_in[0] where
+# shim-signoff-8 read -2.0 ps (shim-route-13), and the same session with its SPEF first read -1.75 ps.
+# The SPEF is read again after the SDC, whose loads do not reach a net's reduced model read before it.
+read_spef -corner ss $results/eco.spef
+read_spef -corner ff $results/eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/clock_report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# The swaps change no wire, so eco.tcl's extraction of the routed database still holds.
 read_spef -corner ss $results/eco.spef
 read_spef -corner ff $results/eco.spef
 report_stage "before the top ECO"
@@ -30,6 +38,11 @@ report_stage "before the top ECO"
 # Sign-off read setup 11 ps below the flow's final report on shim-route-5 and hold equal to it.
 set setup_margin 15.0
 set hold_margin 4.0
+# A partition input's hold is read on the partition's timing model. With the partition's derates folded
+# into its check arcs (flow/model_derates.tcl), a trial model read hold at FF from 2.1 ps more doubtful to
+# 2.3 ps more hopeful than the partition's gates (runs/model_hold.tcl on shim-route-10 and shim-route-11,
+# runs/shim_route_12.rst), so those pins get that much more than the others.
+set partition_hold_margin 6.5
 # A hold buffer's delay, taken low at FF for what it gains and high at SS for what it costs, in ps.
 set hold_stage_ff 9.0
 set hold_stage_ss 30.0
@@ -123,10 +136,12 @@ proc slew_pins {} {
 # input may take the top's 320 ps. Any other net gets a buffer beside its driver for its far loads.
 set slew_before [slew_pins]
 set slow_nets {}
+set slew_inputs {}
 foreach name $slew_before {
   set pin [get_pins $name]
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
     buffer_loads slew $slew_buffer [get_nets -of_objects $pin] [list $pin] [pin_location $pin]
+    lappend slew_inputs $name
     puts "eco: slew buffer beside partition input $name"
     continue
   }
@@ -151,6 +166,50 @@ dict for {name net} $slow_nets {
   buffer_loads slew $slew_buffer $net $loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   puts [format "eco: slew buffer on %s for %d of %d loads, %.1f um from the driver" $name [llength $loads] \
     [llength $distances] [expr {double($furthest) / $dbu}]]
+}
+
+# LONG WIRES INTO PARTITIONS
+# The net into each slew buffer placed above beside a partition input gets a repeater at the middle of the
+# span from its driver, where that span is more than long_wire um, whatever the path's slack: the buffer's
+# new wire is not extracted here, so its path reads hopeful. On shim-route-13 the slew buffer beside
+# u_phy1/scan_in[0] took its input from the port's buffer over a span of 203 um, 145 ps at SS, and
+# sign-off read -2.0 ps there (shim-signoff-8). A repeater on the longest span of any path into a partition
+# input that missed setup by the margin was tried too and left out: at u_phy3/oh_spacing[7] a span of
+# 113 um from a BUFx3 it took the final report from +10.9 to -18.6 ps (shim-route-14's first ECO).
+# The spans are gathered first, since an insertion frees the paths.
+set long_wire 80.0
+set spans {}
+foreach name $slew_inputs {
+  set buffer [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]
+  set load [get_pins [get_full_name [$buffer instance]]/A]
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "eco: slew buffer at $name has a port for its driver, no repeater"
+    continue
+  }
+  lassign [pin_location $driver] from_x from_y
+  lassign [pin_location $load] to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  if {$length <= $long_wire} {
+    continue
+  }
+  dict set spans [get_full_name $load] [list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}] \
+    [get_full_name $driver] $length [expr {[slack_of [get_pins $name] slack_max]}] $name]
+}
+foreach name [lsort [dict keys $spans]] {
+  lassign [dict get $spans $name] x y from length slack endpoint
+  set load [get_pins $name]
+  buffer_loads wire $slew_buffer [get_nets -of_objects $load] [list $load] [list $x $y]
+  puts [format "eco: repeater at (%.1f, %.1f) between %s and %s, a span of %.1f um on the path to %s (setup %.1f ps)" \
+    $x $y $from $name $length $endpoint $slack]
+}
+if {[dict size $spans]} {
+  sta::find_requireds
+  foreach name [lsort [dict keys $spans]] {
+    lassign [dict get $spans $name] x y from length slack endpoint
+    puts [format "eco: setup at %s %.1f ps after its repeater (new wires unextracted)" $endpoint \
+      [slack_of [get_pins $endpoint] slack_max]]
+  }
 }
 
 # CLOCK SKEW
@@ -249,7 +308,7 @@ dict for {name inst} $skew_registers {
 # After the clock stages. Register and partition inputs; a port's hold is the SDC's budget. A partition
 # input's buffer lands in its strip, beside the pin.
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+foreach path_end [find_timing_paths -path_delay min -slack_max $partition_hold_margin -group_path_count 5000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set pin [$path_end pin]
   if {[$pin is_top_level_port]} {
@@ -265,7 +324,14 @@ foreach name [lsort [dict keys $hold_pins]] {
   set pin [dict get $hold_pins $name]
   set hold [slack_of [list $pin] slack_min]
   set setup [slack_of [list $pin] slack_max]
-  set stages [expr {int(ceil(($hold_margin - $hold) / $hold_stage_ff))}]
+  set margin $hold_margin
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "flexe_phy"} {
+    set margin $partition_hold_margin
+  }
+  if {$hold >= $margin} {
+    continue
+  }
+  set stages [expr {int(ceil(($margin - $hold) / $hold_stage_ff))}]
   if {$stages > $max_hold_stages || $setup - $stages * $hold_stage_ss < $setup_margin} {
     puts [format "eco: hold %.1f ps at %s left alone, %d stages against %.1f ps of setup" $hold \
       [get_full_name $pin] $stages $setup]

@@ -213,9 +213,18 @@ foreach net {VDD_SW VSS} {
 }
 
 # BUMPS
-# Each bump is a supply pin of the top, a square of the strap's width on the M9 strap of its net under
-# the bump's centre. The bumps are also written as power sources for the sign-off configuration.
-set sources_file [open $results/bumps.toml w]
+# Each bump is a pad of 16 um square centred on its point, on a layer above M9 and joined by vias to
+# every M9 strap of its net that it covers: both straps of its net's pair. The top gives each such strap a
+# supply pin of the strap's width and the pad's length, so a bump feeds the grid along 16 um of two
+# straps, as a pad does, and not at one point of one strap. The bumps stand at least 8 um inside the die,
+# so every pad lies on the die. bumps.toml lists the bumps' centres. The same pins feed sign-off's drop
+# analysis: power_sources.toml gives each pin as a power source every 2 um along its strap, 8 points a
+# strap. One point a bump read 2.69% on VDD in shim-signoff-7; the flow notes (Drop budget) give the
+# effect of the pads.
+set pad_size 16.0
+set source_step 2.0
+set bumps_file [open $results/bumps.toml w]
+set sources_file [open $results/power_sources.toml w]
 dict for {net points} $bumps {
   set supply [$block findNet $net]
   set straps {}
@@ -238,27 +247,41 @@ dict for {net points} $bumps {
   $terminal setSigType [$supply getSigType]
   $terminal setSpecial
   set sources {}
+  set centres {}
+  set half_pad [expr {$pad_size / 2}]
+  set steps [expr {int(round($pad_size / $source_step))}]
   foreach point $points {
     lassign $point x y
-    set found ""
+    lappend centres "\[\"M9\", $x, $y\]"
+    set covered {}
     foreach strap $straps {
-      if {[um [$strap xMin]] <= $x && $x <= [um [$strap xMax]] && [um [$strap yMin]] <= $y - 0.8 && $y + 0.8 <= [um [$strap yMax]]} {
-        set found $strap
+      set x0 [um [$strap xMin]]
+      set x1 [um [$strap xMax]]
+      if {$x0 >= $x - $half_pad && $x1 <= $x + $half_pad && [um [$strap yMin]] <= $y - $half_pad && \
+          $y + $half_pad <= [um [$strap yMax]]} {
+        lappend covered $strap
       }
     }
-    if {$found eq ""} {
-      error "grid: the $net bump at ($x, $y) lies on no $net strap"
+    if {[llength $covered] != 2} {
+      error "grid: the $net bump at ($x, $y) covers [llength $covered] $net straps, not its pair"
     }
-    set pin [odb::dbBPin_create $terminal]
-    set half [expr {round(0.8 * $dbu)}]
-    set centre [expr {round($y * $dbu)}]
-    odb::dbBox_create $pin [$found getTechLayer] [$found xMin] [expr {$centre - $half}] [$found xMax] [expr {$centre + $half}]
-    $pin setPlacementStatus FIRM
-    lappend sources "\[\"M9\", $x, $y\]"
+    foreach strap $covered {
+      set pin [odb::dbBPin_create $terminal]
+      odb::dbBox_create $pin [$strap getTechLayer] [$strap xMin] [expr {round(($y - $half_pad) * $dbu)}] \
+        [$strap xMax] [expr {round(($y + $half_pad) * $dbu)}]
+      $pin setPlacementStatus FIRM
+      set strap_x [expr {([um [$strap xMin]] + [um [$strap xMax]]) / 2}]
+      for {set step 0} {$step < $steps} {incr step} {
+        set source_y [expr {$y - $half_pad + ($step + 0.5) * $source_step}]
+        lappend sources [format {["M9", %.2f, %.2f]} $strap_x $source_y]
+      }
+    }
   }
-  puts "grid: [llength $sources] $net bumps"
+  puts "grid: [llength $points] $net bumps, [llength $sources] power sources"
+  puts $bumps_file "sources.$net = \[[join $centres {, }]\]"
   puts $sources_file "sources.$net = \[[join $sources {, }]\]"
 }
+close $bumps_file
 close $sources_file
 
 # CHECKS

@@ -56,7 +56,8 @@ ir-maps: $(PHY_TARGETS_JSON) $(SHIM_TARGETS_JSON)
 # partition's whole current enters its straps there. This check splits each partition strap into pins of
 # about 10.8 um, among which the analysis shares the partition's current, and reads the drop at every instance
 # pin against the top's share of the budget. It reads the final DEF, the sign-off power report of the top
-# and the partition's own sign-off power, so it runs after both sign-off runs.
+# and the partition's own sign-off power, so it runs after both sign-off runs. It first checks that the
+# sign-off configuration's power sources are those that the grid stage wrote.
 IR_TOP_DIR ?= build/ir-top
 IR_TOP_POWER ?= build/signoff/flexe_shim/power/instances.tsv
 IR_PHY_REPORT ?= build/signoff/flexe_phy/report.json
@@ -66,6 +67,7 @@ IR_SCALE ?= 1.0
 # $(call ir_top,OUT,POWER_SCALE)
 define ir_top
 @mkdir -p $(1)
+$(PYTHON) flow/check_sources.py signoff/flexe_shim.toml $(BUILD)/flexe_shim/power_sources.toml
 @test -f $(IR_TOP_POWER) || { echo "FAIL ir-top: no power report $(IR_TOP_POWER)"; exit 1; }
 $(PYTHON) flow/split_supply_pins.py $(BUILD)/flexe_phy/flexe_phy.lef $(1)/flexe_phy_split.lef
 PARTITION_MW=$$($(PYTHON) -c "import json; print(json.load(open('$(IR_PHY_REPORT)'))['figures']['power_mw'] * $(2))") \

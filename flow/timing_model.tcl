@@ -78,6 +78,8 @@ if {$view_stage eq "final"} {
   set channel [open $::env(VIEWS)/$name.lib w]
   puts -nonewline $channel [join $merged \n]
   close $channel
+  source flow/model_derates.tcl
+  fold_derates $::env(VIEWS)/$name.lib constraints/flexe_phy_func.sdc 0.0 $pin_slew
   puts "timing model: $name, setup at $pin_slew ps input slew, hold at 0 ps, max_transition on $limits inputs"
   exit
 }

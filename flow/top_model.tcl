@@ -12,4 +12,6 @@ read_spef $results/final.spef
 
 set name flexe_shim_[string tolower $corner]
 write_timing_model -library_name $name -cell_name flexe_shim $::env(VIEWS)/$name.lib
+source flow/model_derates.tcl
+fold_derates $::env(VIEWS)/$name.lib constraints/flexe_shim_func.sdc 0.0 0.0
 puts "timing model: $name"

@@ -38,7 +38,8 @@ $(VIEWS_DIR)/flexe_shim.lef: $(VIEWS_RESULTS)/flexe_shim/final.odb flow/abstract
 		$(TIMED) $(OPENROAD) flow/abstract.tcl && sed -i '1i # Written by flow/abstract.tcl' $@ ))
 
 $(VIEWS_DIR)/flexe_shim_%.lib: $(VIEWS_RESULTS)/flexe_shim/final.odb $(VIEWS_RESULTS)/flexe_shim/final.spef \
-		$(VIEWS_RESULTS)/flexe_phy/flexe_phy_%.lib constraints/flexe_shim_model.sdc flow/top_model.tcl flow/views.tcl FORCE
+		$(VIEWS_RESULTS)/flexe_phy/flexe_phy_%.lib constraints/flexe_shim_model.sdc \
+		constraints/flexe_shim_func.sdc flow/top_model.tcl flow/model_derates.tcl flow/views.tcl FORCE
 	$(call stage,flexe_shim_model_$*,,( CORNER=$* DESIGN=flexe_shim RESULTS=$(VIEWS_RESULTS)/flexe_shim \
 		MACROS="$(flexe_shim_MACROS)" BLOCK_LIBS=$(VIEWS_RESULTS)/flexe_phy/flexe_phy_$*.lib VIEWS=$(@D) \
 		$(TIMED) $(OPENROAD) flow/top_model.tcl && sed -i '$(call liberty_comment,flow/top_model.tcl)' $@ ))

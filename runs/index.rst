@@ -299,6 +299,26 @@ did not measure it.
      - --
      - --
      - ``shim_route_13.rst``
+   * - shim-route-14
+     - COMMIT14
+     - the top's ECO, final database and views again on shim-route-13's routed database, with the ECO reading its SPEF before its SDC and putting a repeater in front of each slew buffer beside a partition input over spans of more than 80 um; shim-route-13's changes taken into the flow with it. A first ECO that also put repeaters on paths into partition inputs within 15 ps of setup read -18.6 ps at ``u_phy3/oh_spacing[7]`` and was run again without that rule. 2,092 hold cells, 0 router markers
+     - +11.0
+     - 0
+     - +8.5 (SS), +1.0 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_14.rst``
+   * - shim-signoff-9
+     - COMMIT14 (layout of shim-route-14)
+     - whole ``signoff run --record`` of the top: SIGNOFF OPEN, 28 passed, slack among them; ir (tool row, 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS) and levels open
+     - +11.0
+     - 0
+     - +8.5 (SS), +6.4 (TT), +2.0 (FF)
+     - --
+     - pass on its windows (175 of 874)
+     - 3,110 + partitions and macros
+     - ``shim_route_14.rst``
    * - shim-route-10
      - 7eb2b13
      - the top's ECO again on shim-route-8's routed database, final database, GDS and views: the same edits in name order; 0 router markers, no pin over its slew limit

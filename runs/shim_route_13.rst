@@ -3,7 +3,8 @@ shim-route-13: hold buffers at the tree, derates in the models' check arcs, bump
 
 Three changes were made together (``shim_route_13.patch`` beside this record), and the top was built
 again by ``make`` from its floorplan in a checkout of its own. Sign-off failed on one setup path at SS
-(below), so the changes are not in the flow; this is a trial.
+(below), so the changes were not taken into the flow with this run. Shim-route-14 (``shim_route_14.rst``)
+found the cause of the miss, mended it in the top's ECO, and took these changes into the flow.
 
 - The partition's and the top's timing models carry the derates inside their level in their setup and
   hold arcs (``flow/model_derates.tcl``, sourced by ``timing_model.tcl`` and ``top_model.tcl``).
