@@ -300,7 +300,7 @@ did not measure it.
      - --
      - ``shim_route_13.rst``
    * - shim-route-14
-     - COMMIT14
+     - eb93d2b
      - the top's ECO, final database and views again on shim-route-13's routed database, with the ECO reading its SPEF before its SDC and putting a repeater in front of each slew buffer beside a partition input over spans of more than 80 um; shim-route-13's changes taken into the flow with it. A first ECO that also put repeaters on paths into partition inputs within 15 ps of setup read -18.6 ps at ``u_phy3/oh_spacing[7]`` and was run again without that rule. 2,092 hold cells, 0 router markers
      - +11.0
      - 0
@@ -310,7 +310,7 @@ did not measure it.
      - --
      - ``shim_route_14.rst``
    * - shim-signoff-9
-     - COMMIT14 (layout of shim-route-14)
+     - eb93d2b (layout of shim-route-14)
      - whole ``signoff run --record`` of the top: SIGNOFF OPEN, 28 passed, slack among them; ir (tool row, 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS) and levels open
      - +11.0
      - 0

@@ -120,6 +120,44 @@ Sign-off and checks
   points); ``make ir-top-bad`` fails at three times the partitions' power, as it must.
 - ``make clock-check``: 0 clock pins over the limit at either level, at SS, TT and FF in every mode.
   ``make check-targets``: 23 of 23 at the top (SLVT 0.95%, channels 5.4 um) and 4 of 4 at the
-  partition (SLVT 0.70%).
+  partition (SLVT 0.70%). ``make check-targets-bad`` catches each of its 28 broken layouts, and
+  ``make scan-flush-bad`` its broken chain.
 - Not run again: ``make check-tmr``, ``make seu`` and the mode-change runs, which read the RTL or the
   synthesized netlists, unchanged since release-run-2.
+
+Worst paths
+-----------
+
+Excerpts of shim-signoff-9's reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` in its
+folder), the clock paths shortened to their ends. The setup path is a register path, read alike with the
+SDC before or after the SPEF; the hold path ends at a scan input behind one of the ECO's clock stages.
+
+.. code-block:: text
+
+   Startpoint: u_regs/oh_spacing[7]_reg    Endpoint: u_phy3 (flexe_phy model)    Path Type: max, SS
+                       0.0197    0.0014    0.6197 ^ u_regs/oh_spacing[7]_reg/CLK (SDFHx1_ASAP7_75t_L)
+        3    3.7102    0.0580    0.0814    0.7011 ^ u_regs/oh_spacing[7]_reg/QN (SDFHx1_ASAP7_75t_L)
+        7   11.2748    0.0352    0.0834    0.8223 v place6624/Y (BUFx5_ASAP7_75t_L)
+        1   28.0924    0.0985    0.0459    0.8682 v place6623/Y (BUFx3_ASAP7_75t_L)
+        2    7.3687    0.0444    0.1358    1.0040 v place6622/Y (BUFx2_ASAP7_75t_L)
+        1   20.2416    0.0707    0.0531    1.0571 v place6621/Y (BUFx3_ASAP7_75t_L)
+        1    2.6564    0.0213    0.0640    1.1211 v place6620/Y (BUFx2_ASAP7_75t_L)
+                       0.0215    0.0012    1.1223 v u_phy3/oh_spacing[7] (flexe_phy)
+                       0.0295    0.0056    1.2385 ^ u_phy3/clk (flexe_phy)
+                                -0.0270    1.2115   clock uncertainty
+                                 0.0115    1.2230   clock reconvergence pessimism
+                                -0.0898    1.1333   library setup time
+                                           0.0110   slack (MET)
+
+   Startpoint: u_xbar_tx/select_q[14]_reg  Endpoint: u_xbar_tx/select_q[15]_reg  Path Type: min, FF
+                       0.0094    0.0007    0.3400 ^ u_xbar_tx/select_q[14]_reg/CLK (SDFHx1_ASAP7_75t_L)
+        4    3.6293    0.0258    0.0354    0.3754 v u_xbar_tx/select_q[14]_reg/QN (SDFHx1_ASAP7_75t_L)
+                       0.0258    0.0002    0.3756 v u_xbar_tx/select_q[15]_reg/SI (SDFHx1_ASAP7_75t_L)
+                       0.0064    0.0001    0.4034 ^ u_xbar_tx/select_q[15]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.4114   clock uncertainty
+                                -0.0412    0.3702   clock reconvergence pessimism
+                                 0.0034    0.3736   library hold time
+                                           0.0020   slack (MET)
+
+The picture of the routed top in the README and the drop maps of the integration notes are this run's
+(``make pictures``, ``make ir-maps``).

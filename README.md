@@ -79,25 +79,25 @@ partition's RTL is unchanged.
 |---|---|---|---|
 | Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-12, shim-signoff-9 |
 | Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-12, shim-signoff-9 |
-| Cells, partition and top | 22,000 and 12,000 planned | 22,092 synthesized (20,423 without buffers and ties) and 11,854 logic cells (13,167 synthesized) | phy-signoff-12, shim-signoff-9 (COMMIT14) |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-12 (COMMIT14), as phy-signoff-11 |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +11.0 ps at SS, +142.6 ps at TT (sign-off, extracted; +11.0 ps in the flow's final report) | shim-signoff-9 on shim-route-14 (COMMIT14) |
+| Cells, partition and top | 22,000 and 12,000 planned | 22,092 synthesized (20,423 without buffers and ties) and 11,854 logic cells (13,167 synthesized) | phy-signoff-12, shim-signoff-9 (eb93d2b) |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-12 (eb93d2b), as phy-signoff-11 |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +11.0 ps at SS, +142.6 ps at TT (sign-off, extracted; +11.0 ps in the flow's final report) | shim-signoff-9 on shim-route-14 (eb93d2b) |
 | Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +8.5, +6.4, +2.0 ps | phy-signoff-12, shim-signoff-9 |
 | Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 19.0 ps | phy-signoff-12, shim-signoff-9 |
-| SLVT share, each level | at most 25% | partition 0.70%, top 0.95% | `make check-targets` (shim-route-14, COMMIT14) |
+| SLVT share, each level | at most 25% | partition 0.70%, top 0.95% | `make check-targets` (shim-route-14, eb93d2b) |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
-| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` (shim-route-14, COMMIT14) |
-| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.534% (3.74 mV, phy-signoff-11 and phy-signoff-12); top 0.85% VDD, 0.74% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-14); both levels at 1.25 times: 1.73%, 1.60%, 2.00%; sign-off reads 2.10%, 1.96%, 1.97% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-12, shim-signoff-9, `make ir-top` (COMMIT14) |
+| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` (shim-route-14, eb93d2b) |
+| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.534% (3.74 mV, phy-signoff-11 and phy-signoff-12); top 0.85% VDD, 0.74% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-14); both levels at 1.25 times: 1.73%, 1.60%, 2.00%; sign-off reads 2.10%, 1.96%, 1.97% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-12, shim-signoff-9, `make ir-top` (eb93d2b) |
 | Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (175 of the top's 874 windows and 36 of the partition's 121 in each run; the rest unchecked) | phy-route-5, shim-route-14, phy-signoff-12, shim-signoff-9 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` (release-run-2, dc2cc21) |
 | SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` (release-run-2, dc2cc21) |
 | Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-9); partition 25 of 30 and 17 of 20 with its extra bench, 24 and 15 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-9, phy-signoff-12, phy-release-2 |
 | Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.7% | phy-signoff-12, shim-signoff-9 |
-| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` (shim-route-14, COMMIT14) |
-| No unknown control output after reset | none | none at either level | `make reset-x` (COMMIT14) |
-| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` (shim-route-14, COMMIT14) |
-| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +16.7 / +164.9 / +215.2 ps and hold +8.5 / +6.4 / +2.0 ps at SS / TT / FF (func; func_200g and shift also met; least hold at a partition boundary +6.8 ps at FF) | `make flat-timing` (shim-route-14, COMMIT14) |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants), 28 passed; top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-12, shim-signoff-9 (COMMIT14) |
+| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` (shim-route-14, eb93d2b) |
+| No unknown control output after reset | none | none at either level | `make reset-x` (eb93d2b) |
+| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` (shim-route-14, eb93d2b) |
+| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +16.7 / +164.9 / +215.2 ps and hold +8.5 / +6.4 / +2.0 ps at SS / TT / FF (func; func_200g and shift also met; least hold at a partition boundary +6.8 ps at FF) | `make flat-timing` (shim-route-14, eb93d2b) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants), 28 passed; top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-12, shim-signoff-9 (eb93d2b) |
 | Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench), 29 passed; top FAIL (ir, levels), 29 passed; not run since release 1.0 | phy-release-2, shim-release-2 (release-run-2, dc2cc21) |
 
 ## Building and testing
