@@ -30,19 +30,22 @@ partition input that it buffers. The partition's layout is still
 phy-route-5's; the top's is shim-route-14's.
 
 The partition's sign-off (phy-signoff-12, with the new models, equal in
-every figure to phy-signoff-11) is SIGNOFF OPEN with one item open:
-mutants, 25 of 30 against 26 with the partition's extra bench (24 with the
-shim's bench alone). The five survivors show only after an upset inside the
-design or under a group read that the interface rules out. The top's
-sign-off (shim-signoff-9 on shim-route-14) is SIGNOFF OPEN on two items,
-with 28 checks passed, slack (setup +11.0 ps at SS, hold
-+2.0 ps at FF), clocks, electrical, drc and mutants among them. Levels
-waits on the partition's PASS. Sign-off's drop check joins each partition's
-supply pins at one node at its centre (2.10%, 1.96% and 1.97% in shim-signoff-9), so that
-row is pending with a reason that starts with 'tool:', and the project's
-own check, `make ir-top`, stands in (0.85%, 0.74% and 1.11% against 1.8%). Flat timing of
-both levels' final netlists and SPEF meets setup and hold at SS, TT and FF
-in every mode (setup +16.7 ps at SS, hold +2.0 ps at FF), and scan flush, domain-off, reset, drop, clock and target checks pass on shim-route-14 (TMR, SEU and mode-change runs read the unchanged RTL and synthesis and were not run again).
+every figure to phy-signoff-11) is SIGNOFF OPEN with one item open: mutants,
+25 of 30 against 26 with the partition's extra bench (24 with the shim's
+bench alone). The five survivors show only after an upset inside the design
+or under a group read that the interface rules out. The top's sign-off
+(shim-signoff-9 on shim-route-14) is SIGNOFF OPEN on two items, with 28
+checks passed, slack (setup +11.0 ps at SS, hold +2.0 ps at FF), clocks,
+electrical, drc and mutants among them. Levels waits on the partition's
+PASS. Sign-off's drop check joins each partition's supply pins at one node
+at its centre (2.10%, 1.96% and 1.97% in shim-signoff-9), so that row is
+pending with a reason that starts with 'tool:', and the project's own check,
+`make ir-top`, stands in (0.85%, 0.74% and 1.11% against 1.8%). Flat timing
+of both levels' final netlists and SPEF meets setup and hold at SS, TT and
+FF in every mode (setup +16.7 ps at SS, hold +2.0 ps at FF), and scan flush,
+domain-off, reset, drop, clock and target checks pass on shim-route-14 (TMR,
+SEU and mode-change runs read the unchanged RTL and synthesis and were not
+run again).
 
 The trial shim-route-13 had missed setup at sign-off (shim-signoff-8) by
 2.0 ps at SS on one test port path into a partition's scan input, which
