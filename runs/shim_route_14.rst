@@ -96,8 +96,7 @@ final database: with the SDC first the reference is ``u_xbar_rx/cl_rx_valid[7]_r
 351.9 ps at FF, midway between early and late), setup +10.99 ps and hold +0.97 ps; with the SPEF first it
 is ``u_xbar_rx/g_out[4].data_out_q[14]_reg`` (587.3 and 357.6 ps), setup +10.99 ps and hold +2.00 ps.
 Either way only ``u_phy3/oh_spacing[7]`` and ``[2]`` (+10.99 and +14.14 ps) lie within 15 ps of setup.
-A session of one corner at a time, as sign-off times, with the SPEF first, read setup +10.99 ps and hold
-+8.48 ps at SS and hold +2.00 ps at FF.
+Sign-off, one corner a session with its SPEF first, read the same setup and hold (shim-signoff-9, below).
 
 Sign-off and checks
 -------------------
