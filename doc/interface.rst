@@ -438,9 +438,10 @@ its group slots.
 Transmit: requests leave on the lowest ``cl_tx_req`` lanes in group slot order
 of the wire pair being built. The client answers every request exactly two
 cycles later on the same lane with ``cl_tx_valid`` and a block. A request not
-answered, and a slot with no valid calendar entry, send an error control block
-(header ``2'b10``, payload 0x1E with all eight control characters 0x1E) and
-count in ``TX_ERRORS``. Lane 0 of a wire pair is sent first.
+answered, and a slot with no valid calendar entry, send the error control
+block of IEEE 802.3 clause 49 (header ``2'b10``, block type 0x1E in bits 7:0
+and eight /E/ characters 0x1E of 7 bits in bits 63:8, so payload
+0x3C78F1E3C78F1E1E) and count in ``TX_ERRORS``. Lane 0 of a wire pair is sent first.
 
 Register bus inside the shim
 ----------------------------

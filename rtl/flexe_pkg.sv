@@ -24,7 +24,7 @@ package flexe_pkg;
   localparam logic [3:0] OH_O_CODE = 4'h5;
   localparam logic [1:0] SH_DATA = 2'b01;
   localparam logic [1:0] SH_CONTROL = 2'b10;
-  localparam logic [65:0] ERROR_BLOCK = {SH_CONTROL, {8{8'h1E}}};
+  localparam logic [65:0] ERROR_BLOCK = {SH_CONTROL, 64'h3C78_F1E3_C78F_1E1E};  // clause 49 /E/ block
 
   // CRC-16, x^16 + x^12 + x^5 + 1, one 64-bit payload a step, bit 63 first
   function automatic logic [15:0] crc16_step(input logic [15:0] crc, input logic [63:0] data);

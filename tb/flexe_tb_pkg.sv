@@ -14,7 +14,7 @@ package flexe_tb_pkg;
 
   localparam logic [1:0] SH_DATA = 2'b01;
   localparam logic [1:0] SH_CONTROL = 2'b10;
-  localparam block_t ERROR_BLOCK = {SH_CONTROL, {8{8'h1E}}};
+  localparam block_t ERROR_BLOCK = {SH_CONTROL, 64'h3C78_F1E3_C78F_1E1E};  // clause 49 /E/ block
 
   // APB MAP
   localparam logic [11:0] REG_ID = 12'h000;
