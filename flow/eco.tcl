@@ -2,16 +2,21 @@ set results $::env(RESULTS)
 set stage eco
 read_db $results/route.odb
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source flow/clock_report.tcl
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, so both corners read the same SPEF.
+# The kit has one set of extraction rules, so both corners read the same SPEF. It is read before the SDC,
+# as sign-off reads it, because the SDC's port budgets count from the register nearest the mean clock
+# arrival that the timer holds when the SDC is read. It is read again after the SDC, whose loads do not
+# reach a net's reduced model read before it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
+read_spef -corner ss $results/eco.spef
+read_spef -corner ff $results/eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/clock_report.tcl
 read_spef -corner ss $results/eco.spef
 read_spef -corner ff $results/eco.spef
 report_stage "routed"

@@ -48,6 +48,12 @@ write_spef $results/final.spef
 # The kit has one set of extraction rules, so both corners read the same SPEF.
 read_spef -corner ss $results/final.spef
 read_spef -corner ff $results/final.spef
+
+# PORT BUDGETS ON EXTRACTED WIRES
+# As in the ECO, the SDC is read again once the SPEF is in, and the SPEF after it.
+read_sdc $::env(SDC)
+read_spef -corner ss $results/final.spef
+read_spef -corner ff $results/final.spef
 report_stage "final"
 report_paths $results/final.timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final.electrical.txt

@@ -15,6 +15,13 @@ pin_access
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
 global_route -congestion_report_file $results/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# PORT BUDGETS ON ROUTED WIRES
+# The SDC's port budgets count from the register that at_mean_arrival finds nearest the mean clock
+# arrival, from the arrivals that the timer holds when the SDC is read, so it is read again on the global
+# route's wires, and the wires are estimated again for the loads that it sets.
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 report_stage "global route"
 
 # REPAIR ON ROUTED WIRES
