@@ -96,7 +96,10 @@ Clocks and resets
    * - ``clk``
      - 1.125 GHz (888 ps), shared with the four PCS ports and the client bus
    * - ``pclk``
-     - 250 MHz, asynchronous to ``clk``
+     - 250 MHz, asynchronous to ``clk``, may stop between transfers. If it
+       stops while ``rst_n`` is low or within 16 ``clk`` cycles after it
+       rises, a transfer that starts in the first two ``pclk`` cycles after
+       it restarts can end with ``apb_pslverr``.
    * - ``rst_n``
      - low for at least 16 ``clk`` cycles with ``clk`` running, asserted
        asynchronously, released through the synchronizer in the top
@@ -239,7 +242,8 @@ every 36.
 - The pattern must be evenly spread. Ready is high in cycle ``i`` of the
   36-cycle pattern exactly when ``floor(25 (i + 1) / 36) > floor(25 i / 36)``,
   at any phase. Any two windows of the same length then hold ready counts
-  that differ by at most one.
+  that differ by at most one. ``phyN_rx_valid`` follows the same evenly
+  spread pattern, at its own phase.
 - Counted from the release of the partition's reset, each PCS's ready count
   must stay within one pair of PHY 0's. PCSs that use the pattern above at
   any phase meet this by construction.
@@ -356,7 +360,13 @@ The transmit side flips only at the start of an even frame of the
 multiframe, after it has announced the new page in C in both frames before.
 With the link delay under two frames and no two overhead frames in a row
 lost on every active PHY, a switch requested at both ends ends within 15
-frames of the later request, about 1.6 ms at the default spacing.
+frames of the later request plus the check and load, about 1,200 cycles
+(about 1.6 ms in all at the default spacing). The check takes 5 cycles for
+the ``PHY_STATE`` of each active partition and 3 for each of the 160 page
+entries. The load takes 17 cycles (four entry reads and one write) for each
+of the 10 copy words of an active partition. With four active PHYs that is
+500 cycles of check and 680 of load at any spacing, 830 in all with two. APB
+accesses to the pages or the partitions go first and add to it.
 
 ``SWITCH.CANCEL`` ends a switch that still waits for CA and leaves the pages
 in use as they were. CR keeps the requested page, so a later
@@ -466,7 +476,8 @@ Going from 200G to 400G:
 3. Write ``CTRL.MODE_200G`` = 0. The shim opens the clamps of PHYs 2 and 3
    and then releases their reset, as described above.
 4. Wait for frame and multiframe lock on PHYs 2 and 3 (``STATUS`` bits 11:8
-   and ``PHY_STATUS``) and for ``STATUS.ALIGNED``.
+   and ``PHY_STATUS``), for ``STATUS.ALIGNED`` and for ``PHY_STATUS`` bit 2 of
+   PHYs 2 and 3.
 5. Switch to calendars that use PHYs 2 and 3.
 
 In 200G mode a calendar write with VALID set for a slot of PHY 2 or 3, and

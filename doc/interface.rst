@@ -68,7 +68,7 @@ Top-level ports (``flexe_shim``)
      - in
      - 1
      - clk
-     - PHY ``N`` (0 to 3) receive pair valid
+     - PHY ``N`` (0 to 3) receive pair valid; high in 25 of 36 cycles, spread evenly like ``phyN_tx_ready``, at its own phase
    * - ``phyN_rx_data``
      - in
      - 132
@@ -325,10 +325,15 @@ CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1, starts at 0xFFFF, has no
 final inversion, and covers the payloads of blocks 0 and 1, bit 63 first.
 
 The receiver takes frame lock when it finds the block 0 pattern (header
-``2'b10``, 0x4B and 0x5) at two frame starts ``8 (20 R + 1)`` blocks apart. It
-loses lock after three frame starts in a row without the pattern. C, CR and CA
-are taken only from frames whose CRC is good. Multiframe lock follows the first
-OMF change of a locked frame sequence and is reported only.
+``2'b10``, 0x4B and 0x5) at two frame starts ``8 (20 R + 1)`` blocks apart.
+While hunting it follows one candidate at a time, the first pattern found, and
+ignores other patterns until the frame start that the candidate predicts. It
+loses lock after three frame starts in a row without the pattern. Under lock
+every frame position is a frame, with or without the pattern, and one with a
+bad CRC counts in ``CRC_ERRORS``. The frame start at which lock is lost is not
+a frame. C, CR and CA are taken only from frames whose CRC is good. Multiframe
+lock follows the first OMF change of a locked frame sequence and is reported
+only.
 
 Calendar switch
 ---------------
@@ -363,9 +368,9 @@ active PHYs agrees (when they differ it keeps the page and sets
 word's first block reaches its slot lookup. All four partitions flip on the
 same cycle in each direction.
 
-We acknowledge a far-end request for page ``P`` (CR = ``P`` on every active PHY)
-by sending CA = ``P`` once our receive copies of ``P`` have been loaded since
-the last receive flip. Otherwise CA repeats the receive page in use, so when
+We acknowledge a far-end request for page ``P`` (CR = ``P`` in ``RX_OVERHEAD``
+of every active PHY, with or without frame lock) by sending CA = ``P`` once
+our receive copies of ``P`` have been loaded since the last receive flip. Otherwise CA repeats the receive page in use, so when
 the far end withdraws its request our CA returns to the page in use.
 
 A switch ends when every active partition reports both pages in use equal to
@@ -395,9 +400,12 @@ the new page. A request is refused, setting ``EVENTS.REFUSED`` with a cause in
 
 Cause 7 ends a switch that is already under way, since its check and its
 load covered only the partitions that were active at the time. A page checked
-in 400G is therefore never taken once PHYs 2 and 3 are isolated, and a PHY
-that joins during a switch never runs on copies that were not loaded. Once
-``pg_tx_sel`` has changed, a mode change no longer ends the switch.
+in 400G is therefore never taken by our transmitter once PHYs 2 and 3 are
+isolated, and a PHY that joins during a switch never runs on copies that were
+not loaded. Cause 7 in state 3 leaves CR and the loaded receive copies as they
+were, so CA still acknowledges a far end that asks for that page, and our
+receiver follows the far end when it flips. Once ``pg_tx_sel`` has changed, a
+mode change no longer ends the switch.
 
 When several causes hold, the first one found is reported:
 the controller reads the partitions' multiframe lock (cause 5) before it
@@ -410,6 +418,9 @@ handshake. Once ``pg_tx_sel`` has changed, cancel has no effect, and the
 switch waits for the receive flip. It must, because the far end may still
 flip onto our inactive receive copies, which a new load would overwrite. A
 far end that never flips leaves the switch in that state until a core reset.
+
+A write of ``SWITCH`` with both bits set starts a switch in idle. During a
+switch it is refused with cause 1, and it cancels where ``CANCEL`` alone would.
 
 .. list-table:: Switch states (STATUS bits 4:2)
    :header-rows: 1
@@ -477,11 +488,11 @@ read-only register, and in the cases given below.
    * - 0x008
      - SWITCH
      - WO
-     - 0 = REQUEST, 1 = CANCEL
+     - 0 = REQUEST, 1 = CANCEL; reads 0
    * - 0x00C
      - STATUS
      - RO
-     - 0 = TX_PAGE (``pg_tx_sel``); 1 = RX_PAGE (``pg_rx_sel``); 4:2 = switch state; 7:5 = CAUSE of the last refusal; 11:8 = frame lock of PHYs 0 to 3; 12 = ALIGNED; 13 = ISOLATED
+     - 0 = TX_PAGE (``pg_tx_sel``); 1 = RX_PAGE (``pg_rx_sel``); 4:2 = switch state; 7:5 = CAUSE of the last refusal; 11:8 = frame lock of PHYs 0 to 3; 12 = ALIGNED (receive group aligned, stays 1 while a joiner is out); 13 = ISOLATED
    * - 0x010
      - EVENTS
      - RW1C
@@ -500,11 +511,11 @@ read-only register, and in the cases given below.
      - address bit 10 = direction (0 receive, 1 transmit), bit 9 = page, bits 8:2 = slot
 
 A calendar word holds 8 = VALID, 3:0 = CLIENT and 9 = PARITY (even parity of
-bits 8 and 3:0, made by the hardware on a write). Slots 80 to 127 are refused.
-A write to the page in use in its direction, or to either page of either
-direction while a switch is between its check and its end, is refused. In the
-200G mode a write with VALID set to a slot of PHY 2 or 3 is refused. A refused
-write changes nothing.
+bits 8 and 3:0, made by the hardware on a write). A read or a write of slots
+80 to 127 is refused. A write to the page in use in its direction, or to
+either page of either direction while a switch is between its check and its
+end, is refused. In the 200G mode a write with VALID set to a slot of PHY 2
+or 3 is refused. A refused write changes nothing.
 
 .. list-table:: Partition registers (offset in the window)
    :header-rows: 1
@@ -578,10 +589,11 @@ for a whole multiframe (3.77 million cycles) unless ``OH_SPACING`` is written
 before the PCS raises ready.
 
 A core reset alone returns every ``clk`` register to its reset value: pages
-A, no switch, no lock or alignment, counters 0, MODE_200G 1 (PHYs 2 and 3
-isolated, so the shim leaves reset safe with VDD_SW off). Memory contents
-are kept. While it lasts, an APB transfer ends at once with ``apb_pslverr``,
-no client-bus or PCS output is valid, and inputs are ignored. An APB reset
+A, no switch, no lock or alignment, counters 0, ``RX_OVERHEAD`` 0, page
+copies invalid (so no client block passes until the first switch), MODE_200G 1
+(PHYs 2 and 3 isolated, so the shim leaves reset safe with VDD_SW off). Memory
+contents are kept. While it lasts, an APB transfer ends at once with
+``apb_pslverr``, no client-bus or PCS output is valid, and inputs are ignored. An APB reset
 alone clears only the ``pclk`` side: a transfer in flight in the core is
 finished there and its result dropped, and the first transfer after the reset
 waits until that is done. Traffic is not disturbed.
@@ -664,5 +676,7 @@ release, each PCS's count of ready cycles stays within one pair of PHY 0's.
 The transmit egress FIFO of a partition holds eight pairs and starts to drain
 when four are present. Its fill then sits at three to four or at four to five
 pairs, depending on the ready phase, so it absorbs two pairs of drift either
-way, and three when its fill sits at four to five. Between pairs, ``phy_tx_data`` holds the
-last pair sent while ``phy_tx_valid`` is low.
+way, and three when its fill sits at four to five. Readies that come before a
+partition's first pair after its reset get no pair, and from that pair on
+every ready gets one. Between pairs, ``phy_tx_data`` holds the last pair sent
+while ``phy_tx_valid`` is low.

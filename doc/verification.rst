@@ -421,22 +421,6 @@ partition's own register bus could reach it. CAUSE 4 (``cal_switch.sv``)
 needs a page entry with bad parity, which only power-up contents or an upset
 of the page macro can give.
 
-Rules the bench assumes
------------------------
-
-The interface leaves these open, so we fixed them in the bench; each should be
-settled in the interface document.
-
-* The PCS holds ``phy_tx_ready`` low after a core reset until the shim is
-  configured. Without that, the first multiframe would run at the reset
-  spacing of 1023, about 3.8 million cycles.
-* Transmit readies before the first pair has left are not answered.
-* Partition copies reset to invalid entries, so a core reset stops all client
-  traffic until the next switch.
-* A read of a calendar slot 80 to 127 is refused like a write.
-* The order of the refusal checks is free; where two causes apply, the bench
-  does not test which is reported.
-
 Runtime
 -------
 
