@@ -348,6 +348,12 @@ sends the sampled page as C in both frames of that period, and starts to use
 it at the next boundary. The new page is therefore announced for one whole
 period, two frames, before the flip, so one lost frame does not hide it.
 
+A sequencer that has not started yet (PHYs 2 and 3 after leaving the 200G
+mode, until the next multiframe) sends nothing, and its page in use and
+announced page, as PHY_STATUS reports them, both follow ``pg_tx_sel``. Its
+first flip period is sent on the page selected when it starts, with that
+page as C.
+
 A receiver adopts C only while it has multiframe lock, because it must know
 which frames are even. At each flip boundary it takes as the page of the new
 period the C of the frames of the previous period whose CRC is good. When

@@ -80,6 +80,14 @@ replace block 0, in a run of frames so that the receiver loses lock or in
 every second frame so that it never takes lock. A new OH_SPACING is expected
 on the wire from the next multiframe start.
 
+In the join runs the far end already runs PHYs 2 and 3 before ours transmit.
+Their receive streams copy PHY 0's frames with their own PHY number and CRC
+and the error block in every data position. From a chosen frame start, which
+must be the first multiframe start of our PHY's own stream, the far end loops
+that stream back instead. It trusts the first frame of the stream without
+confirmation, numbers it frame 0 and checks its first flip period against the
+page that the stream announces.
+
 The receive side starts at a chosen block after a frame start (``skip``), waits
 until it holds ``skew`` blocks, and then gives two blocks on each cycle of its
 own 25-in-36 pattern. The skip sets the word phase of the first data block and
@@ -196,9 +204,13 @@ Runs
      - PHY 0 unlocked while it sees block 0 in every second frame, lock afterwards; TX_ERRORS and RX_DROPPED at 0xFFFF on every PHY, a read restarting a saturated counter; traffic and clean counters afterwards
      - frame lock rule, saturating counters
    * - ``join_lag``
-     - About 87,000 cycles, the longest sign-off run. OH_SPACING 1, PHYs 0 and 1 at equal skew; the far end runs PHYs 2 and 3 already, so their receive streams copy PHY 0's frames with their own PHY number and the error block in every data position. PHYs 2 and 3 enter 200G and leave it again at lags of 0 and 7, then 8 and 8 blocks; at OH_SPACING 45 at 8 blocks ahead and 300 behind, at 64 and 436 behind, and last at 300 behind with PHY 3 started 500 behind once PHY 2 has joined
+     - About 87,000 cycles. OH_SPACING 1, PHYs 0 and 1 at equal skew; the far end runs PHYs 2 and 3 already, so their receive streams copy PHY 0's frames with their own PHY number and the error block in every data position. PHYs 2 and 3 enter 200G and leave it again at lags of 0 and 7, then 8 and 8 blocks; at OH_SPACING 45 at 8 blocks ahead and 300 behind, at 64 and 436 behind, and last at 300 behind with PHY 3 started 500 behind once PHY 2 has joined
      - both PHYs join within three intervals of lock, except the one 500 behind, which stays out for four more intervals after a single wait; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of lag, within 4 cycles; client-bus pause no longer than that step (the wait for PHY 3 within 8 cycles of 322 less PHY 2's step); no pause as PHYs 2 and 3 leave
      - I5, join rules
+   * - ``join_switch``
+     - About 153,000 cycles, the longest sign-off run. OH_SPACING 20, a 200G group on page B; MODE_200G written 0 in frame 10 of a multiframe, with the far end running PHYs 2 and 3 already, so they join at the OMF change half a multiframe before their transmit sequencers start; then page A of both directions holds a four-PHY calendar and is switched to, the far end holding CA on page B until frame 27 so that PHYs 0 and 1 flip at the multiframe start at which PHYs 2 and 3 start to transmit
+     - after the join, no pair from PHYs 2 and 3 and both of their transmit pages on page B in PHY_STATE; in state 3, every partition's copies of page A as written; in state 4, both transmit pages of PHYs 2 and 3 on page A; their first frame at the multiframe start with C = A and its first period on page A; DONE; from the flip on the request order of the four-PHY calendar, a block of its client in every slot of PHYs 2 and 3 and no error block, every client served, no loss, clean counters
+     - 200G to 400G, copies loaded into joined partitions
 
 Refusal causes 3 and 4 are not made by any run. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no

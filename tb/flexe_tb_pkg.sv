@@ -403,9 +403,11 @@ package flexe_tb_pkg;
     bit offline;
     bit disturbed;
     bit following;                           // the receive side copies another far end's frames
+    bit takeover;                            // own stream replaces the copies from the leader's next frame start
     far_end followers[$];
 
     bit synced;
+    bit opening;                             // first frame of a stream taken over, trusted unconfirmed
     int next_position;
     int confirmed;
     bit armed;
@@ -498,6 +500,7 @@ package flexe_tb_pkg;
 
     function void restart();
       synced = 0;
+      opening = 0;
       confirmed = 0;
       c_previous_known = 0;
       page_known = 0;
@@ -591,6 +594,11 @@ package flexe_tb_pkg;
         omf_toggled = 1;
         omf_run = 1;
         frame_index = omf ? 16 : 0;
+      end else if (opening) begin
+        if (omf && wire_checks) fail($sformatf("PHY %0d transmit: the stream starts with OMF 1", phy));
+        omf_toggled = 1;
+        omf_run = 1;
+        frame_index = 0;
       end else begin
         omf_run++;
         if (omf_toggled && omf_run > 16 && wire_checks)
@@ -623,6 +631,12 @@ package flexe_tb_pkg;
         page = c_previous;
         page_known = c_previous_known;
         announcing = c_previous_known && c != c_previous;
+
+        // a stream's first period runs on the page that it announces
+        if (opening) begin
+          page = c;
+          page_known = 1;
+        end
       end else begin
         page_known = 0;
       end
@@ -694,18 +708,22 @@ package flexe_tb_pkg;
           resyncs++;
           forget_wire();
         end else if (position == 0) begin
-          if (wire_checks && confirmed > 0) fail($sformatf("PHY %0d transmit: block 0 missing at a frame start", phy));
+          if (wire_checks && (confirmed > 0 || opening))
+            fail($sformatf("PHY %0d transmit: block 0 missing at a frame start", phy));
           synced = 0;
           confirmed = 0;
         end
+        if (position == 0) opening = 0;
       end else if (start) begin
         synced = 1;
         position = 0;
         confirmed = 0;
         forget_wire();
+        opening = takeover;
+        takeover = 0;
       end
       if (synced) next_position = (position + 1) % frame_length;
-      trusted = synced && confirmed > 0;
+      trusted = synced && (confirmed > 0 || opening);
 
       entry.block = block;
       entry.overhead = 0;
@@ -764,6 +782,8 @@ package flexe_tb_pkg;
       // receive side feed
       if (!following) feed(entry, trusted && position == 0);
       foreach (followers[i]) begin
+        if (followers[i].takeover && trusted && position == 0) followers[i].following = 0;
+        if (!followers[i].following) continue;
         if (trusted)
           followers[i].feed(copied_entry(entry, position % interval, position / interval, followers[i].phy), position == 0);
         else

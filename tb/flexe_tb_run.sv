@@ -50,6 +50,7 @@ package flexe_tb_run_pkg;
         "lanes": test_lanes();
         "lock_counters": test_lock_counters();
         "join_lag": test_join_lag();
+        "join_switch": test_join_switch();
         "mode_down": test_mode_down();
         "mode_up": test_mode_up();
         "cal_unpowered": test_cal_unpowered();
@@ -2165,6 +2166,132 @@ package flexe_tb_run_pkg;
       join_at(-8, 300);
       join_at(64, 436);
       join_at(300, 500, 1);
+    endtask
+
+    // SWITCH BEFORE THE JOINERS TRANSMIT
+    // PHYs 2 and 3 leave 200G at OH_SPACING 20 early in a multiframe and join
+    // at its OMF change, half a multiframe before their transmit sequencers
+    // start. In between, page A of both directions gets a four-PHY calendar
+    // and is switched to. The far end holds CA on page B until frame 27, so
+    // PHYs 0 and 1 flip at the multiframe start at which PHYs 2 and 3 start to
+    // transmit. Until then the far end's PHYs 2 and 3 copy PHY 0's frames, and
+    // from there on it loops back their own streams.
+
+    localparam int JOIN_SWITCH_SPACING = 20;
+    localparam int JOIN_SWITCH_LEAVE = 10;   // frame of the multiframe at which MODE_200G is written 0
+    localparam int JOIN_SWITCH_CA = 27;      // last frame whose CA the far end holds on page B
+
+    task test_join_switch();
+      int skews[PHYS] = '{JOIN_SKEW, JOIN_SKEW, JOIN_SKEW, JOIN_SKEW};
+      int skips[PHYS] = '{1, 1, 0, 0};
+      int phases[PHYS] = '{0, 9, 18, 27};
+      int lags[PHYS] = '{0, 1, 2, 2};
+      logic [31:0] state;
+      logic [31:0] events;
+      bit [1:0] joined;
+      int limit;
+      longint unsigned start_cycle;
+
+      configure_links(skews, skips, phases, lags);
+      for (int n = 2; n < PHYS; n++) begin
+        link_off[n] = 1;
+        ready_random[n] = 1;
+        far_ends[n].offline = 1;
+        far_ends[n].disturbed = 1;
+        far_ends[n].following = 1;
+        far_ends[0].followers.push_back(far_ends[n]);
+      end
+
+      // 200G group on page B
+      spacing = JOIN_SWITCH_SPACING;
+      power_on_reset();
+      configure_core(spacing, 1);
+      wire_checks = 1;
+      bus_checks = 1;
+      write_page(1, 1, "c200a");
+      write_page(0, 1, "c200a");
+      go_live();
+
+      // leave 200G; PHYs 2 and 3 join before the next multiframe start
+      wait_frame_index(0, JOIN_SWITCH_LEAVE);
+      start_upper_links();
+      leave_200g();
+      wait_lock(4'hF, 4);
+      wait_mf_lock(4'hF, 8);
+      wait_joined(2'b11, cycle + 2 * frame_cycles(), joined);
+      if (joined != 2'b11) begin
+        fail($sformatf("PHYs 2 and 3 joined %b, 11 expected; the run stops", joined));
+        finish_run();
+      end
+      note($sformatf("PHYs 2 and 3 joined in frame %0d, %0d cycles after MODE_200G was written 0",
+                     far_ends[0].frame_index, cycle - leave_cycle));
+      for (int n = 2; n < PHYS; n++) begin
+        if (pairs_received[n] != 0) fail($sformatf("PHY %0d transmits before the multiframe start", n));
+        apb_read(phy_reg(n, PHY_STATE), state);
+        if (state[4:3] != 2'b11)
+          fail($sformatf("PHY %0d PHY_STATE %h: transmit pages in use and announced %0d and %0d before its sequencer starts, page 1 selected",
+                         n, state, state[3], state[4]));
+      end
+
+      // page A over four PHYs, checked and loaded while CA stays on page B
+      write_page(1, 0, "c16mix");
+      write_page(0, 0, "c16mix");
+      for (int n = 0; n < PHYS; n++) begin
+        far_ends[n].ca_forced = 1;
+        far_ends[n].ca_value = 1;
+      end
+      prepare_target(0);
+      note("switch to page 0 requested");
+      apb_write(REG_SWITCH, 32'h1);
+      wait_switch_state(3, 8);
+      if (far_ends[0].frame_index < JOIN_SWITCH_LEAVE || far_ends[0].frame_index >= JOIN_SWITCH_CA)
+        fail($sformatf("the load ends in frame %0d, not before frame %0d", far_ends[0].frame_index, JOIN_SWITCH_CA));
+      for (int n = 0; n < PHYS; n++) check_copies(n, 0);
+
+      // CA on page A from frame 28, so the flip falls on the multiframe start
+      wait_frame_index(0, JOIN_SWITCH_CA);
+      for (int n = 0; n < PHYS; n++) far_ends[n].ca_forced = 0;
+      wait_frame_index(0, 31);
+      for (int n = 2; n < PHYS; n++) far_ends[n].takeover = 1;
+      expect_read(REG_STATUS, 32'h12, 32'h1F);
+      for (int n = 2; n < PHYS; n++) expect_read(phy_reg(n, PHY_STATE), 32'h0, 32'h18);
+      clear_counters();
+
+      // first period of PHYs 2 and 3 on page A
+      limit = 2 * frame_cycles();
+      while (far_ends[2].frames == 0 && limit > 0) begin
+        @(posedge vif.clk);
+        limit--;
+      end
+      start_cycle = cycle;
+      wait_cycles(8);
+      for (int n = 2; n < PHYS; n++) begin
+        if (far_ends[n].frames == 0 || far_ends[n].frame_index != 0)
+          fail($sformatf("PHY %0d starts to transmit in frame %0d of the multiframe, frame 0 expected", n,
+                         far_ends[n].frame_index));
+        else if (far_ends[n].c_previous != 0 || far_ends[n].page != 0)
+          fail($sformatf("PHY %0d sends its first period with C %0d on page %0d, page 0 expected", n,
+                         far_ends[n].c_previous, far_ends[n].page));
+      end
+      wait_events(32'h7, events, 4);
+      if (!events[EV_DONE]) fail($sformatf("switch to page 0 ends with EVENTS %h", events));
+      note("switch to page 0 done");
+      cur_page = 0;
+
+      // Until the flip, PHYs 2 and 3 received error blocks in slots that page
+      // B leaves unassigned, so their RX_DROPPED restarts here.
+      for (int n = 2; n < PHYS; n++) apb_read(phy_reg(n, RX_DROPPED), state);
+      check_clients_served(int'(start_cycle + 2 * frame_cycles() + 100 - cycle));
+      if (far_ends[2].frame_index != 2) fail($sformatf("PHY 2 is in frame %0d, 2 expected", far_ends[2].frame_index));
+      tx_order.settle(0);
+      rx_order.settle(0);
+      expect_read(REG_STATUS, 32'h0, 32'h1F);
+      expect_clean_counters();
+      for (int n = 2; n < PHYS; n++) begin
+        if (far_ends[n].error_blocks != 0)
+          fail($sformatf("PHY %0d sends %0d error blocks on a calendar that assigns every slot", n,
+                         far_ends[n].error_blocks));
+      end
     endtask
 
     // MODE CHANGES WITH VDD_SW

@@ -83,6 +83,12 @@ copies and is sent as C in block 0 of both frames of the flip period, so the
 far end is told two frames before the flip. The page used for the lookup is
 carried in three copies as well and voted at the lookup.
 
+Until its first step at a multiframe start the sequencer sends nothing, and
+both pages take the voted ``pg_tx_sel`` in every cycle. A partition that
+leaves reset while the group runs on page B therefore holds page A
+unprotected, so the controller can load it, and its first period uses the
+page selected when it starts.
+
 A copy entry is taken as assigned when VALID is set and its parity is even.
 An entry with bad parity sends an error block, so a corrupted copy never
 routes one client's slot to another.
@@ -234,8 +240,8 @@ protected:
 - On transmit, the page in use and the page announced by ``slot_map_tx``.
 - On receive, the page in use by the receive lookup and the page that the voted ``pg_rx_sel`` is about to bring into use.
 
-After reset page A is in use and announced in both directions, so the first
-calendar must be loaded into page B and switched to.
+After a core reset page A is in use and announced in both directions, so the
+first calendar must be loaded into page B and switched to.
 
 The counters saturate at 0xFFFF. A read returns the count and restarts it
 from the events of the read cycle, so no event is lost to the clear. The

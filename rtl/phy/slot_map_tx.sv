@@ -181,10 +181,17 @@ module slot_map_tx
     .voted(in_use_vote)
   );
 
+  // Until its first step the sequencer sends nothing, so both pages follow
+  // the select: the copies of the other page can be loaded, and the first
+  // period is sent on the page selected when it starts.
   always_comb begin
     page_switch = step & flip_boundary;
-    announced_next = page_switch ? select_vote : announced_vote;
-    in_use_next = page_switch ? announced_vote : in_use_vote;
+    announced_next = (page_switch | !running) ? select_vote : announced_vote;
+    if (page_switch) begin
+      in_use_next = announced_vote;
+    end else begin
+      in_use_next = running ? in_use_vote : select_vote;
+    end
   end
 
   always_ff @(posedge clk) begin
