@@ -91,7 +91,8 @@
       "+test=pages",
       "+test=lanes",
       "+test=lock_counters",
-      "+test=join_lag"
+      "+test=join_lag",
+      "+test=join_pair"
     ]
   },
   "spec": "doc/specification.rst",

@@ -609,7 +609,10 @@ PHYs 0 and 1 give no block to the client bus, and afterwards their receive
 latency stays longer by the wait, because the group now follows the joiner.
 A joiner that leads the latest member joins without a wait and adds no
 latency. The 18-cycle receive latency applies to the PHY whose FIFO is at
-minimum fill, which after such a join is the joiner.
+minimum fill, which after such a join is the joiner. When PHYs 2 and 3 join
+together, ``L`` below is the larger of their lags. The group then waits for
+both in one wait, or for the later one again at a later interval start, and
+the pauses add up to ``0.72 L``.
 
 .. list-table:: Join behind PHYs 0 and 1 in step
    :header-rows: 1
@@ -633,11 +636,13 @@ cycles how far the members' streams are apart when they start or join, and
 limits the wait to 322 cycles less that spread. A PHY therefore joins when
 its stream lags the earliest member by less than 448 blocks (and by less
 than ``10 R``). With PHYs 0 and 1 100 blocks apart, for example, it may lag
-the later of them by up to 348 blocks. A joiner that has not arrived when
-the wait ends stays out, and the group is not held for it again until it
-loses frame lock or is isolated. Its PHY_STATUS bit 2 stays 0, and software
-brings it in by entering and leaving the 200G mode once the skew is within
-the rule.
+the later of them by up to 348 blocks. A joiner that the group waited for
+and that has not arrived when the wait ends stays out, and the group is not
+held for it again until it loses frame lock or is isolated. Its PHY_STATUS
+bit 2 stays 0, and software brings it in by entering and leaving the 200G
+mode once the skew is within the rule. A joiner that gets frame lock only as
+a wait for the other ends is not refused, and it is waited for at a later
+interval start.
 
 When PHYs 2 and 3 leave the group, PHYs 0 and 1 return to their own latency
 without a pause. The group reads one word every second cycle until it has

@@ -199,6 +199,10 @@ Runs
      - About 87,000 cycles, the longest sign-off run. OH_SPACING 1, PHYs 0 and 1 at equal skew; the far end runs PHYs 2 and 3 already, so their receive streams copy PHY 0's frames with their own PHY number and the error block in every data position. PHYs 2 and 3 enter 200G and leave it again at lags of 0 and 7, then 8 and 8 blocks; at OH_SPACING 45 at 8 blocks ahead and 300 behind, at 64 and 436 behind, and last at 300 behind with PHY 3 started 500 behind once PHY 2 has joined
      - both PHYs join within three intervals of lock, except the one 500 behind, which stays out for four more intervals after a single wait; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of lag, within 4 cycles; client-bus pause no longer than that step (the wait for PHY 3 within 8 cycles of 322 less PHY 2's step); no pause as PHYs 2 and 3 leave
      - I5, join rules
+   * - ``join_pair``
+     - About 80,000 cycles. OH_SPACING 4, PHY 1 three blocks ahead of PHY 0. PHYs 2 and 3 leave 200G together with streams on one far-end timeline: first at 2 and 10 blocks behind PHY 0 from a multiframe start; then 16 times from a frame start or with streams that run on through 200G, one PHY level or 1 to 5 blocks behind and the other 6 to 16, most of them with the later PHY 6 to 8 blocks behind the earlier, where its lock can rise as the wait for the earlier one ends; last at 2 and 10 blocks as the loopback of our own transmitters, followed by a switch to a calendar over four PHYs. Each of the 16 leaves comes at a point of a frame drawn from the simulator seed (``+verilator+seed+N``)
+     - both PHYs in the group within three intervals of lock; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of the larger lag, within 4 cycles; client-bus pause no longer than that step plus 8 cycles; after the switch, client blocks received on PHYs 2 and 3 on ``cl_rx`` and clean counters
+     - join rules
 
 Refusal causes 3 and 4 are not made by any run. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no

@@ -50,6 +50,7 @@ package flexe_tb_run_pkg;
         "lanes": test_lanes();
         "lock_counters": test_lock_counters();
         "join_lag": test_join_lag();
+        "join_pair": test_join_pair();
         "mode_down": test_mode_down();
         "mode_up": test_mode_up();
         "cal_unpowered": test_cal_unpowered();
@@ -2165,6 +2166,171 @@ package flexe_tb_run_pkg;
       join_at(-8, 300);
       join_at(64, 436);
       join_at(300, 500, 1);
+    endtask
+
+    // JOIN OF A PAIR
+    // PHYs 2 and 3 leave 200G together on one far-end timeline, one of them
+    // level with PHYs 0 and 1 or a few blocks behind and the other further
+    // behind. The later one can then get frame lock in the cycle in which the
+    // wait for the earlier one ends, and it must still join. PHY 0 is the
+    // latest member, PHY 1 three blocks ahead of it, and lags are in blocks
+    // behind PHY 0. The streams start at a frame start, at a multiframe
+    // start, run on through 200G (continuous), or are the loopback of our own
+    // transmitters, which start at a multiframe start.
+
+    localparam int PAIR_SKEW = 16;
+    localparam int PAIR_AHEAD = 3;           // PHY 1 ahead of PHY 0
+    localparam int STREAM_FRAME = 0;
+    localparam int STREAM_MULTIFRAME = 1;
+    localparam int STREAM_CONTINUOUS = 2;
+    localparam int STREAM_LOOPBACK = 3;
+
+    task pair_trial(int lag2, int lag3, int stream, int delay, int latency_alone);
+      string kinds[4] = '{"from a frame start", "from a multiframe start", "running through 200G", "looped back"};
+      int lags[PHYS];
+      int latest;
+      int hold;
+      int longest_gap;
+      int latency_joined;
+      longint unsigned last_pause;
+      bit watching;
+      bit [1:0] joined;
+      logic [31:0] state;
+      logic [31:0] events;
+      logic [31:0] level[PHYS];
+
+      lags = '{0, -PAIR_AHEAD, lag2, lag3};
+      latest = lag2 > lag3 ? lag2 : lag3;
+      hold = (latest * 36 + 49) / 50;
+      note($sformatf("PHYs 2 and 3 join at lags %0d and %0d blocks, streams %s", lag2, lag3, kinds[stream]));
+
+      // streams of the far end
+      if (stream == STREAM_LOOPBACK) begin
+        far_ends[0].followers.delete();
+        for (int n = 2; n < PHYS; n++) far_ends[n].following = 0;
+      end
+      if (stream == STREAM_CONTINUOUS) begin
+        for (int n = 2; n < PHYS; n++) start_join_link(n, PAIR_SKEW + lags[n]);
+        wait_cycles(frame_cycles() + 200);
+      end
+      wait_cycles(delay);
+      if (stream == STREAM_MULTIFRAME || stream == STREAM_LOOPBACK) wait_frame_index(0, 31);
+
+      // leave 200G
+      write_control(spacing, 0);
+      for (int n = 2; n < PHYS; n++) begin
+        link_off[n] = 0;
+        ready_random[n] = 0;
+        tx_check[n] = 1;
+        if (stream != STREAM_CONTINUOUS) start_join_link(n, PAIR_SKEW + lags[n]);
+      end
+
+      longest_gap = 0;
+      last_pause = 0;
+      watching = 1;
+      fork
+        watch_bus(watching, longest_gap, last_pause);
+        begin
+          wait_lock(4'hF, 4);
+          wait_joined(2'b11, cycle + 3 * interval_cycles() + 600, joined);
+          watching = 0;
+        end
+      join
+      if (joined != 2'b11) begin
+        for (int n = 2; n < PHYS; n++) begin
+          apb_read(phy_reg(n, PHY_STATE), state);
+          if (!state[2]) fail($sformatf("lags %0d and %0d, %s: PHY %0d PHY_STATE %h, not in the group", lag2, lag3,
+                                        kinds[stream], n, state));
+        end
+      end
+
+      apb_read(REG_EVENTS, events);
+      if (events[EV_ALIGN_LOST]) fail($sformatf("EVENTS %h: the join disturbed the receive group", events));
+      if (events != 0) begin
+        apb_write(REG_EVENTS, events);
+        check_events_cleared(events);
+      end
+      for (int n = 0; n < 2; n++) begin
+        apb_read(phy_reg(n, PHY_STATUS), state);
+        if (state[7:6] != 2'b00) fail($sformatf("PHY %0d PHY_STATUS %h: FIFO overflow or fault during the join", n,
+                                                state));
+      end
+
+      // the group waits 0.72 cycles a block for the later joiner
+      reset_latency();
+      wait_cycles(400);
+      latency_joined = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+      for (int n = 0; n < PHYS; n++) apb_read(phy_reg(n, FIFO_LEVEL), level[n]);
+      for (int n = 0; n < PHYS; n++) begin
+        int want;
+        if (n >= 2 && !joined[n - 2]) continue;
+        want = latest - lags[n];
+        if (int'(level[n][9:0]) < want - 12 || int'(level[n][9:0]) > want + 12)
+          fail($sformatf("lags %0d and %0d: PHY %0d FIFO holds %0d blocks, about %0d expected", lag2, lag3, n,
+                         level[n][9:0], want));
+      end
+      note($sformatf("lags %0d and %0d: joined %b; FIFO_LEVEL %0d %0d %0d %0d; group latency step %0d against %0d expected; longest client-bus pause %0d cycles",
+                     lag2, lag3, joined, level[0][9:0], level[1][9:0], level[2][9:0], level[3][9:0],
+                     latency_joined - latency_alone, hold, longest_gap));
+      if (latency_joined - latency_alone < hold - 4 || latency_joined - latency_alone > hold + 4)
+        fail($sformatf("lags %0d and %0d: group latency steps from %0d to %0d cycles, about %0d more expected", lag2, lag3,
+                       latency_alone, latency_joined, hold));
+      if (longest_gap > hold + 8)
+        fail($sformatf("lags %0d and %0d: the client bus pauses for %0d cycles", lag2, lag3, longest_gap));
+      expect_group_counters();
+    endtask
+
+    task test_join_pair();
+      int skews[PHYS] = '{PAIR_SKEW, PAIR_SKEW - PAIR_AHEAD, PAIR_SKEW, PAIR_SKEW};
+      int skips[PHYS] = '{1, 1, 0, 0};
+      int phases[PHYS] = '{0, 0, 0, 0};
+      int lags[PHYS] = '{0, 0, 0, 0};
+      int near[16] = '{1, 1, 1, 2, 2, 2, 3, 3, 3, 0, 0, 0, 2, 3, 4, 5};
+      int far[16] = '{7, 8, 9, 8, 9, 10, 9, 10, 11, 6, 7, 8, 16, 14, 12, 6};
+      int stream;
+      int latency_alone;
+
+      configure_links(skews, skips, phases, lags);
+      for (int n = 2; n < PHYS; n++) begin
+        far_ends[n].following = 1;
+        far_ends[0].followers.push_back(far_ends[n]);
+      end
+      bring_up("c200a", "c200a", 4);
+
+      // PHYs 2 and 3 level with PHY 0 give the group the latency of PHYs 0 and 1 alone
+      reset_latency();
+      wait_cycles(400);
+      latency_alone = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+      enter_200g();
+      wait_cycles(300);
+      pair_trial(2, 10, STREAM_MULTIFRAME, 0, latency_alone);
+
+      // One joiner 1 to 3 blocks behind and the other 6 to 8 further, where
+      // the later lock can rise as the wait for the earlier joiner ends; the
+      // same with continuous streams and one joiner level; then wider lags.
+      for (int k = 0; k < 16; k++) begin
+        enter_200g();
+        wait_cycles(300);
+        stream = k >= 9 && k < 12 ? STREAM_CONTINUOUS : STREAM_FRAME;
+        if (k % 2 == 0) pair_trial(near[k], far[k], stream, $urandom_range(frame_cycles() - 1, 0), latency_alone);
+        else pair_trial(far[k], near[k], stream, $urandom_range(frame_cycles() - 1, 0), latency_alone);
+      end
+
+      // client blocks on PHYs 2 and 3 once both joined
+      enter_200g();
+      wait_cycles(300);
+      pair_trial(2, 10, STREAM_LOOPBACK, 0, latency_alone);
+      wait_mf_lock(4'hF, 40);
+      write_page(1, 0, "c16mix");
+      write_page(0, 0, "c16mix");
+      switch_pages();
+      clear_counters();
+      reset_latency();
+      check_clients_served();
+      for (int n = 2; n < PHYS; n++) begin
+        if (latency_samples[n] == 0) fail($sformatf("no client block received on PHY %0d reaches the client bus", n));
+      end
+      expect_clean_counters();
     endtask
 
     // MODE CHANGES WITH VDD_SW

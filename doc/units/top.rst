@@ -417,10 +417,11 @@ A wait starts only when the group has no backlog, that is, when a member
 has run dry since the last wait. A join is taken only then or at the end of
 a wait, so that the join cycle gives the joiner's offset. After a member
 leaves, the group counts as backlogged until it runs dry again, because the
-member that left may have been the latest. A joiner still missing when a
-wait times out is refused, and the group is not held for it again until it
-loses frame lock, stops being active or joins, or the group loses
-alignment.
+member that left may have been the latest. A joiner that the last held
+cycle waited for and that is still missing when the wait times out is
+refused, and the group is not held for it again until it loses frame lock,
+stops being active or joins, or the group loses alignment. A joiner whose
+lock rises too late for a held cycle to wait for it is not refused.
 
 ``grp_tx_adv`` is ``phy0_tx_ready`` registered twice: once at the port in
 the south strip and once more to drive the four partitions. ``grp_tx_sync``

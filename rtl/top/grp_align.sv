@@ -72,6 +72,7 @@ module grp_align
   logic               hold;
   logic               join_open;
   logic [PHYS-1:0]    waiting_q;              // waiting a cycle late, for the hold
+  logic [PHYS-1:0]    held_q;                 // joiners of the last held cycle
 
   // TRANSMIT STATE
   logic            ready_q;
@@ -139,6 +140,8 @@ module grp_align
   // from the far end of the band, and through the wait into the flip it
   // missed setup by 161 ps at global route (shim-route-3). A wait therefore
   // ends a cycle after the joiner's marked head shows, which it holds.
+  // Only a joiner that the last held cycle waited for is refused. One whose
+  // lock rose too late for a held cycle is waited for at a later marked read.
   assign waiting = active & ~members_q & rx_lock & ~refused_q
                  & ~(rx_avail & rx_mark & ~(odd ^ {PHYS{odd[0]}}));
   assign hold = can_read & marks_all & drained_q & (|waiting_q) & (wait_count_q < room_q);
@@ -181,6 +184,7 @@ module grp_align
       drained_q <= 1'b0;
       refused_q <= '0;
       waiting_q <= '0;
+      held_q <= '0;
       latest_q <= '0;
       earliest_q <= '0;
       room_q <= '0;
@@ -211,6 +215,7 @@ module grp_align
 
       // wait
       waiting_q <= waiting;
+      held_q <= hold ? waiting_q : '0;
       if (hold) begin
         wait_count_q <= wait_count_q + 9'd1;
       end else begin
@@ -225,7 +230,7 @@ module grp_align
         drained_q <= 1'b0;
       end
       if (group_read && !hold && marks_all && wait_count_q != '0) begin
-        refused_q <= refused_q | waiting;
+        refused_q <= refused_q | (waiting & held_q);
       end else begin
         refused_q <= refused_q & active & rx_lock & ~members_q & {PHYS{aligned}};
       end
