@@ -92,7 +92,8 @@
       "+test=lanes",
       "+test=lock_counters",
       "+test=join_lag",
-      "+test=join_switch"
+      "+test=join_switch",
+      "+test=join_pair"
     ]
   },
   "spec": "doc/specification.rst",

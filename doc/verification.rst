@@ -211,6 +211,10 @@ Runs
      - About 153,000 cycles, the longest sign-off run. OH_SPACING 20, a 200G group on page B; MODE_200G written 0 in frame 10 of a multiframe, with the far end running PHYs 2 and 3 already, so they join at the OMF change half a multiframe before their transmit sequencers start; then page A of both directions holds a four-PHY calendar and is switched to, the far end holding CA on page B until frame 27 so that PHYs 0 and 1 flip at the multiframe start at which PHYs 2 and 3 start to transmit
      - after the join, no pair from PHYs 2 and 3 and both of their transmit pages on page B in PHY_STATE; in state 3, every partition's copies of page A as written; in state 4, both transmit pages of PHYs 2 and 3 on page A; their first frame at the multiframe start with C = A and its first period on page A; DONE; from the flip on the request order of the four-PHY calendar, a block of its client in every slot of PHYs 2 and 3 and no error block, every client served, no loss, clean counters
      - 200G to 400G, copies loaded into joined partitions
+   * - ``join_pair``
+     - About 80,000 cycles. OH_SPACING 4, PHY 1 three blocks ahead of PHY 0. PHYs 2 and 3 leave 200G together with streams on one far-end timeline: first at 2 and 10 blocks behind PHY 0 from a multiframe start; then 16 times from a frame start or with streams that run on through 200G, one PHY level or 1 to 5 blocks behind and the other 6 to 16, most of them with the later PHY 6 to 8 blocks behind the earlier, where its lock can rise as the wait for the earlier one ends; last at 2 and 10 blocks as the loopback of our own transmitters, followed by a switch to a calendar over four PHYs. Each of the 16 leaves comes at a point of a frame drawn from the simulator seed (``+verilator+seed+N``)
+     - both PHYs in the group within three intervals of lock; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of the larger lag, within 4 cycles; client-bus pause no longer than that step plus 8 cycles; after the switch, client blocks received on PHYs 2 and 3 on ``cl_rx`` and clean counters
+     - join rules
 
 Refusal causes 3 and 4 are not made by any run. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no
