@@ -87,6 +87,7 @@
       "+test=mode200g",
       "+test=reset_alone",
       "+test=reset_min",
+      "+test=apb_core_reset",
       "+test=ready_phase",
       "+test=pages",
       "+test=lanes",

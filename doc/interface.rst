@@ -581,7 +581,9 @@ A core reset alone returns every ``clk`` register to its reset value: pages
 A, no switch, no lock or alignment, counters 0, MODE_200G 1 (PHYs 2 and 3
 isolated, so the shim leaves reset safe with VDD_SW off). Memory contents
 are kept. While it lasts, an APB transfer ends at once with ``apb_pslverr``,
-no client-bus or PCS output is valid, and inputs are ignored. An APB reset
+no client-bus or PCS output is valid, and inputs are ignored. A transfer in
+flight when ``rst_n`` falls ends with ``apb_pslverr``, or with the core's
+answer if the core finished it before its reset. An APB reset
 alone clears only the ``pclk`` side: a transfer in flight in the core is
 finished there and its result dropped, and the first transfer after the reset
 waits until that is done. Traffic is not disturbed.

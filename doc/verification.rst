@@ -179,6 +179,10 @@ Runs
      - random inputs with no reset, then both resets at their minimum length, each alone, the core reset from each ``clk`` cycle of an APB calendar write (alone and with the APB reset), the APB reset from each ``pclk`` cycle of one; traffic at OH_SPACING 1
      - no hang, written entry old or new (new if acknowledged), neighbours intact, consistent reads, reset values, traffic afterwards
      - reset rules
+   * - ``apb_core_reset``
+     - a read of ID, a read of CTRL (written with a new OH_SPACING just before), a write to ID and a write to a PHY 0 register, each with its setup phase at a random ``clk`` phase (stretched ``pclk`` edge) and ``rst_n`` low for 16 cycles from each ``clk`` cycle 0 to 35 after it; traffic at OH_SPACING 1
+     - every transfer ends, either with ``apb_pslverr`` or OKAY with the value from before the reset; no write ends OKAY; both outcomes seen; traffic afterwards
+     - reset rules
    * - ``ready_phase``
      - OH_SPACING 1, one client on all 20 slots of PHY 1; ready lags of 0, 2, 1 and 3 cycles, then 0, 3, 2 and 1; each PHY then one pair ahead and one behind; at the second lags PHY 1 three pairs behind, which fills its egress FIFO, and back
      - transmit contract, ``phy_tx_data`` held while ``phy_tx_valid`` is low, no error blocks, no loss

@@ -133,7 +133,7 @@ reason = "held by the APB side from before apb_req rises until the acknowledge; 
 scheme = "qualified"
 from = ["u_bridge.core_rdata[*]_reg", "u_bridge.core_error_reg"]
 to = ["u_apb.apb_prdata[*]_reg", "u_apb.apb_pslverr_reg"]
-reason = "held by the core from before core_ack rises until the request falls; the APB side captures them on the synchronized acknowledge"
+reason = "held by the core from before core_ack rises until the request falls, and not reset, so a core reset leaves them as they were; the APB side captures them on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

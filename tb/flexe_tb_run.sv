@@ -45,6 +45,7 @@ package flexe_tb_run_pkg;
         "mode200g": test_mode200g();
         "reset_alone": test_reset_alone();
         "reset_min": test_reset_min();
+        "apb_core_reset": test_apb_core_reset();
         "ready_phase": test_ready_phase();
         "pages": test_pages();
         "lanes": test_lanes();
@@ -1593,6 +1594,84 @@ package flexe_tb_run_pkg;
       links_off(0);
       pulse_resets(1, 0);
       wait_cycles(RESET_SETTLE);
+      configure_core(1);
+      wire_checks = 1;
+      bus_checks = 1;
+      write_page(1, 1, "c16mix");
+      write_page(0, 1, "c16mix");
+      go_live();
+      wait_cycles(1500);
+      check_clients_served();
+      expect_clean_counters();
+    endtask
+
+    // CORE RESET AS AN APB TRANSFER ENDS
+    // Each setup phase sits at a random clk phase, and rst_n falls 0 to 35 clk
+    // cycles after it. A transfer must end refused or with the answer from
+    // before the reset.
+
+    task test_apb_core_reset();
+      logic [11:0] address[4];
+      bit write[4] = '{0, 0, 1, 1};
+      int answered;
+      int refused;
+
+      address[0] = REG_ID;
+      address[1] = REG_CTRL;
+      address[2] = REG_ID;
+      address[3] = phy_reg(0, PHY_STATE);
+      spacing = 1;
+      power_on_reset();
+      answered = 0;
+      refused = 0;
+      for (int k = 0; k <= 35; k++) begin
+        for (int t = 0; t < 4; t++) begin
+          logic [31:0] expected;
+          logic [31:0] rdata;
+          realtime at;
+          bit error;
+          bit done;
+
+          expected = ID_VALUE;
+          if (address[t] == REG_CTRL) begin
+            expected = (32'(100 + 23 * k) << 16) | 32'h1;
+            apb_write(REG_CTRL, expected);
+          end
+          repeat (8) @(posedge vif.pclk);
+          #0.1;
+          at = $realtime + 4.0 + real'($urandom_range(0, 999)) * period_ns / 1000.0;
+          fork
+            apb_transfer(write[t], address[t], 32'h0000_A5A5, rdata, error, done, 0, 1, at);
+            begin
+              #(at - $realtime);
+              repeat (k) @(posedge vif.clk);
+              #0.1;
+              vif.rst_n = 0;
+              repeat (16) @(posedge vif.clk);
+              #0.1;
+              vif.rst_n = 1;
+            end
+          join
+
+          if (!done) begin
+            fail($sformatf("transfer to %h with rst_n falling %0d cycles after the setup phase never ends", address[t], k));
+          end else if (error) begin
+            refused++;
+          end else if (write[t]) begin
+            fail($sformatf("write to %h with rst_n falling %0d cycles after the setup phase ends OKAY", address[t], k));
+          end else if (rdata != expected) begin
+            fail($sformatf("read of %h with rst_n falling %0d cycles after the setup phase ends OKAY with %h, %h expected",
+                           address[t], k, rdata, expected));
+          end else begin
+            answered++;
+          end
+          wait_cycles(RESET_SETTLE);
+        end
+      end
+      $display("apb_core_reset: %0d transfers refused, %0d reads answered", refused, answered);
+      if (refused == 0 || answered == 0) fail("the sweep does not reach both outcomes");
+
+      // traffic afterwards
       configure_core(1);
       wire_checks = 1;
       bus_checks = 1;

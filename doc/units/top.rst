@@ -323,6 +323,11 @@ core in turn takes a request only after it has seen ``apb_req`` low since
 its own reset, so a request from before a core reset, which the ``pclk``
 side has already ended with an error, is never run.
 
+The response registers (``core_rdata``, ``core_error``) have no reset. An
+acknowledge raised just before a core reset can still be crossing when the
+reset acts, and the ``pclk`` side may see it before it sees the reset. It
+then takes the core's answer, which the reset has left as it was.
+
 The bridge decodes the captured address:
 
 .. list-table:: Windows

@@ -143,7 +143,6 @@ module cfg_bridge
       state_q <= BRIDGE_IDLE;
       core_ack <= 1'b0;
       core_idle <= 1'b0;
-      core_error <= 1'b0;
       top_access <= 1'b0;
       cal_req <= 1'b0;
       part_req <= 1'b0;
@@ -160,7 +159,6 @@ module cfg_bridge
           if (decode_error) begin
             state_q <= BRIDGE_RESPOND;
             core_ack <= 1'b1;
-            core_error <= 1'b1;
           end else if (window_top) begin
             state_q <= BRIDGE_TOP;
             top_access <= 1'b1;
@@ -176,7 +174,6 @@ module cfg_bridge
           if (top_valid) begin
             state_q <= BRIDGE_RESPOND;
             core_ack <= 1'b1;
-            core_error <= top_error;
           end
         end
         BRIDGE_CAL: begin
@@ -184,7 +181,6 @@ module cfg_bridge
             state_q <= BRIDGE_RESPOND;
             cal_req <= 1'b0;
             core_ack <= 1'b1;
-            core_error <= 1'b0;
           end
         end
         BRIDGE_PART: begin
@@ -192,7 +188,6 @@ module cfg_bridge
             state_q <= BRIDGE_RESPOND;
             part_req <= 1'b0;
             core_ack <= 1'b1;
-            core_error <= part_error;
           end
         end
         default: begin
@@ -214,19 +209,27 @@ module cfg_bridge
     end
   end
 
-  // READ DATA
-  // Held while core_ack is high, which qualifies it for the pclk side.
+  // ANSWER
+  // Written with core_ack and held until the next request. No reset, because
+  // the pclk side can still take the answer on an acknowledge that was
+  // already crossing when a core reset came.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (state_q == BRIDGE_DECODE) begin
+    if (state_q == BRIDGE_DECODE) begin
+      core_error <= decode_error;
       core_rdata <= '0;
     end else if ((state_q == BRIDGE_TOP) & top_valid) begin
+      core_error <= top_error;
       core_rdata <= top_rdata;
-    end else if ((state_q == BRIDGE_CAL) & cal_done & ~write_q) begin
-      core_rdata <= {22'd0, cal_word[CLIENT_BITS+1:CLIENT_BITS], {(8 - CLIENT_BITS){1'b0}}, cal_word[CLIENT_BITS-1:0]};
-    end else if ((state_q == BRIDGE_PART) & part_done & ~part_error) begin
-      core_rdata <= part_rdata;
+    end else if ((state_q == BRIDGE_CAL) & cal_done) begin
+      core_error <= 1'b0;
+      if (!write_q) begin
+        core_rdata <= {22'd0, cal_word[CLIENT_BITS+1:CLIENT_BITS], {(8 - CLIENT_BITS){1'b0}}, cal_word[CLIENT_BITS-1:0]};
+      end
+    end else if ((state_q == BRIDGE_PART) & part_done) begin
+      core_error <= part_error;
+      if (!part_error) begin
+        core_rdata <= part_rdata;
+      end
     end
   end
 
