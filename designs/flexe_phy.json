@@ -78,7 +78,8 @@
       "+test=ready_phase",
       "+test=pages",
       "+test=lanes",
-      "+test=lock_counters"
+      "+test=lock_counters",
+      "+test=join_switch"
     ],
     "instance": "dut.u_phy0"
   },
