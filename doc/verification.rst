@@ -220,6 +220,10 @@ Runs
      - both PHYs in the group within three intervals of lock; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of the larger lag, within 4 cycles; client-bus pause no longer than that step plus 8 cycles; after the switch, client blocks received on PHYs 2 and 3 on ``cl_rx`` and clean counters
      - join rules
 
+No run starts a transmit sequencer while page B is selected. ``join_switch``
+starts the sequencers of PHYs 2 and 3 on page A, which is also the reset page,
+so it would pass with a first period sent on the reset page.
+
 Refusal causes 3 and 4 are not made by any run. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no
 multiframe lock, so an unlocked PHY gives CAUSE 5. Entry parity is made by the
