@@ -175,6 +175,7 @@ include flow/targets.mk
 include tests/scan/scan.mk
 include tests/xsim/xsim.mk
 include tests/mode/mode.mk
+include formal/murphi/model.mk
 include tests/phy_bench/phy_bench.mk
 include flow/signoff_checks.mk
 include flow/views.mk

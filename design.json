@@ -91,7 +91,9 @@
       "+test=pages",
       "+test=lanes",
       "+test=lock_counters",
-      "+test=join_lag"
+      "+test=join_lag",
+      "+test=switch_split",
+      "+test=reset_one_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -205,12 +205,26 @@ the plan in the same way as the review findings.
        a joiner still missing is not waited for again until it relocks. A PHY
        joins at any lag below 448 blocks behind the earliest member.
      - ``+test=join_lag`` (lags 0 to 436 join, 500 stays out)
+   * - I6
+     - A core reset of one end alone returns its transmitter to page A
+       while its receiver takes the far end's page B with empty copies. One
+       new page for both directions then checks and loads receive page B,
+       which is in use, and arms CA for B. The far end's request for A is
+       never acknowledged, both switches stay unfinished, and every
+       received block is dropped until a core reset.
+     - critical
+     - A request checks and loads the inactive page of each direction and
+       arms the receive one. The switch ends once the transmit flip is in
+       use and CA acknowledges no far-end request, which also keeps a
+       cancelled request from waiting for a second far-end flip. Arming
+       ends with the switch and is not set for a page already in use.
+     - ``+test=switch_split``, ``+test=reset_one_end``, ``make model``
 
 Model checks
 ------------
 
 The calendar switch and the partition's transmit path were model-checked in
-Murphi (rumur, C built with ``-O2 -mcx16``, eight threads) before their RTL.
+Murphi (rumur, C built with ``-O2 -mcx16``, two threads) before their RTL.
 ``make model`` runs both and fails on any error or on a run that does not
 finish within five minutes.
 
@@ -223,26 +237,44 @@ finish within five minutes.
      - Time
      - Result
    * - ``oh_handshake``
-     - two ends, two frames in flight each way, flips two frames apart, at
-       most one lost frame in a row
-     - 202,016
-     - 3 s
+     - two ends, one frame in flight each way, flips two frames apart, at
+       most one lost frame in a row, one core reset of one end alone
+     - 9,167,353
+     - 169 s
      - no error
    * - ``phy_sequencers``
      - one partition, two positions, two clients, spacing 1, return 6 and
        read 8 cycles after the request, 8-pair egress FIFO
      - 15,019,875
-     - 53 s
+     - 162 s
      - no error
 
-``oh_handshake`` checks that both ends map every frame with the same page,
-that no flip uses copies that were not loaded, that every state can still
-finish its switch, and that a switch requested at both ends ends within 15
-frames. The group is one link per direction, so a frame counts as lost only
-when its overhead is bad on every active PHY. Lock and multiframe lock are
-taken as held, and page contents are reduced to a loaded flag. A run with
-flips three frames apart, two lost frames in a row and three frames in
-flight also passes (1,845,505 states, 33 s).
+``oh_handshake`` gives each end a transmit and a receive page in use and
+copies of both pages in each direction. A request takes the transmit and
+the receive page not in use, and frames go on flowing while it checks and
+loads, so the receive page can flip in between. Requests and cancels come
+at any time. One core reset of one end alone can come at any point, after
+which its transmitter restarts on page A with its copies cleared and its
+receiver takes what the far end sends, unarmed. The model checks that the
+two ends never map a frame with different pages where both are loaded, that
+no transmit flip uses copies that were not loaded, that no receive flip does
+so outside the recovery from a reset, and that every state can still finish
+its switches. From any state in which step 1 of the switch steps (Integration
+notes, Calendar switch) holds at both ends, a switch requested at both ends
+must bring both directions of both ends onto loaded pages within 15 frames
+of the later load. The one-page rule that came before fails this on the
+reset case after 3,674,029 states, and a rule that waits for receive page
+not-``R`` at the end fails it after 3,713,443 states, on a cancelled request
+whose far-end flip came while the end was idle.
+
+The group is one link per direction, so a frame counts as lost only when its
+overhead is bad on every active PHY. Lock and multiframe lock are taken as
+held, except that a receiver takes requests only after its first good frame
+since a reset. Page contents are reduced to a loaded flag, and the reset
+stands for a reset of either end. With one frame in flight each way the link
+delay is under one frame, against the two frames of the integration notes.
+With two frames in flight the run explores 55 million states in 11 minutes
+without an error, and its liveness proof does not finish within 15 minutes.
 
 ``phy_sequencers`` runs the request sequencer, crossbar return, lane queues,
 egress FIFO and wire cycle by cycle across page flips, with the page copies

@@ -338,25 +338,35 @@ Calendar switch
 ---------------
 
 Pages A and B exist for each direction. The page not in use in a direction
-is the inactive page, and software writes only that one. A switch needs the
-same request at both ends, because the far end acknowledges only once its
-own request has loaded its receive copies, and our switch ends only when the
-far end's transmit page has flipped as well.
+is the inactive page (the other page than ``STATUS.TX_PAGE`` or
+``STATUS.RX_PAGE``), and software writes only that one. The two directions
+can be on different pages. A core reset of one end alone, for example,
+returns that end's transmitter to page A while its receiver takes the page
+the far end sends, with copies that are empty until the next switch. A
+switch needs the same request at both ends, because the far end acknowledges
+only once its own request has loaded its receive copies, and our switch ends
+only when the far end's transmit page has flipped as well.
 
-1. Check ``STATUS``: no switch in progress, frame and multiframe lock on
-   every active PHY, and ``ALIGNED``.
+1. Check ``STATUS`` at both ends: no switch in progress, frame and
+   multiframe lock on every active PHY, and ``ALIGNED``. On every active PHY
+   the receive page in use (PHY_STATUS bit 5) must equal the C last received
+   (RX_OVERHEAD bit 0), so no receive flip is announced. After a core reset
+   this holds once the receiver has taken the far end's page.
 2. Write the inactive transmit page with our new calendar and the inactive
    receive page with the far end's new transmit calendar (window 0x800 to
    0xFFC, bit 10 direction, bit 9 page, bits 8:2 slot). Read them back.
 3. Write ``SWITCH.REQUEST``. A refusal sets ``EVENTS.REFUSED`` with a cause
    in ``STATUS.CAUSE``.
-4. Wait for ``EVENTS.DONE``, set when both pages in use equal the new page.
+4. Wait for ``EVENTS.DONE``. With the same request at both ends, the pages
+   that were inactive at the request are then in use in both directions.
 
 The transmit side flips only at the start of an even frame of the
 multiframe, after it has announced the new page in C in both frames before.
-With the link delay under two frames and no two overhead frames in a row
-lost on every active PHY, a switch requested at both ends ends within 15
-frames of the later request, about 1.6 ms at the default spacing.
+With the link delay under two frames, no two overhead frames in a row lost
+on every active PHY and step 1 true at both ends, a switch requested at both
+ends ends within 15 frames of the later request's check and load (about
+1,200 cycles), about 1.6 ms at the default spacing. Both directions of both
+ends are then on loaded pages, after a core reset of one end alone too.
 
 ``SWITCH.CANCEL`` ends a switch that still waits for CA and leaves the pages
 in use as they were. CR keeps the requested page, so a later
@@ -377,8 +387,9 @@ The far end must follow the same rules as the shim:
 
 - It uses the same overhead format, CRC-16, overhead spacing and multiframe
   numbering (OMF), so both ends agree which frames are even.
-- It answers our CR = ``P`` with CA = ``P`` only once its receive copies of
-  ``P`` are loaded. Otherwise CA is its receive page in use.
+- It answers our CR = ``P`` with CA = ``P`` only once a request of its own
+  has loaded its receive copies of ``P``, and only until its next receive
+  flip or the end of that switch. Otherwise CA is its receive page in use.
 - It flips its transmit page only at the start of an even frame, after
   sending the new page as C in both frames of the period before.
 - It takes our C only from frames with a good CRC and adopts it at the next

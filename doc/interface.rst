@@ -333,11 +333,14 @@ OMF change of a locked frame sequence and is reported only.
 Calendar switch
 ---------------
 
-Pages are A (0) and B (1). Software writes the inactive pages of both
-directions and writes ``SWITCH.REQUEST``. The controller checks the inactive
-pages, loads them into every active partition's copies, sets CR to the new page
-and waits until CA equals it on every active PHY. It then sets ``pg_tx_sel``
-to the new page.
+Pages are A (0) and B (1) in each direction, and the two directions of an
+end may use different pages. Software writes the inactive page of each
+direction, the one not in use, and writes ``SWITCH.REQUEST``. With ``T`` the
+transmit page and ``R`` the receive page in use at the request, the
+controller checks transmit page not-``T`` and receive page not-``R``, loads
+them into every active partition's copies, sets CR to not-``T`` and waits
+until CA equals not-``T`` on every active PHY. It then sets ``pg_tx_sel`` to
+not-``T``.
 
 Pages flip only at a flip boundary, the first overhead position of an even
 frame of the multiframe (frames 0, 2, 4 and so on). The two frames that start
@@ -364,13 +367,18 @@ word's first block reaches its slot lookup. All four partitions flip on the
 same cycle in each direction.
 
 We acknowledge a far-end request for page ``P`` (CR = ``P`` on every active PHY)
-by sending CA = ``P`` once our receive copies of ``P`` have been loaded since
-the last receive flip. Otherwise CA repeats the receive page in use, so when
-the far end withdraws its request our CA returns to the page in use.
+by sending CA = ``P`` once a request of ours has loaded our receive copies of
+``P``, until the next receive flip or the end of that switch. A request loads
+receive page not-``R``, so it acknowledges the far end's request for
+not-``R``. Otherwise CA repeats the receive page in use, so when the far end
+withdraws its request our CA returns to the page in use.
 
-A switch ends when every active partition reports both pages in use equal to
-the new page. A request is refused, setting ``EVENTS.REFUSED`` with a cause in
-``STATUS.CAUSE``, in these cases:
+A switch ends when every active partition uses transmit page not-``T`` and
+has taken ``pg_rx_sel``, and CA acknowledges no far-end request. The far
+end's flip onto our loaded receive copies ends the acknowledgement, so with
+the same request at both ends the switch ends with transmit page not-``T``
+and receive page not-``R`` in use. A request is refused, setting
+``EVENTS.REFUSED`` with a cause in ``STATUS.CAUSE``, in these cases:
 
 .. list-table::
    :header-rows: 1
@@ -407,9 +415,10 @@ reads the page entries (causes 2, 3 and 4, parity first for one entry).
 ``EVENTS.CANCELLED`` and leaves the pages as they were. CR keeps the requested
 page, so a late CA causes no flip and a later request completes the same
 handshake. Once ``pg_tx_sel`` has changed, cancel has no effect, and the
-switch waits for the receive flip. It must, because the far end may still
-flip onto our inactive receive copies, which a new load would overwrite. A
-far end that never flips leaves the switch in that state until a core reset.
+switch waits for the far end's flip that CA acknowledges. It must, because
+the far end may still flip onto our inactive receive copies, which a new load
+would overwrite. A far end that never flips leaves the switch in that state
+until a core reset.
 
 .. list-table:: Switch states (STATUS bits 4:2)
    :header-rows: 1
@@ -425,7 +434,7 @@ far end that never flips leaves the switch in that state until a core reset.
    * - 3
      - waiting for CA
    * - 4
-     - ``pg_tx_sel`` changed, waiting until every active partition uses the new pages
+     - ``pg_tx_sel`` changed, waiting until every active partition uses the new transmit page and the acknowledged far-end flip has come
 
 Client bus
 ----------

@@ -23,7 +23,7 @@ Testbench
    * - ``tb/flexe_tb_run.sv``
      - the test program, one method per run
    * - ``tb/flexe_tb_pkg.sv``
-     - blocks, CRC, the far-end model, the order checker, shared run state
+     - blocks, CRC, the far-end model and the far-end shim, the order checker, shared run state
    * - ``tb/flexe_tb_pcs.sv``
      - PCS of one PHY: transmit contract check and receive pacing
    * - ``tb/flexe_tb_client.sv``
@@ -79,6 +79,23 @@ invert C in one odd frame or in a whole flip period with a good CRC, and
 replace block 0, in a run of frames so that the receiver loses lock or in
 every second frame so that it never takes lock. A new OH_SPACING is expected
 on the wire from the next multiframe start.
+
+In the runs ``switch_split`` and ``reset_one_end`` the far end is a second
+shim with pages of its own (``far_shim`` in the package), so the two
+directions of an end can be on different pages. It sets C, CR and CA
+towards our receiver by the switch rules of the interface: a request loads
+its transmit and receive pages not in use, CR asks for the first, CA
+acknowledges our CR for the second, its transmit page flips on our CA, and
+its switch ends once the flip is in use and no request of ours that it
+acknowledged waits for our flip. Its receive page follows our C at each
+boundary. The data path stays the loopback, so these runs give our transmit
+page in use and the receive page that the far end announces the same
+calendar. A frame's data passes only where the far end's receive and
+transmit copies of the frame's pages are both loaded. Elsewhere it sends the
+error block, which our receiver may then deliver in a client's slot. The
+bench allows that only until both ends have ended the switch that loads
+their pages. C and CA of an end on different pages differ, so the check that
+they agree is off in these runs.
 
 The receive side starts at a chosen block after a frame start (``skip``), waits
 until it holds ``skew`` blocks, and then gives two blocks on each cycle of its
@@ -199,6 +216,14 @@ Runs
      - About 87,000 cycles, the longest sign-off run. OH_SPACING 1, PHYs 0 and 1 at equal skew; the far end runs PHYs 2 and 3 already, so their receive streams copy PHY 0's frames with their own PHY number and the error block in every data position. PHYs 2 and 3 enter 200G and leave it again at lags of 0 and 7, then 8 and 8 blocks; at OH_SPACING 45 at 8 blocks ahead and 300 behind, at 64 and 436 behind, and last at 300 behind with PHY 3 started 500 behind once PHY 2 has joined
      - both PHYs join within three intervals of lock, except the one 500 behind, which stays out for four more intervals after a single wait; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of lag, within 4 cycles; client-bus pause no longer than that step (the wait for PHY 3 within 8 cycles of 322 less PHY 2's step); no pause as PHYs 2 and 3 leave
      - I5, join rules
+   * - ``switch_split``
+     - 200G at OH_SPACING 1 from reset, the far-end shim. Its transmit page moves to B alone, so our receiver takes B with its copies empty while our transmitter stays on A. Calendar c200a in our inactive pages (transmit B, receive A), then requests at both ends. Then our request alone, cancelled while waiting for CA, a far-end request that our CA still acknowledges, and our later request
+     - RX_UNARMED and STATUS.RX_PAGE 1 before the request; DONE, and the far end's switch ended, within 15 frames of the later request plus 1,200 cycles; STATUS.TX_PAGE 1 and RX_PAGE 0, transmit copies of B and receive copies of A in PHYs 0 and 1; then traffic both ways with no block lost, clean counters, no far-end flip to copies not loaded. After the cancel: CANCELLED, the far end's flip onto our receive copies without RX_UNARMED, and our later request ending with DONE on transmit A and receive B with no second far-end flip, no block lost
+     - I6, cancel rules
+   * - ``reset_one_end``
+     - 200G at OH_SPACING 1, the far-end shim. Both ends switch to page B in both directions with traffic, then our core reset of 16 cycles alone and OH_SPACING and MODE_200G written. Once step 1 of the switch steps holds, calendar c200b in our inactive pages (transmit B, receive A) and requests at both ends; last, a second switch at both ends to transmit A and receive B
+     - after the reset, STATUS.RX_PAGE 1 with RX_UNARMED and the far end's receiver on A; each switch ends at both ends within 15 frames of the later request plus 1,200 cycles, with the pages and copies expected; traffic both ways with no block lost from the recovery on and through the second switch, clean counters
+     - I6, reset rules
 
 Refusal causes 3 and 4 are not made by any run. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no
@@ -441,15 +466,15 @@ Runtime
 -------
 
 The RTL simulates at about 15,000 cycles a second in Verilator with traffic
-on all four PHYs. The eleven runs take about 426,000 cycles, from 18,350
-(``reset_alone``) to 66,490 (``switch_offsets``), and about 30 s together.
+on all four PHYs. The fourteen sign-off runs take about 575,000 cycles, from
+18,390 (``reset_alone``) to 87,160 (``join_lag``), and about 60 s together.
 Most of ``lock_counters`` is the 51,000 cycles that the counters need to
 saturate.
 
 The SEU test (``tests/seu/run_seu.sh``) runs the bench unchanged as a
 submodule with ``+test=soak``, a run that is not part of sign-off. It upsets
 every copy of every triplicated register once in steady traffic and once
-during a switch, 243 copies each time, and passes only if the bench still
+during a switch, 246 copies each time, and passes only if the bench still
 passes. A second run upsets two copies of one register together, which the
 voter cannot mask, and must fail.
 

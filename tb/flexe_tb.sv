@@ -241,6 +241,7 @@ module flexe_tb;
     end
     tx_order = new("transmit request", 1);
     rx_order = new("receive", 0);
+    far_model = new();
     ready_pace = 0;
     ready_history = '0;
     reset_cycles = 0;

@@ -50,6 +50,12 @@ module flexe_tb_client (
       return;
     end
 
+    // The far end sends the error block in slots whose copies it has not loaded.
+    if (block == ERROR_BLOCK && rx_error_ok) begin
+      rx_order.step(tag, 0);
+      return;
+    end
+
     if (!decode_client(block, client, seq)) begin
       fail($sformatf("cl_rx lane %0d: client %0d gets a block that no client sent (%h)", lane, tag, block));
       return;

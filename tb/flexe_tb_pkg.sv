@@ -103,6 +103,7 @@ package flexe_tb_pkg;
   int unsigned rx_error_blocks_allowed;      // error blocks that an injected upset must put on cl_rx
   int unsigned rx_error_blocks;
   bit rx_reorder_ok;                         // a client's blocks may leave out of order (receive queue upset)
+  bit rx_error_ok;                           // error blocks may leave in a client's slots (far end sends them)
   longint unsigned pairs_sent[PHYS];
   longint unsigned pairs_received[PHYS];
 
@@ -370,6 +371,136 @@ package flexe_tb_pkg;
   order_checker #(TX_SEQ_WIDTH) tx_order;
   order_checker #(RX_SEQ_WIDTH) rx_order;
 
+  // FAR SHIM
+  // The far end as a second shim with pages of its own, following the switch
+  // rules of the interface, used by the far ends of the active PHYs while
+  // far_independent is set. Its data path is still the loopback, so its
+  // pages must hold the calendars mirrored from ours. It passes a frame's
+  // data only where its receive page (our C) and its transmit page are both
+  // loaded, and sends the error block elsewhere.
+
+  bit far_independent;
+
+  class far_shim;
+    bit tx_sel;
+    bit tx_announced;
+    bit tx_use;
+    bit tx_loaded[2];
+    bit rx_use;
+    bit rx_loaded[2];
+    bit announce;                            // our C in the frames since the last boundary
+    bit announce_known;
+    bit armed;
+    bit armed_page;
+    int state;                               // 0 idle, 1 waiting for our CA, 2 waiting for the flip
+    bit new_tx;
+    bit cr;
+    bit our_cr;
+    bit our_ca;
+    longint unsigned frame_at;               // cycle of the latest frame start of the group
+    bit started;
+    bit c_out;
+    bit ca_out;
+    bit data_ok;
+    longint unsigned unarmed_flips;          // receive flips to copies not loaded
+
+    function new();
+      reset();
+    endfunction
+
+    // As after a core reset: pages A, no copies loaded, no switch.
+    function void reset();
+      tx_sel = 0;
+      tx_announced = 0;
+      tx_use = 0;
+      rx_use = 0;
+      for (int page = 0; page < 2; page++) begin
+        tx_loaded[page] = 0;
+        rx_loaded[page] = 0;
+      end
+      announce_known = 0;
+      armed = 0;
+      armed_page = 0;
+      state = 0;
+      cr = 0;
+      our_cr = 0;
+      our_ca = 0;
+      started = 0;
+      unarmed_flips = 0;
+    endfunction
+
+    function bit busy();
+      return state != 0;
+    endfunction
+
+    // The transmit page moves without a handshake onto copies that hold a
+    // calendar. It stands for whatever history left the far end there.
+    function void take_page(bit page);
+      tx_loaded[page] = 1;
+      tx_sel = page;
+    endfunction
+
+    function void request();
+      if (state != 0) begin
+        fail("far end: a switch request while its switch is under way");
+        return;
+      end
+      new_tx = ~tx_sel;
+      if (new_tx != tx_use && new_tx != tx_announced) tx_loaded[new_tx] = 1;
+      rx_loaded[~rx_use] = 1;
+      armed = 1;
+      armed_page = ~rx_use;
+      cr = new_tx;
+      state = 1;
+    endfunction
+
+    function bit acknowledging();
+      return armed && armed_page == our_cr;
+    endfunction
+
+    // Called at every frame start of every active PHY; the first of a group
+    // frame steps the shim, the others take the same overhead and data rule.
+    function void frame(int frame_index, bit c, bit cr_in, bit ca_in, longint unsigned port_cycle);
+      if (started && port_cycle - frame_at < longint'(frame_cycles() / 2)) return;
+      started = 1;
+      frame_at = port_cycle;
+
+      // flip boundary
+      if (frame_index >= 0 && frame_index % 2 == 0) begin
+        if (tx_announced != tx_use && !tx_loaded[tx_announced])
+          fail($sformatf("far end: transmit flip to page %0d, whose copies are not loaded", tx_announced));
+        tx_use = tx_announced;
+        tx_announced = tx_sel;
+        if (announce_known && announce != rx_use) begin
+          if (!(armed && armed_page == announce)) unarmed_flips++;
+          armed = 0;
+          rx_use = announce;
+        end
+        announce_known = 0;
+      end
+
+      // our overhead
+      announce = c;
+      announce_known = frame_index >= 0;
+      our_cr = cr_in;
+      our_ca = ca_in;
+      if (state == 1 && our_ca == new_tx) begin
+        tx_sel = new_tx;
+        state = 2;
+      end
+      if (state == 2 && tx_use == new_tx && !acknowledging()) begin
+        state = 0;
+        armed = 0;
+      end
+
+      c_out = tx_announced;
+      ca_out = acknowledging() ? our_cr : rx_use;
+      data_ok = tx_loaded[tx_use] && rx_loaded[rx_use];
+    endfunction
+  endclass
+
+  far_shim far_model;
+
   // FAR END
   // Takes a PHY's transmit stream, checks and rewrites its overhead, and holds
   // the blocks for the receive port. It syncs on every block 0 pattern and acts
@@ -400,6 +531,7 @@ package flexe_tb_pkg;
     int r;                                   // OH_SPACING of the stream now
     int r_next;                              // taken at the next multiframe start
     int remove_after_change;                 // frames removed from the first frame at r_next
+    bit shim_data_ok;                        // far shim passes this frame's data
     bit offline;
     bit disturbed;
     bit following;                           // the receive side copies another far end's frames
@@ -458,6 +590,7 @@ package flexe_tb_pkg;
       r = 1023;
       r_next = 1023;
       remove_after_change = 0;
+      shim_data_ok = 1;
       offline = 0;
       disturbed = 0;
       next_position = 0;
@@ -632,11 +765,15 @@ package flexe_tb_pkg;
       cr_last = cr;
 
       // C towards our receiver, inverted in chosen frames with a good CRC
+      if (far_independent) begin
+        far_model.frame(frame_index, c, cr, ca, port_cycle);
+        shim_data_ok = far_model.data_ok;
+      end
       if (frame_index >= 0 && frame_index % 2 == 0) begin
         c_flipping = c_flip_periods > 0;
         if (c_flipping) c_flip_periods--;
       end
-      c_out = c ^ c_flipping;
+      c_out = (far_independent ? far_model.c_out : c) ^ c_flipping;
       if (frame_index >= 0 && frame_index % 2 == 1 && c_flip_odd > 0) begin
         c_out = ~c_out;
         c_flip_odd--;
@@ -645,12 +782,14 @@ package flexe_tb_pkg;
       // acknowledge
       cr_history.push_front(cr);
       while (cr_history.size() > 40) void'(cr_history.pop_back());
-      if (ca_forced) ca_out = ca_value;
+      if (far_independent) ca_out = far_model.ca_out;
+      else if (ca_forced) ca_out = ca_value;
       else if (cr_history.size() > ca_delay) ca_out = cr_history[ca_delay];
       else ca_out = ca;
       block0_sent = payload;
       block0_out = payload;
       block0_out[8] = c_out;
+      if (far_independent) block0_out[10] = far_model.cr;
       block0_out[11] = ca_out;
 
       // bad CRC in chosen frames
@@ -750,6 +889,10 @@ package flexe_tb_pkg;
         end else begin
           entry.data_index = position % interval - 1;
           check_data(block, entry.data_index % POSITIONS, port_cycle, entry.is_client, entry.client, entry.seq);
+          if (far_independent && !shim_data_ok) begin
+            entry.block = ERROR_BLOCK;
+            entry.is_client = 0;
+          end
         end
         if (port_cycle >= window_start && port_cycle < window_end && (entry.overhead || entry.is_client))
           tx_window_blocks++;

@@ -55,6 +55,8 @@ package flexe_tb_run_pkg;
         "cal_unpowered": test_cal_unpowered();
         "cal_unpowered_late": test_cal_unpowered_late();
         "soak": test_soak();
+        "switch_split": test_switch_split();
+        "reset_one_end": test_reset_one_end();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -2546,6 +2548,257 @@ package flexe_tb_run_pkg;
       if (!events[EV_REFUSED] || status[7:5] != 3'(CAUSE_MODE))
         fail($sformatf("EVENTS %h, STATUS %h: the switch was not refused with cause %0d when 200G was entered",
                        events, status, CAUSE_MODE));
+    endtask
+
+    // DIRECTIONS ON DIFFERENT PAGES
+    // The far end is a second shim with its own pages (far_shim), so the two
+    // directions of an end can use different pages. Its data path is still
+    // the loopback, so these runs give our transmit page in use and the
+    // receive page that the far end announces the same calendar.
+
+    task start_200g(int r);
+      for (int n = 2; n < PHYS; n++) begin
+        link_off[n] = 1;
+        ready_random[n] = 1;
+        far_ends[n].offline = 1;
+        far_ends[n].disturbed = 1;
+      end
+      spacing = r;
+      power_on_reset();
+      configure_core(r, 1);
+      wire_checks = 1;
+      bus_checks = 1;
+    endtask
+
+    // Step 1 of the switch steps: no receive flip announced, so the receive
+    // page in use equals the C received on every active PHY.
+    task wait_receive_settled(int frames);
+      logic [31:0] state;
+      logic [31:0] overhead;
+      int limit;
+      bit waiting;
+      limit = frames * frame_cycles() + 500;
+      waiting = 1;
+      while (waiting) begin
+        waiting = 0;
+        for (int n = 0; n < PHYS; n++) begin
+          if (!link_off[n]) begin
+            apb_read(phy_reg(n, PHY_STATE), state);
+            apb_read(phy_reg(n, RX_OVERHEAD), overhead);
+            if (state[5] != overhead[0]) waiting = 1;
+          end
+        end
+        if (waiting && limit <= 0) begin
+          fail("the receive page in use never equals the C received");
+          waiting = 0;
+        end else if (waiting) begin
+          wait_cycles(32);
+          limit -= 160;
+        end
+      end
+    endtask
+
+    task check_copy(int phy, int dir, int page);
+      logic [31:0] data;
+      logic [31:0] expected;
+      for (int word = 0; word < 5; word++) begin
+        for (int i = 0; i < 4; i++) expected[8 * i +: 8] = copy_byte(mem_model[dir][page][4 * (4 * word + i) + phy]);
+        apb_read(phy_reg(phy, (dir ? TX_PAGE_A : RX_PAGE_A) + 8'(page * 32 + 4 * word)), data);
+        if (data != expected)
+          fail($sformatf("PHY %0d %s copy of page %0d word %0d is %h, expected %h", phy, dir ? "transmit" : "receive",
+                         page, word, data, expected));
+      end
+    endtask
+
+    // The switch steps at both ends: the far end requests, then we do. Both
+    // must end within 15 frames of the later request, plus our check and
+    // load, with our transmit page tx_target and receive page rx_target. The
+    // first switch of a run starts the order checkers on the target pages.
+    task switch_both_ends(int tx_target, int rx_target, bit first = 0);
+      logic [31:0] events;
+      longint unsigned requested;
+      longint unsigned bound;
+
+      copy_known[tx_target] = 1;
+      for (int s = 0; s < SLOTS; s++) copy_tx[tx_target][s] = mem_model[1][tx_target][s];
+      tx_order.load(tx_target, tx_sequence(page_name[1][tx_target]));
+      rx_order.load(rx_target, rx_sequence(page_name[0][rx_target]));
+      tx_order.allow(tx_target);
+      rx_order.allow(rx_target);
+      if (first) begin
+        tx_order.start(tx_target);
+        rx_order.start(rx_target);
+      end
+      note($sformatf("switch at both ends to transmit page %0d and receive page %0d", tx_target, rx_target));
+
+      far_model.request();
+      apb_write(REG_SWITCH, 32'h1);
+      requested = cycle;
+      bound = 15 * frame_cycles() + 1200;
+      wait_events(32'h7, events, 20);
+      if (!events[EV_DONE] || events[EV_REFUSED] || events[EV_CANCELLED])
+        fail($sformatf("switch at both ends ends with EVENTS %h", events));
+      while (far_model.busy() && cycle < requested + 2 * bound) @(posedge vif.clk);
+      if (far_model.busy()) fail($sformatf("the far end's switch never ends (state %0d, CR %0d, our CA %0d)",
+                                           far_model.state, far_model.cr, far_model.our_ca));
+      else if (cycle > requested + bound)
+        fail($sformatf("the switches end %0d cycles after the later request, beyond %0d", cycle - requested, bound));
+      else note($sformatf("both switches ended within %0d cycles of the later request", cycle - requested));
+      expect_read(REG_STATUS, {30'h0, 1'(rx_target), 1'(tx_target)}, 32'h1F);
+      cur_page = tx_target;
+      wait_frames(2);
+      tx_order.settle(tx_target);
+      rx_order.settle(rx_target);
+    endtask
+
+    // Both directions of both ends on loaded pages: clean counters and
+    // every client served, with no block lost.
+    task check_loaded_traffic();
+      wait_frames(1);
+      close_loss();
+      rx_error_ok = 0;
+      clear_counters();
+      wait_cycles(1500);
+      check_clients_served();
+      expect_group_counters();
+      if (far_model.unarmed_flips != 0)
+        fail($sformatf("the far end's receiver flipped %0d times to copies not loaded", far_model.unarmed_flips));
+    endtask
+
+    // The far end's transmit page flips to B alone. A request then checks
+    // and loads transmit page B and receive page A, acknowledges the far
+    // end's CR = A, and ends with both directions on loaded pages. Last, a
+    // request cancelled while waiting for CA, a far-end request that CA
+    // still acknowledges, and our later request, which must end without a
+    // second far-end flip.
+    task test_switch_split();
+      int skews[PHYS] = '{8, 12, 10, 12};
+      int skips[PHYS] = '{1, 1, 1, 1};
+      int phases[PHYS] = '{0, 11, 20, 30};
+      int lags[PHYS] = '{0, 1, 1, 2};
+      logic [31:0] events;
+
+      configure_links(skews, skips, phases, lags);
+      far_independent = 1;
+      far_model.reset();
+      start_200g(1);
+      wait_lock(4'h3, 10);
+      wait_mf_lock(4'h3, 40);
+
+      far_model.take_page(1);
+      wait_frames(6);
+      wait_receive_settled(8);
+      expect_read(REG_STATUS, 32'h2, 32'h1F);
+      apb_read(REG_EVENTS, events);
+      if (!events[EV_RX_UNARMED]) fail($sformatf("EVENTS %h: our receiver took page B without RX_UNARMED", events));
+      apb_write(REG_EVENTS, events);
+
+      write_page(1, 1, "c200a");
+      write_page(0, 0, "c200a");
+      open_loss();
+      tx_order.reacquire = 1;
+      rx_order.reacquire = 1;
+      rx_error_ok = 1;
+      switch_both_ends(1, 0, 1);
+      for (int n = 0; n < 2; n++) begin
+        check_copy(n, 1, 1);
+        check_copy(n, 0, 0);
+      end
+      check_loaded_traffic();
+
+      // cancel, then the far end's flip while we are idle
+      write_page(1, 0, "c200a");
+      write_page(0, 1, "c200a");
+      copy_known[0] = 1;
+      for (int s = 0; s < SLOTS; s++) copy_tx[0][s] = mem_model[1][0][s];
+      tx_order.load(0, tx_sequence(page_name[1][0]));
+      rx_order.load(1, rx_sequence(page_name[0][1]));
+      tx_order.allow(0);
+      rx_order.allow(1);
+      apb_write(REG_SWITCH, 32'h1);
+      wait_switch_state(3, 12);
+      wait_frames(2);
+      apb_write(REG_SWITCH, 32'h2);
+      wait_events(32'h7, events, 4);
+      if (!events[EV_CANCELLED] || events[EV_DONE]) fail($sformatf("cancel while waiting for CA ends with EVENTS %h", events));
+      far_model.request();
+      wait_frames(8);
+      if (far_model.state != 2) fail($sformatf("the far end's switch is in state %0d, its flip expected", far_model.state));
+      expect_read(REG_STATUS, 32'h3, 32'h1F);
+      apb_read(REG_EVENTS, events);
+      if (events[EV_RX_UNARMED]) fail($sformatf("EVENTS %h: the far end's flip after the cancel is unarmed", events));
+      note("the far end flipped onto our receive copies after the cancel; a new request");
+      apb_write(REG_SWITCH, 32'h1);
+      wait_events(32'h7, events, 20);
+      if (!events[EV_DONE]) fail($sformatf("the request after the cancel ends with EVENTS %h", events));
+      while (far_model.busy() && cycle < 150000) @(posedge vif.clk);
+      expect_read(REG_STATUS, 32'h2, 32'h1F);
+      cur_page = 0;
+      wait_frames(2);
+      tx_order.settle(0);
+      rx_order.settle(1);
+      wait_cycles(1500);
+      check_clients_served();
+      expect_group_counters();
+    endtask
+
+    // Both ends on page B with traffic, then our core reset alone. Our
+    // transmitter restarts on A, our receiver takes the far end's B with its
+    // copies cleared, and the far end's receiver takes our A. The switch
+    // steps at both ends bring every direction back to loaded pages, and a
+    // second switch at both ends loses no block.
+    task test_reset_one_end();
+      int skews[PHYS] = '{8, 14, 10, 12};
+      int skips[PHYS] = '{1, 1, 1, 1};
+      int phases[PHYS] = '{0, 10, 20, 30};
+      int lags[PHYS] = '{0, 1, 1, 2};
+      logic [31:0] events;
+
+      configure_links(skews, skips, phases, lags);
+      far_independent = 1;
+      far_model.reset();
+      start_200g(1);
+      wait_lock(4'h3, 10);
+      wait_mf_lock(4'h3, 40);
+      write_page(1, 1, "c200a");
+      write_page(0, 1, "c200a");
+      switch_both_ends(1, 1, 1);
+      steady = 1;
+      check_clients_served();
+
+      // our core reset alone
+      core_reset(16);
+      rx_error_ok = 1;
+      configure_core(spacing, 1);
+      wait_lock(4'h3, 10);
+      wait_mf_lock(4'h3, 40);
+      wait_receive_settled(8);
+      expect_read(REG_STATUS, 32'h2, 32'h1F);
+      apb_read(REG_EVENTS, events);
+      if (!events[EV_RX_UNARMED]) fail($sformatf("EVENTS %h: our receiver took page B without RX_UNARMED", events));
+      apb_write(REG_EVENTS, events);
+      if (far_model.rx_use != 0 || far_model.unarmed_flips != 1)
+        fail($sformatf("the far end's receiver is on page %0d after %0d flips to copies not loaded, page A after one expected",
+                       far_model.rx_use, far_model.unarmed_flips));
+      far_model.unarmed_flips = 0;
+
+      // the switch steps at both ends, with a new calendar in the inactive pages
+      write_page(1, 1, "c200b");
+      write_page(0, 0, "c200b");
+      switch_both_ends(1, 0);
+      for (int n = 0; n < 2; n++) begin
+        check_copy(n, 1, 1);
+        check_copy(n, 0, 0);
+      end
+      check_loaded_traffic();
+
+      // a second switch at both ends, directions still on different pages
+      write_page(1, 0, "c200b");
+      write_page(0, 1, "c200b");
+      switch_both_ends(0, 1);
+      wait_cycles(1500);
+      check_clients_served();
+      expect_group_counters();
     endtask
 
     // SOAK

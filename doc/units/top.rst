@@ -154,9 +154,10 @@ is issued.
 Calendar-switch controller
 --------------------------
 
-The controller walks a switch through five states. The new page ``P`` is
-the inactive transmit page at the request, and the same page is checked and
-loaded in both directions.
+The controller walks a switch through five states. At the request it takes
+the new transmit page ``P`` as the page other than ``pg_tx_sel`` and the new
+receive page ``Q`` as the page other than ``pg_rx_sel``, so each direction
+checks and loads its own inactive page.
 
 .. list-table:: Switch states (``STATUS.STATE``)
    :header-rows: 1
@@ -171,29 +172,33 @@ loaded in both directions.
      - ``SWITCH.REQUEST``
    * - 1
      - CHECK
-     - reads PHY_STATUS of every active partition, then the 160 entries of page ``P``
+     - reads PHY_STATUS of every active partition, then the 80 entries of receive page ``Q`` and the 80 of transmit page ``P``
      - a partition or an entry fails (refused), or the last entry passes
    * - 2
      - LOAD
-     - writes the copies of ``P`` into every active partition, five words per direction
+     - writes the receive copies of ``Q`` and the transmit copies of ``P`` into every active partition, five words each
      - the last word is written, or a write times out (refused)
    * - 3
      - WAIT_CA
-     - CR = ``P``, set on entry
+     - CR = ``P`` and ARMED for ``Q``, set on entry
      - CA = ``P`` on every active, locked PHY, then ``pg_tx_sel`` = ``P``
    * - 4
      - POLL
      - reads PHY_STATUS of every active partition, then pauses 64 cycles
-     - every active partition shows transmit and receive page ``P`` (DONE)
+     - every active partition shows transmit page ``P`` and has taken ``pg_rx_sel``, and CA acknowledges no far-end request (DONE)
 
 CR is a register of the handshake state. It is set to ``P`` when LOAD ends
 and changes at no other time, so after a completed switch it equals the
-transmit page in use.
+transmit page in use. POLL ends only once CA acknowledges no far-end
+request, that is, once the far end has flipped onto the receive copies of
+``Q`` or asks for no page, and the end clears ARMED.
 
 ``SWITCH.CANCEL`` in CHECK, LOAD or WAIT_CA returns to IDLE at once with
 CANCELLED, and the pages stay as they were. CR keeps ``P``. A CA of ``P``
 that arrives later is not looked at in IDLE, so it causes no flip, and the
 next request checks and loads ``P`` again and completes the same handshake.
+If the far end has flipped onto ``Q`` in the meantime, that request loads
+the other receive page, and ends once the transmit flip is made.
 Copies that LOAD had already written belong to the inactive page and are
 not used. A cancel in IDLE or POLL has no effect and sets no event. In POLL
 the transmit flip has been made, and the far end may still flip onto our
@@ -217,11 +222,11 @@ its VALID bit unreliable.
    * - 1
      - request while a switch is in progress
    * - 2
-     - a valid entry of page ``P`` is on an isolated PHY, or one held in reset
+     - a valid entry of page ``P`` or ``Q`` is on an isolated PHY, or one held in reset
    * - 3
-     - a valid entry of page ``P`` is on a PHY without frame lock
+     - a valid entry of page ``P`` or ``Q`` is on a PHY without frame lock
    * - 4
-     - an entry of page ``P`` fails parity
+     - an entry of page ``P`` or ``Q`` fails parity
    * - 5
      - an active PHY has no multiframe lock
    * - 6
@@ -238,9 +243,10 @@ keeps ``P`` as after a cancel.
 
 CA acknowledges a far-end request. When the CR of every active PHY equals
 a page and our receive copies of that page have been loaded since the last
-receive flip (the ARMED flag, set when LOAD ends and cleared when a new
-LOAD starts), CA is that page. An active PHY without frame lock counts with
-the CR it last received. Otherwise CA repeats the receive page in use. CR
+receive flip (the ARMED flag and its page ``Q``, set when LOAD ends unless
+``Q`` came into use during the check or load, and cleared when a new LOAD
+starts or the switch ends), CA is that page. An active PHY without frame
+lock counts with the CR it last received. Otherwise CA repeats the receive page in use. CR
 and CA leave from single flops, so an upset there lasts one cycle.
 
 ``pg_rx_sel`` changes only when ``grp_align`` issues a group read of a
@@ -255,10 +261,10 @@ TMR of the handshake
 
 Three registers are held in SEU-I TMR as compared in the paper on
 fault-tolerant state machine architectures (section Performance Evaluation
-and Analysis): the handshake state (state code, new page, CR, ARMED and its
-page, 7 bits), the transmit page select and the receive page select. One
-next-state logic feeds three flop copies of each, and a ``tmr_vote``
-majority produces the present value. Because the voted value is what the
+and Analysis): the handshake state (state code, new transmit and receive
+pages, CR, ARMED and its page, 8 bits), the transmit page select and the
+receive page select. One next-state logic feeds three flop copies of each,
+and a ``tmr_vote`` majority produces the present value. Because the voted value is what the
 next-state logic reads, a flipped copy is rewritten on the next edge. This
 is the correcting feedback of the TMR scheme in Coding Approaches to Fault
 Tolerance in Combinational and Dynamic Systems (chapter 1, section
@@ -281,7 +287,7 @@ netlist count finds them the same way.
      - Flops per copy
    * - handshake state
      - ``handshake_copy_a``, ``handshake_copy_b``, ``handshake_copy_c``
-     - 7
+     - 8
    * - transmit page select
      - ``pg_tx_sel_copy_a``, ``pg_tx_sel_copy_b``, ``pg_tx_sel_copy_c``
      - 1
@@ -291,8 +297,8 @@ netlist count finds them the same way.
 
 The ``a``, ``b`` and ``c`` copies are each written by their own
 ``always_ff`` with a ``keep`` attribute, and the nets are kept too, so synthesis neither merges the copies nor renames
-them (the flow's flop mapping appends ``_reg``). The netlist must hold 9
-flops for each suffix, 27 in all, with no flop driving two copies.
+them (the flow's flop mapping appends ``_reg``). The netlist must hold 10
+flops for each suffix, 30 in all, with no flop driving two copies.
 
 Register access
 ---------------

@@ -1,7 +1,7 @@
 # MURPHI MODELS
 
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 8
+MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 MODELS := oh_handshake phy_sequencers
 

@@ -69,7 +69,8 @@ module cal_switch
 
   typedef struct packed {
     switch_state_t state;
-    logic          new_page;
+    logic          new_tx_page;
+    logic          new_rx_page;  // receive page checked and loaded
     logic          cr_page;      // CR sent, kept after a cancel
     logic          armed;        // receive copies of armed_page loaded since the last receive flip
     logic          armed_page;
@@ -138,6 +139,7 @@ module cal_switch
   logic        check_last;
   logic        load_last;
   logic        ca_ok;
+  logic        acknowledging;
   logic        lock_finished;
   logic        lock_fail;
   logic        poll_match;
@@ -255,8 +257,8 @@ module cal_switch
   assign lock_fail = bus_error | ~status_mf_lock;
 
   // CA FROM EVERY ACTIVE PHY, AND THE PAGES IN USE
-  assign ca_ok = (|active) & (&(~active | (rx_lock & ~(rx_ca ^ {PHYS{hs.new_page}}))));
-  assign poll_match = ~bus_error & (status_tx_page == hs.new_page) & (status_rx_page == hs.new_page);
+  assign ca_ok = (|active) & (&(~active | (rx_lock & ~(rx_ca ^ {PHYS{hs.new_tx_page}}))));
+  assign poll_match = ~bus_error & (status_tx_page == hs.new_tx_page) & (status_rx_page == rx_page);
 
   // MODE CHANGE
   // The check and the load cover the partitions that were active when they
@@ -292,7 +294,8 @@ module cal_switch
       SW_IDLE: begin
         if (request) begin
           hs_next.state = SW_CHECK;
-          hs_next.new_page = ~tx_page;
+          hs_next.new_tx_page = ~tx_page;
+          hs_next.new_rx_page = ~rx_page;
         end
       end
       SW_CHECK: begin
@@ -316,6 +319,9 @@ module cal_switch
           hs_next.armed = 1'b0;
         end
       end
+      // A receive flip during the check or the load puts the new receive
+      // page in use, and the partitions ignore writes to it, so it is not
+      // armed.
       SW_LOAD: begin
         if (cancel) begin
           hs_next.state = SW_IDLE;
@@ -330,9 +336,9 @@ module cal_switch
           refuse_cause = CAUSE_TIMEOUT;
         end else if (bus_finished && load_last) begin
           hs_next.state = SW_WAIT_CA;
-          hs_next.cr_page = hs.new_page;
-          hs_next.armed = 1'b1;
-          hs_next.armed_page = hs.new_page;
+          hs_next.cr_page = hs.new_tx_page;
+          hs_next.armed = hs.new_rx_page != rx_page;
+          hs_next.armed_page = hs.new_rx_page;
         end
       end
       // A cancel leaves CR at the new page, so that a late CA causes no
@@ -347,12 +353,16 @@ module cal_switch
           refuse_cause = CAUSE_MODE;
         end else if (ca_ok) begin
           hs_next.state = SW_POLL;
-          tx_page_next = hs.new_page;
+          tx_page_next = hs.new_tx_page;
         end
       end
+      // The switch ends once no far-end request that CA acknowledges is
+      // still waiting for its flip. The arming ends with it, so a later far
+      // request is acknowledged only after a new load.
       SW_POLL: begin
-        if (bus_finished && last_part && match_q && poll_match) begin
+        if (bus_finished && last_part && match_q && poll_match && !acknowledging) begin
           hs_next.state = SW_IDLE;
+          hs_next.armed = 1'b0;
           done = 1'b1;
         end
       end
@@ -481,13 +491,13 @@ module cal_switch
   // REQUESTS
   assign page_req = ((hs.state == SW_CHECK) || (hs.state == SW_LOAD)) && (step_q == STEP_PAGE);
   assign page_dir = dir_q;
-  assign page_page = hs.new_page;
+  assign page_page = dir_q ? hs.new_tx_page : hs.new_rx_page;
   assign page_slot = (hs.state == SW_CHECK) ? slot_q : {word_q, entry_q, part_q};
 
   assign bus_req = ((hs.state == SW_CHECK) || (hs.state == SW_LOAD) || (hs.state == SW_POLL)) && (step_q == STEP_BUS);
   assign bus_we = hs.state == SW_LOAD;
   assign bus_part = part_q;
-  assign bus_addr = (hs.state == SW_LOAD) ? {dir_q, ~dir_q, hs.new_page, word_q, 2'b00} : PHY_STATUS_ADDR;
+  assign bus_addr = (hs.state == SW_LOAD) ? {dir_q, ~dir_q, page_page, word_q, 2'b00} : PHY_STATUS_ADDR;
   assign bus_wdata = buffer_q;
 
   // OVERHEAD BITS
@@ -496,6 +506,7 @@ module cal_switch
   // receive page in use.
   assign far_one = |(active & rx_cr);
   assign far_zero = |(active & ~rx_cr);
+  assign acknowledging = (far_one ^ far_zero) & hs.armed & (hs.armed_page == far_one);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -503,7 +514,7 @@ module cal_switch
       oh_tx_ca <= 1'b0;
     end else begin
       oh_tx_cr <= hs.cr_page;
-      if ((far_one ^ far_zero) && hs.armed && (hs.armed_page == far_one)) begin
+      if (acknowledging) begin
         oh_tx_ca <= far_one;
       end else begin
         oh_tx_ca <= rx_page;

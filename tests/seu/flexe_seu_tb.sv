@@ -2,7 +2,7 @@ module flexe_seu_tb;
 
   import flexe_tb_pkg::*;
 
-  localparam int TOP_COPIES = 27;            // handshake 3 x 7 bits, both page selects 3 x 1
+  localparam int TOP_COPIES = 30;            // handshake 3 x 8 bits, both page selects 3 x 1
   localparam int PHY_COPIES = 54;            // eight 3-copy registers and the 10-stage announced pipe
   localparam int COPIES = TOP_COPIES + 4 * PHY_COPIES;
   localparam int SPACING_CYCLES = 12;        // longer than the announced pipe, so no pair meets two upsets
@@ -40,9 +40,9 @@ module flexe_seu_tb;
   function automatic string flip_top(int item);
     int copy;
     int bit_index;
-    if (item < 21) begin
-      copy = item / 7;
-      bit_index = item % 7;
+    if (item < 24) begin
+      copy = item / 8;
+      bit_index = item % 8;
       case (copy)
         0: u_tb.dut.u_switch.handshake_copy_a[bit_index] = ~u_tb.dut.u_switch.handshake_copy_a[bit_index];
         1: u_tb.dut.u_switch.handshake_copy_b[bit_index] = ~u_tb.dut.u_switch.handshake_copy_b[bit_index];
@@ -51,14 +51,14 @@ module flexe_seu_tb;
       return $sformatf("u_switch.handshake_copy_%s[%0d]", copy == 0 ? "a" : copy == 1 ? "b" : "c", bit_index);
     end
     case (item)
-      21: u_tb.dut.u_switch.pg_tx_sel_copy_a = ~u_tb.dut.u_switch.pg_tx_sel_copy_a;
-      22: u_tb.dut.u_switch.pg_tx_sel_copy_b = ~u_tb.dut.u_switch.pg_tx_sel_copy_b;
-      23: u_tb.dut.u_switch.pg_tx_sel_copy_c = ~u_tb.dut.u_switch.pg_tx_sel_copy_c;
-      24: u_tb.dut.u_switch.pg_rx_sel_copy_a = ~u_tb.dut.u_switch.pg_rx_sel_copy_a;
-      25: u_tb.dut.u_switch.pg_rx_sel_copy_b = ~u_tb.dut.u_switch.pg_rx_sel_copy_b;
+      24: u_tb.dut.u_switch.pg_tx_sel_copy_a = ~u_tb.dut.u_switch.pg_tx_sel_copy_a;
+      25: u_tb.dut.u_switch.pg_tx_sel_copy_b = ~u_tb.dut.u_switch.pg_tx_sel_copy_b;
+      26: u_tb.dut.u_switch.pg_tx_sel_copy_c = ~u_tb.dut.u_switch.pg_tx_sel_copy_c;
+      27: u_tb.dut.u_switch.pg_rx_sel_copy_a = ~u_tb.dut.u_switch.pg_rx_sel_copy_a;
+      28: u_tb.dut.u_switch.pg_rx_sel_copy_b = ~u_tb.dut.u_switch.pg_rx_sel_copy_b;
       default: u_tb.dut.u_switch.pg_rx_sel_copy_c = ~u_tb.dut.u_switch.pg_rx_sel_copy_c;
     endcase
-    return $sformatf("u_switch.pg_%s_sel_copy_%s", item < 24 ? "tx" : "rx", (item % 3) == 0 ? "a" : (item % 3) == 1 ? "b" : "c");
+    return $sformatf("u_switch.pg_%s_sel_copy_%s", item < 27 ? "tx" : "rx", (item % 3) == 0 ? "a" : (item % 3) == 1 ? "b" : "c");
   endfunction
 
   // Copy item of partition PHY: 0-2 pg_rx_sel_tmr, 3-5 pg_tx_sel_tmr,
