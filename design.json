@@ -94,7 +94,9 @@
       "+test=lock_counters",
       "+test=join_lag",
       "+test=join_switch",
-      "+test=join_pair"
+      "+test=join_pair",
+      "+test=switch_split",
+      "+test=reset_one_end"
     ]
   },
   "spec": "doc/specification.rst",

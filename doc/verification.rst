@@ -23,7 +23,7 @@ Testbench
    * - ``tb/flexe_tb_run.sv``
      - the test program, one method per run
    * - ``tb/flexe_tb_pkg.sv``
-     - blocks, CRC, the far-end model, the order checker, shared run state
+     - blocks, CRC, the far-end model and the far-end shim, the order checker, shared run state
    * - ``tb/flexe_tb_pcs.sv``
      - PCS of one PHY: transmit contract check and receive pacing
    * - ``tb/flexe_tb_client.sv``
@@ -87,6 +87,23 @@ must be the first multiframe start of our PHY's own stream, the far end loops
 that stream back instead. It trusts the first frame of the stream without
 confirmation, numbers it frame 0 and checks its first flip period against the
 page that the stream announces.
+
+In the runs ``switch_split`` and ``reset_one_end`` the far end is a second
+shim with pages of its own (``far_shim`` in the package), so the two
+directions of an end can be on different pages. It sets C, CR and CA
+towards our receiver by the switch rules of the interface: a request loads
+its transmit and receive pages not in use, CR asks for the first, CA
+acknowledges our CR for the second, its transmit page flips on our CA, and
+its switch ends once the flip is in use and no request of ours that it
+acknowledged waits for our flip. Its receive page follows our C at each
+boundary. The data path stays the loopback, so these runs give our transmit
+page in use and the receive page that the far end announces the same
+calendar. A frame's data passes only where the far end's receive and
+transmit copies of the frame's pages are both loaded. Elsewhere it sends the
+error block, which our receiver may then deliver in a client's slot. The
+bench allows that only until both ends have ended the switch that loads
+their pages. C and CA of an end on different pages differ, so the check that
+they agree is off in these runs.
 
 The receive side starts at a chosen block after a frame start (``skip``), waits
 until it holds ``skew`` blocks, and then gives two blocks on each cycle of its
@@ -219,6 +236,14 @@ Runs
      - About 80,000 cycles. OH_SPACING 4, PHY 1 three blocks ahead of PHY 0. PHYs 2 and 3 leave 200G together with streams on one far-end timeline: first at 2 and 10 blocks behind PHY 0 from a multiframe start; then 16 times from a frame start or with streams that run on through 200G, one PHY level or 1 to 5 blocks behind and the other 6 to 16, most of them with the later PHY 6 to 8 blocks behind the earlier, where its lock can rise as the wait for the earlier one ends; last at 2 and 10 blocks as the loopback of our own transmitters, followed by a switch to a calendar over four PHYs. Each of the 16 leaves comes at a point of a frame drawn from the simulator seed (``+verilator+seed+N``)
      - both PHYs in the group within three intervals of lock; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of the larger lag, within 4 cycles; client-bus pause no longer than that step plus 8 cycles; after the switch, client blocks received on PHYs 2 and 3 on ``cl_rx`` and clean counters
      - join rules
+   * - ``switch_split``
+     - 200G at OH_SPACING 1 from reset, the far-end shim. Its transmit page moves to B alone, so our receiver takes B with its copies empty while our transmitter stays on A. Calendar c200a in our inactive pages (transmit B, receive A), then requests at both ends. Then our request alone, cancelled while waiting for CA, a far-end request that our CA still acknowledges, and our later request
+     - RX_UNARMED and STATUS.RX_PAGE 1 before the request; DONE, and the far end's switch ended, within 15 frames of the later request plus 1,200 cycles; STATUS.TX_PAGE 1 and RX_PAGE 0, transmit copies of B and receive copies of A in PHYs 0 and 1; then traffic both ways with no block lost, clean counters, no far-end flip to copies not loaded. After the cancel: CANCELLED, the far end's flip onto our receive copies without RX_UNARMED, and our later request ending with DONE on transmit A and receive B with no second far-end flip, no block lost
+     - I6, cancel rules
+   * - ``reset_one_end``
+     - 200G at OH_SPACING 1, the far-end shim. Both ends switch to page B in both directions with traffic, then our core reset of 16 cycles alone and OH_SPACING and MODE_200G written. Once step 1 of the switch steps holds, calendar c200b in our inactive pages (transmit B, receive A) and requests at both ends; last, a second switch at both ends to transmit A and receive B
+     - after the reset, STATUS.RX_PAGE 1 with RX_UNARMED and the far end's receiver on A; each switch ends at both ends within 15 frames of the later request plus 1,200 cycles, with the pages and copies expected; traffic both ways with no block lost from the recovery on and through the second switch, clean counters
+     - I6, reset rules
 
 No run starts a transmit sequencer while page B is selected. ``join_switch``
 starts the sequencers of PHYs 2 and 3 on page A, which is also the reset page,
@@ -449,15 +474,15 @@ Runtime
 -------
 
 The RTL simulates at about 15,000 cycles a second in Verilator with traffic
-on all four PHYs. The eleven runs take about 426,000 cycles, from 18,350
-(``reset_alone``) to 66,490 (``switch_offsets``), and about 30 s together.
+on all four PHYs. The fourteen sign-off runs take about 575,000 cycles, from
+18,390 (``reset_alone``) to 87,160 (``join_lag``), and about 60 s together.
 Most of ``lock_counters`` is the 51,000 cycles that the counters need to
 saturate.
 
 The SEU test (``tests/seu/run_seu.sh``) runs the bench unchanged as a
 submodule with ``+test=soak``, a run that is not part of sign-off. It upsets
 every copy of every triplicated register once in steady traffic and once
-during a switch, 243 copies each time, and passes only if the bench still
+during a switch, 246 copies each time, and passes only if the bench still
 passes. A second run upsets two copies of one register together, which the
 voter cannot mask, and must fail.
 
