@@ -263,7 +263,7 @@ module cal_switch
   // MODE CHANGE
   // The check and the load cover the partitions that were active when they
   // ran. A PHY that is isolated or joins before pg_tx_sel changes ends the
-  // switch, so that a page checked in 400G is never taken in 200G.
+  // switch, so that our transmitter never takes a page checked in 400G in 200G.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= '0;
