@@ -531,20 +531,20 @@ figures:
    * - Figure
      - Value
    * - generic cells, black boxes excluded
-     - 14,487
+     - 15,613
    * - flops
-     - 3,128
+     - 3,309
    * - latches
      - 0
    * - clock gates
      - 24
    * - ASAP7 cells after mapping, tie cells excluded
-     - 8,451
+     - 9,564
    * - clamp AND gates
      - 668
    * - TMR flops
-     - 27
+     - 30
 
 The mapped count has neither buffers nor scan, which the flow adds. The
-flow's synthesis script, run on the same RTL, also keeps 27 TMR flops and
+flow's synthesis script, run on the same RTL, also keeps 30 TMR flops and
 maps 668 clamp gates.
