@@ -85,18 +85,13 @@
       "+test=deskew",
       "+test=oh_errors",
       "+test=mode200g",
-      "+test=reset_alone",
-      "+test=reset_min",
-      "+test=apb_core_reset",
-      "+test=ready_phase",
+      "+test=reset_min,reset_alone,apb_core_reset",
+      "+test=ready_phase,lanes",
       "+test=pages",
-      "+test=lanes",
       "+test=lock_counters",
-      "+test=join_lag",
+      "+test=join_lag,join_pair",
       "+test=join_switch",
-      "+test=join_pair",
-      "+test=switch_split",
-      "+test=reset_one_end"
+      "+test=switch_split,reset_one_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,11 +73,9 @@
       "+test=deskew",
       "+test=oh_errors",
       "+test=mode200g",
-      "+test=reset_alone",
-      "+test=reset_min",
-      "+test=ready_phase",
+      "+test=reset_min,reset_alone,apb_core_reset",
+      "+test=ready_phase,lanes",
       "+test=pages",
-      "+test=lanes",
       "+test=lock_counters",
       "+test=join_switch"
     ],

@@ -5,10 +5,14 @@ The shim is verified by one self-checking testbench, ``flexe_tb``, written from
 the interface document and run by Verilator (``--binary --timing``). It drives
 every port of ``flexe_shim`` the way the integration around it will and judges
 only what the ports and registers show. The partition is judged where it
-stands, as ``dut.u_phy0`` to ``dut.u_phy3``. Each run is chosen by a plusarg
-(``+test=NAME``), ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog
-of 160,000 cycles. Every check counts its failures and prints the first 40; a run
-stops early at 40.
+stands, as ``dut.u_phy0`` to ``dut.u_phy3``. A test is chosen by a plusarg
+(``+test=NAME``), and a list separated by commas (``+test=NAME,NAME``) runs
+several tests in order in one simulation. Each test ends with ``TEST NAME
+PASS`` or ``TEST NAME FAIL`` and has its own watchdog of 160,000 cycles. Every
+check counts its failures and prints the first 40. The run ends with ``BENCH
+PASS`` only when every test listed has passed. A test that reaches 40
+failures, meets its watchdog or cannot go on ends the run with ``BENCH FAIL``,
+and the tests after it are reported as not run.
 
 Testbench
 ---------
@@ -19,9 +23,9 @@ Testbench
    * - File
      - Contents
    * - ``tb/flexe_tb.sv``
-     - top: clocks, the design, transmit ready patterns, output checks in reset and isolation
+     - top: clocks, the design, transmit ready patterns, output checks in reset and isolation, the tests of a run in turn
    * - ``tb/flexe_tb_run.sv``
-     - the test program, one method per run
+     - the test program, one method per test
    * - ``tb/flexe_tb_pkg.sv``
      - blocks, CRC, the far-end model and the far-end shim, the order checker, shared run state
    * - ``tb/flexe_tb_pcs.sv``
@@ -44,12 +48,30 @@ Bring-up after a core reset
 
 Every core reset, the first included, is followed by the same steps. The bench
 reads CTRL and STATUS for their reset values (MODE_200G 1, OH_SPACING 1023,
-ISOLATED, page A, idle), writes MODE_200G 0 and the run's OH_SPACING, and waits
+ISOLATED, page A, idle), writes MODE_200G 0 and the test's OH_SPACING, and waits
 until PHYs 2 and 3 are out of reset. Only then do the PCS models start their
 transmit readies, so all four transmit sequencers begin their first multiframe
-at the run's spacing. The bench waits for frame lock on every PHY, then polls
+at the test's spacing. The bench waits for frame lock on every PHY, then polls
 PHY_STATE until every PHY has multiframe lock, and only then requests the
 first switch, which loads the partition copies and starts client traffic.
+
+Several tests in one run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between two tests the bench holds ``rst_n`` and ``presetn`` low for eight
+``pclk`` cycles with both clocks running, and restarts its own state: the run
+state in the package, the far ends and the far-end shim, the PCS and client
+models and the ready pattern. The next test starts at a common multiple of the
+``clk`` and ``pclk`` periods (444 ns at 0.888 ns), with one low phase of
+``pclk`` stretched up to it, so both clocks stand as they do at time 0. The
+random sequence is seeded again at each test's start with the value drawn at
+time 0, which follows ``+verilator+seed+N``. A test therefore sees the same
+stimulus whether it runs alone or after others.
+
+The design keeps its memory contents from one test to the next, as it does
+across a core reset, and the few registers without a reset keep theirs. No
+test relies on fresh contents: run in one simulation, the seventeen tests
+print line for line what each prints alone.
 
 PCS and far end
 ~~~~~~~~~~~~~~~
@@ -80,7 +102,7 @@ replace block 0, in a run of frames so that the receiver loses lock or in
 every second frame so that it never takes lock. A new OH_SPACING is expected
 on the wire from the next multiframe start.
 
-In the join runs the far end already runs PHYs 2 and 3 before ours transmit.
+In the join tests the far end already runs PHYs 2 and 3 before ours transmit.
 Their receive streams copy PHY 0's frames with their own PHY number and CRC
 and the error block in every data position. From a chosen frame start, which
 must be the first multiframe start of our PHY's own stream, the far end loops
@@ -88,7 +110,7 @@ that stream back instead. It trusts the first frame of the stream without
 confirmation, numbers it frame 0 and checks its first flip period against the
 page that the stream announces.
 
-In the runs ``switch_split`` and ``reset_one_end`` the far end is a second
+In the tests ``switch_split`` and ``reset_one_end`` the far end is a second
 shim with pages of its own (``far_shim`` in the package), so the two
 directions of an end can be on different pages. It sets C, CR and CA
 towards our receiver by the switch rules of the interface: a request loads
@@ -96,20 +118,20 @@ its transmit and receive pages not in use, CR asks for the first, CA
 acknowledges our CR for the second, its transmit page flips on our CA, and
 its switch ends once the flip is in use and no request of ours that it
 acknowledged waits for our flip. Its receive page follows our C at each
-boundary. The data path stays the loopback, so these runs give our transmit
+boundary. The data path stays the loopback, so these tests give our transmit
 page in use and the receive page that the far end announces the same
 calendar. A frame's data passes only where the far end's receive and
 transmit copies of the frame's pages are both loaded. Elsewhere it sends the
 error block, which our receiver may then deliver in a client's slot. The
 bench allows that only until both ends have ended the switch that loads
 their pages. C and CA of an end on different pages differ, so the check that
-they agree is off in these runs.
+they agree is off in these tests.
 
 The receive side starts at a chosen block after a frame start (``skip``), waits
 until it holds ``skew`` blocks, and then gives two blocks on each cycle of its
 own 25-in-36 pattern. The skip sets the word phase of the first data block and
 the lane of the frame start; the skew sets the PHY's place in the group. Every
-run keeps the skew between PHYs below both limits of the interface, 10 R
+test keeps the skew between PHYs below both limits of the interface, 10 R
 blocks and 448 blocks.
 
 Client bus and scoreboard
@@ -169,10 +191,78 @@ followed by an idle cycle) and fails if none was measured.
 Runs
 ----
 
+Sign-off allows the bench twelve runs, so the shorter tests share runs. The
+partition's bench (``designs/flexe_phy.json``) takes the ten runs marked
+below and leaves out the two whose tests judge the top's join wait and
+switch controller. The cycles are those of sign-off's runs, which add
+``+verilator+seed+1``.
+
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (``+test=``)
+     - Tests, in order
+     - Cycles
+     - Partition
+   * - ``workload``
+     - ``workload``
+     - 31,719
+     - yes
+   * - ``switch_offsets``
+     - ``switch_offsets``
+     - 66,733
+     - yes
+   * - ``deskew``
+     - ``deskew``
+     - 49,291
+     - yes
+   * - ``oh_errors``
+     - ``oh_errors``
+     - 46,957
+     - yes
+   * - ``mode200g``
+     - ``mode200g``
+     - 43,773
+     - yes
+   * - ``reset_min,reset_alone,apb_core_reset``
+     - ``reset_min``, ``reset_alone``, ``apb_core_reset``
+     - 68,246
+     - yes
+   * - ``ready_phase,lanes``
+     - ``ready_phase``, ``lanes``
+     - 41,712
+     - yes
+   * - ``pages``
+     - ``pages``
+     - 49,156
+     - yes
+   * - ``lock_counters``
+     - ``lock_counters``
+     - 60,106
+     - yes
+   * - ``join_lag,join_pair``
+     - ``join_lag``, ``join_pair``
+     - 167,334
+     - no
+   * - ``join_switch``
+     - ``join_switch``
+     - 77,187
+     - yes
+   * - ``switch_split,reset_one_end``
+     - ``switch_split``, ``reset_one_end``
+     - 55,226
+     - no
+
+``reset_min`` comes first in its run because it starts with random inputs
+and no reset, as at power-up.
+
+Tests
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
      - Set-up
      - Checks
      - Covers
@@ -229,7 +319,7 @@ Runs
      - both PHYs join within three intervals of lock, except the one 500 behind, which stays out for four more intervals after a single wait; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of lag, within 4 cycles; client-bus pause no longer than that step (the wait for PHY 3 within 8 cycles of 322 less PHY 2's step); no pause as PHYs 2 and 3 leave
      - I5, join rules
    * - ``join_switch``
-     - About 153,000 cycles, the longest sign-off run. OH_SPACING 20, a 200G group on page B; MODE_200G written 0 in frame 10 of a multiframe, with the far end running PHYs 2 and 3 already, so they join at the OMF change half a multiframe before their transmit sequencers start; then page A of both directions holds a four-PHY calendar and is switched to, the far end holding CA on page B until frame 27 so that PHYs 0 and 1 flip at the multiframe start at which PHYs 2 and 3 start to transmit
+     - About 77,000 cycles. OH_SPACING 10, a 200G group on page B; MODE_200G written 0 in frame 10 of a multiframe, with the far end running PHYs 2 and 3 already, so they join at the OMF change half a multiframe before their transmit sequencers start; then page A of both directions holds a four-PHY calendar and is switched to, the far end holding CA on page B until frame 27 so that PHYs 0 and 1 flip at the multiframe start at which PHYs 2 and 3 start to transmit
      - after the join, no pair from PHYs 2 and 3 and both of their transmit pages on page B in PHY_STATE; in state 3, every partition's copies of page A as written; in state 4, both transmit pages of PHYs 2 and 3 on page A; their first frame at the multiframe start with C = A and its first period on page A; DONE; from the flip on the request order of the four-PHY calendar, a block of its client in every slot of PHYs 2 and 3 and no error block, every client served, no loss, clean counters
      - 200G to 400G, copies loaded into joined partitions
    * - ``join_pair``
@@ -245,11 +335,11 @@ Runs
      - after the reset, STATUS.RX_PAGE 1 with RX_UNARMED and the far end's receiver on A; each switch ends at both ends within 15 frames of the later request plus 1,200 cycles, with the pages and copies expected; traffic both ways with no block lost from the recovery on and through the second switch, clean counters
      - I6, reset rules
 
-No run starts a transmit sequencer while page B is selected. ``join_switch``
+No test starts a transmit sequencer while page B is selected. ``join_switch``
 starts the sequencers of PHYs 2 and 3 on page A, which is also the reset page,
 so it would pass with a first period sent on the reset page.
 
-Refusal causes 3 and 4 are not made by any run. The controller reads
+Refusal causes 3 and 4 are not made by any test. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no
 multiframe lock, so an unlocked PHY gives CAUSE 5. Entry parity is made by the
 hardware on every write, so a bad entry cannot be written from APB.
@@ -448,7 +538,7 @@ phy-signoff-3 (commit 3f7ed60), the bench's sign-off runs covered 100% of
 the RTL lines at both levels and 99.6% of the branches (521 of 523 at the
 top, 280 of 281 in ``dut.u_phy0``). Both runs were made before the join wait
 was added to ``grp_align.sv`` for I5, so the top's figures do not count that
-logic. The ``join_lag`` run that exercises it is now one of the sign-off runs.
+logic. The ``join_lag`` test that exercises it is now in the sign-off runs.
 Three pieces of logic are left out of the count, because no input reaches
 them.
 
@@ -473,9 +563,10 @@ of the page macro can give.
 Runtime
 -------
 
-The RTL simulates at about 15,000 cycles a second in Verilator with traffic
-on all four PHYs. The fourteen sign-off runs take about 575,000 cycles, from
-18,390 (``reset_alone``) to 87,160 (``join_lag``), and about 60 s together.
+The RTL simulates at about 20,000 cycles a second in Verilator with traffic
+on all four PHYs. The twelve sign-off runs hold seventeen tests and take
+about 757,000 cycles, from 31,719 (``workload``) to 167,334
+(``join_lag,join_pair``), and about 37 s together in sign-off's bench check.
 Most of ``lock_counters`` is the 51,000 cycles that the counters need to
 saturate.
 

@@ -203,12 +203,12 @@ def build_calendars():
 
 # Sequence files wanted for each calendar: the spacings of the runs that use it.
 TX_SPACINGS = {
-    "c16mix": (1, 2, 4, 20),
+    "c16mix": (1, 2, 4, 10),
     "c16mix_b": (1, 2, 4),
     "swap_x": (1,),
     "swap_y": (1,),
     "phase": (1,),
-    "c200a": (1, 4, 20),
+    "c200a": (1, 4, 10),
     "c200b": (1,),
     "pg_x_tx": (2,),
     "pg_y_tx": (2,),

@@ -39,6 +39,13 @@ module flexe_tb_apb (
     end
   end
 
+  // For the next test of a run: pclk stays low from its next falling edge
+  // and rises at the given time.
+  function automatic void restart(realtime first_edge);
+    align_time = first_edge;
+    align_pending = 1;
+  endfunction
+
   // TRANSFERS
   // One process runs the transfers that the test program posts. Signals change
   // 0.1 ns after a rising edge; a transfer posted with apb_now starts its setup

@@ -18,7 +18,7 @@ module flexe_tb_client (
   logic [7:0] pending;
   logic [3:0] pending_client[LANES];
 
-  initial begin
+  function automatic void restart();
     foreach (tx_seq[c]) begin
       tx_seq[c] = 0;
       rx_next[c] = 0;
@@ -29,6 +29,11 @@ module flexe_tb_client (
     foreach (pending_client[l]) pending_client[l] = '0;
     cl_tx_valid = '0;
     cl_tx_data = '0;
+  endfunction
+
+  initial begin
+    restart();
+    forever @(bench_starts) restart();
   end
 
   function automatic bit packed_low(logic [7:0] valid);

@@ -20,16 +20,22 @@ module flexe_tb_pcs #(
   bit started;
   longint unsigned underflows;
 
-  initial begin
+  function automatic void restart();
     far = new(PHY);
     far_ends[PHY] = far;
     pace = 0;
     ready_1 = 0;
     ready_2 = 0;
+    last_data = '0;
     started = 0;
     underflows = 0;
     phy_rx_valid = 0;
     phy_rx_data = '0;
+  endfunction
+
+  initial begin
+    restart();
+    forever @(bench_starts) restart();
   end
 
   // TRANSMIT

@@ -72,6 +72,15 @@ package flexe_tb_pkg;
   string test_name;
   real period_ns;
 
+  // TESTS OF A RUN
+  int unsigned tests_listed = 1;
+  int unsigned tests_ended;
+  int unsigned tests_failed;
+  int unsigned run_errors;
+  longint unsigned run_cycles;
+  bit test_open = 1;
+  int unsigned bench_starts;                 // the models start afresh when this changes
+
   // LINK CONTROLS
   int lag[PHYS];                             // transmit ready lags PHY 0's by this many cycles
   int drift[PHYS];                           // ready cycles still to add (positive) or drop
@@ -963,7 +972,80 @@ package flexe_tb_pkg;
 
   far_end far_ends[PHYS];
 
+  // BENCH START
+  // Everything a test may set, as at time 0. The transmit ready model, the
+  // PCS and client models keep their own state and restart on bench_starts.
+
+  function automatic void restart_bench();
+    cycle = 0;
+    error_count = 0;
+    spacing = 1023;
+    loss_ok = 0;
+    steady = 0;
+    wire_checks = 0;
+    bus_checks = 0;
+    latency_on = 0;
+    hold_idle_data = 0;
+    outputs_checked = 0;
+    vdd_sw_off = 0;
+    power_checks = 0;
+    leave_cycle = 0;
+    tx_ready_on = 0;
+    window_start = '1;
+    window_end = '1;
+    tx_window_blocks = 0;
+    rx_window_overhead = 0;
+    rx_window_delivered = 0;
+    requests = 0;
+    deliveries = 0;
+    rx_error_blocks_allowed = 0;
+    rx_error_blocks = 0;
+    rx_reorder_ok = 0;
+    rx_error_ok = 0;
+    apb_pending = 0;
+    apb_abort = 0;
+    apb_last_wait = 0;
+    apb_transfers = 0;
+    arrivals.delete();
+    for (int c = 0; c < CLIENTS; c++) rx_count[c] = 0;
+    for (int n = 0; n < PHYS; n++) begin
+      rx_phase[n] = 9 * n;
+      max_latency[n] = 0;
+      worst_latency[n] = 0;
+      worst_seen[n] = 0;
+      latency_samples[n] = 0;
+      frame_cycle[n] = 0;
+      frame_fields[n] = '0;
+      frame_seen[n] = 0;
+      lag[n] = 0;
+      drift[n] = 0;
+      ready_random[n] = 0;
+      tx_check[n] = 0;
+      link_off[n] = 0;
+      phy_off[n] = 0;
+      pairs_sent[n] = 0;
+      pairs_received[n] = 0;
+      rx_hold[n] = 0;
+      rx_extra[n] = 0;
+      rx_withheld[n] = 0;
+      rx_release_at[n] = -1;
+      rx_data_given[n] = 0;
+    end
+    for (int page = 0; page < 2; page++) begin
+      copy_known[page] = 0;
+      for (int s = 0; s < SLOTS; s++) copy_tx[page][s] = '0;
+    end
+    tx_order = new("transmit request", 1);
+    rx_order = new("receive", 0);
+    far_independent = 0;
+    far_model = new();
+    test_open = 1;
+    bench_starts++;
+  endfunction
+
   // END OF RUN
+  // A run holds one test or several in a row. Each test gets its own verdict
+  // line; the run passes only when every test listed has ended and passed.
 
   function automatic void check_complete();
     int missing;
@@ -981,7 +1063,8 @@ package flexe_tb_pkg;
     if (missing > 5) fail($sformatf("%0d received blocks never left in all", missing));
   endfunction
 
-  function automatic void finish_run();
+  function automatic void end_test();
+    bit passed;
     if (error_count < 40) check_complete();
     $display("run %s: %0d cycles, %0d requests, %0d blocks delivered, %0d APB transfers, order checks %0d transmit %0d receive",
              test_name, cycle, requests, deliveries, apb_transfers, tx_order.checked, rx_order.checked);
@@ -990,13 +1073,24 @@ package flexe_tb_pkg;
                n, pairs_received[n], pairs_sent[n], far_ends[n].frames, far_ends[n].resyncs, far_ends[n].error_blocks,
                far_ends[n].corrupted, far_ends[n].removed, max_latency[n], latency_samples[n], worst_latency[n],
                worst_seen[n]);
-    $display("FIGURE cycles %0d", cycle);
-    if (error_count == 0 && tx_order.checked > 0 && rx_order.checked > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      if (error_count == 0) $display("ERROR the order checkers saw no traffic");
-      $display("BENCH FAIL (%0d errors)", error_count);
-    end
+    passed = error_count == 0 && tx_order.checked > 0 && rx_order.checked > 0;
+    if (error_count == 0 && !passed) $display("ERROR the order checkers saw no traffic");
+    if (passed) $display("TEST %s PASS", test_name);
+    else $display("TEST %s FAIL (%0d errors)", test_name, error_count);
+    tests_ended++;
+    if (!passed) tests_failed++;
+    run_errors += error_count;
+    run_cycles += cycle;
+    test_open = 0;
+  endfunction
+
+  // Also the stop of a run in mid-test: the tests after it are not run.
+  function automatic void finish_run();
+    if (test_open) end_test();
+    $display("FIGURE cycles %0d", run_cycles);
+    if (tests_ended < tests_listed) $display("ERROR %0d of %0d tests were not run", tests_listed - tests_ended, tests_listed);
+    if (tests_failed == 0 && tests_ended == tests_listed && tests_ended > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", run_errors);
     $finish;
   endfunction
 

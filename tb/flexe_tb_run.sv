@@ -3,7 +3,7 @@ package flexe_tb_run_pkg;
   import flexe_tb_pkg::*;
 
   // TEST PROGRAM
-  // Every run is a method of this class; it drives resets through the interface
+  // Every test is a method of this class; it drives resets through the interface
   // and the links, client bus and APB through the bench package.
 
   class bench_run;
@@ -62,7 +62,7 @@ package flexe_tb_run_pkg;
         "reset_one_end": test_reset_one_end();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
-      finish_run();
+      end_test();
     endtask
 
     task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -2251,7 +2251,7 @@ package flexe_tb_run_pkg;
     endtask
 
     // SWITCH BEFORE THE JOINERS TRANSMIT
-    // PHYs 2 and 3 leave 200G at OH_SPACING 20 early in a multiframe and join
+    // PHYs 2 and 3 leave 200G at OH_SPACING 10 early in a multiframe and join
     // at its OMF change, half a multiframe before their transmit sequencers
     // start. In between, page A of both directions gets a four-PHY calendar
     // and is switched to. The far end holds CA on page B until frame 27, so
@@ -2259,7 +2259,7 @@ package flexe_tb_run_pkg;
     // transmit. Until then the far end's PHYs 2 and 3 copy PHY 0's frames, and
     // from there on it loops back their own streams.
 
-    localparam int JOIN_SWITCH_SPACING = 20;
+    localparam int JOIN_SWITCH_SPACING = 10;  // at 4, page A's writes outlast frame 27
     localparam int JOIN_SWITCH_LEAVE = 10;   // frame of the multiframe at which MODE_200G is written 0
     localparam int JOIN_SWITCH_CA = 27;      // last frame whose CA the far end holds on page B
 

@@ -200,73 +200,84 @@ module flexe_phy_upset_tb;
   end
 
   // RUN
-  bench_run run;
+  // +test= names one test, or several separated by commas that run in order
+  // in one simulation. Between two tests both resets are held for a few pclk
+  // cycles, and the next test starts at a common multiple of the clk and pclk
+  // periods, where both clocks and the random sequence stand as at time 0.
+  localparam int BETWEEN_PCLK_CYCLES = 8;
+  localparam longint PCLK_PS = 4000;
 
-  initial begin
-    cycle = 0;
-    error_count = 0;
-    spacing = 1023;
-    loss_ok = 0;
-    steady = 0;
-    wire_checks = 0;
-    bus_checks = 0;
-    latency_on = 0;
-    hold_idle_data = 0;
-    outputs_checked = 0;
-    vdd_sw_off = 0;
-    power_checks = 0;
-    leave_cycle = 0;
-    tx_ready_on = 0;
-    window_start = '1;
-    window_end = '1;
-    tx_window_blocks = 0;
-    rx_window_overhead = 0;
-    rx_window_delivered = 0;
-    requests = 0;
-    deliveries = 0;
-    apb_pending = 0;
-    apb_abort = 0;
-    apb_last_wait = 0;
-    apb_transfers = 0;
-    for (int c = 0; c < CLIENTS; c++) rx_count[c] = 0;
-    for (int n = 0; n < PHYS; n++) begin
-      rx_phase[n] = 9 * n;
-      max_latency[n] = 0;
-      worst_latency[n] = 0;
-      worst_seen[n] = 0;
-      latency_samples[n] = 0;
-      frame_cycle[n] = 0;
-      frame_fields[n] = '0;
-      frame_seen[n] = 0;
-      lag[n] = 0;
-      drift[n] = 0;
-      ready_random[n] = 0;
-      tx_check[n] = 0;
-      link_off[n] = 0;
-      phy_off[n] = 0;
-      pairs_sent[n] = 0;
-      pairs_received[n] = 0;
-      rx_hold[n] = 0;
-      rx_extra[n] = 0;
-      rx_withheld[n] = 0;
-      rx_release_at[n] = -1;
-      rx_data_given[n] = 0;
-    end
-    for (int page = 0; page < 2; page++) begin
-      copy_known[page] = 0;
-      for (int s = 0; s < SLOTS; s++) copy_tx[page][s] = '0;
-    end
-    tx_order = new("transmit request", 1);
-    rx_order = new("receive", 0);
+  bench_run run;
+  string tests[$];
+  int unsigned seed;
+
+  function automatic void start_bench();
+    restart_bench();
     ready_pace = 0;
     ready_history = '0;
     reset_cycles = 0;
     tbi.rst_n = 0;
     tbi.presetn = 0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($urandom(seed));
+  endfunction
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic longint common_period_ps();
+    longint clk_ps;
+    longint a;
+    longint b;
+    clk_ps = 2 * longint'(period_ns * 500.0);
+    a = clk_ps;
+    b = PCLK_PS;
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return clk_ps / a * PCLK_PS;
+  endfunction
+
+  task automatic restart_between_tests();
+    longint common_ps;
+    longint start_ps;
+    start_bench();
+    repeat (BETWEEN_PCLK_CYCLES) @(posedge pclk);
+    common_ps = common_period_ps();
+    start_ps = (longint'($realtime * 1000.0) + 2 * PCLK_PS) / common_ps * common_ps + common_ps;
+    u_apb.restart(real'(start_ps + PCLK_PS / 2) / 1000.0);
+    #(real'(start_ps) / 1000.0 - $realtime);
+    #0.1;
+    start_bench();
+    #0.9;
+  endtask
+
+  initial begin
+    string list;
+    seed = $urandom;
+    if (seed == 0) seed = 1;
+    start_bench();
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    split_tests(list);
+    tests_listed = tests.size();
     #1;
-    run = new(tbi);
-    run.main();
+    foreach (tests[i]) begin
+      if (i > 0) restart_between_tests();
+      test_name = tests[i];
+      run = new(tbi);
+      run.main();
+    end
+    finish_run();
   end
 
   // WATCHDOG
