@@ -915,8 +915,8 @@ Port budgets and parasitics
 Both levels' SDCs count their port delays from ``at_mean_arrival``, which adds as ``-reference_pin`` the
 register whose clock arrival lies nearest the mean at every corner that the session holds, read from the
 arrivals that the timer holds when the SDC is read. Sign-off reads its SPEF before its SDC, one corner a
-session. The flow's stages after the tree read the SDC first and their parasitics after it, so the
-register was picked on a tree without wires.
+session. The flow's stages after the tree used to read the SDC first and their parasitics after it, so
+the register was picked on a tree without wires.
 
 On shim-route-13's final database, read the flow's way, the top's reference for ``clk`` was
 ``u_xbar_rx/cl_rx_valid[7]_reg``, whose late arrival at SS is 610.2 ps. Sign-off's, with wires, was
@@ -933,11 +933,11 @@ that it places beside a partition input, whose new wire it cannot time, and on t
 into a partition input that misses setup by its margin. The miss at ``u_phy1/scan_in[0]`` was such a path:
 the port's buffer drove 203 um of wire into the slew buffer beside the pin, 145 ps at SS.
 
-The stages that both levels share (the tree stage after the tree, global route, detailed route, the ECO's
-threshold swaps and the final report) still read the SDC first. On phy-route-5's final database the
-partition's worst port path reads +9.7 ps the flow's way and +12.0 ps with the SPEF first. Changing those
-scripts rebuilds both levels, which waits for their next rebuild; until then the top's final report reads
-its port paths against the register picked without wires, and sign-off's reading stands.
+The stages that both levels share read the SDC again on their own wires: the tree stage on the
+placement's estimate once the tree is built, global route on its routed estimate, and the ECO and the
+final report on their extraction, each followed by its parasitics again. Detailed route times nothing.
+Before that change the partition's worst port path on phy-route-5 read +9.7 ps the flow's way and
++12.0 ps with the SPEF first. The partition of phy-route-6 was the first build with it.
 
 Flow check
 ----------

@@ -319,6 +319,26 @@ did not measure it.
      - pass on its windows (175 of 874)
      - 3,110 + partitions and macros
      - ``shim_route_14.rst``
+   * - phy-route-6
+     - 4d06693
+     - the partition from an empty build folder on the mended RTL (error block, transmit pages before the first step), with global route, ECO and final report reading the SDC on their own wires: final database, GDS and views; 9 slew buffers in the ECO, 0 router markers
+     - +10.5
+     - 0
+     - +25.7 (SS), +5.2 (FF)
+     - 0
+     - 0 markers (router)
+     - 4,088 + 2,623 macros
+     - ``phy_route_6.rst``
+   * - phy-signoff-13
+     - b442c3f (layout of phy-route-6)
+     - whole ``signoff run --record`` of the partition: SIGNOFF FAIL on ir (0.661% on VSS against 0.6%, a rail under a deskew macro's halo fed from 19 um away), mutants open (25 of 30, pending), 27 passed
+     - +10.5
+     - 0
+     - +25.7 (SS), +14.7 (TT), +5.2 (FF)
+     - --
+     - 0 markers
+     - 4,088 + 2,623 macros
+     - ``phy_route_6.rst``
    * - shim-route-10
      - 7eb2b13
      - the top's ECO again on shim-route-8's routed database, final database, GDS and views: the same edits in name order; 0 router markers, no pin over its slew limit

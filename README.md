@@ -22,42 +22,36 @@ release-run-2, the partition as phy-route-5 and the top as shim-route-10.
 Its contents, figures and open items are in `doc/release_1.0.rst`, and the
 run in `runs/release_run_2.rst`. Since then the flow has taken the changes
 of shim-route-13 and shim-route-14 (`runs/shim_route_13.rst`,
-`runs/shim_route_14.rst`): the kit's hold buffers at the top's tree stage,
-both levels' timing models with the derates inside their level folded into
-their check arcs, bumps drawn as 16 um pads, and a top ECO that reads its
-parasitics before its SDC and puts a repeater on each long wire into a
-partition input that it buffers. The partition's layout is still
-phy-route-5's; the top's is shim-route-14's.
+`runs/shim_route_14.rst`), and the RTL five mends of defects seen at the
+ports (RTL freeze, below), two of them in the partition.
 
-The partition's sign-off (phy-signoff-12, with the new models, equal in
-every figure to phy-signoff-11) is SIGNOFF OPEN with one item open: mutants,
-25 of 30 against 26 with the partition's extra bench (24 with the shim's
-bench alone). The five survivors show only after an upset inside the design
-or under a group read that the interface rules out. The top's sign-off
-(shim-signoff-9 on shim-route-14) is SIGNOFF OPEN on two items, with 28
-checks passed, slack (setup +11.0 ps at SS, hold +2.0 ps at FF), clocks,
-electrical, drc and mutants among them. Levels waits on the partition's
-PASS. Sign-off's drop check joins each partition's supply pins at one node
-at its centre (2.10%, 1.96% and 1.97% in shim-signoff-9), so that row is
-pending with a reason that starts with 'tool:', and the project's own check,
-`make ir-top`, stands in (0.85%, 0.74% and 1.11% against 1.8%). Flat timing
-of both levels' final netlists and SPEF meets setup and hold at SS, TT and
-FF in every mode (setup +16.7 ps at SS, hold +2.0 ps at FF), and scan flush,
-domain-off, reset, drop, clock and target checks pass on shim-route-14 (TMR,
-SEU and mode-change runs read the unchanged RTL and synthesis and were not
-run again).
+The partition has been rebuilt from the mended RTL as phy-route-6
+(`runs/phy_route_6.rst`). Its sign-off, phy-signoff-13, is SIGNOFF FAIL on
+ir, with 27 checks passed, slack (setup +10.5 ps at SS, hold +5.2 ps at FF)
+among them. Its static drop is 0.661% on VSS against 0.6%, at a row rail
+under the halo of a deskew macro that takes its first via stack 19 um
+away, and the grid script is to be mended for it. Mutants stay open at 25
+of 30 against 26 with the partition's extra bench (24 with the shim's bench
+alone); the five survivors show only after an upset inside the design or
+under a group read that the interface rules out.
 
-The trial shim-route-13 had missed setup at sign-off (shim-signoff-8) by
-2.0 ps at SS on one test port path into a partition's scan input, which
-the flow's final report read at +13.5 ps. The SDC's port budgets count
-from the register nearest the mean clock arrival, as the timer holds the
-arrivals when the SDC is read, and every stage after the tree read its SDC
-before its parasitics: on a tree without wires the flow picked a register
-15.5 ps early at SS (flow notes, Port budgets and parasitics). The top's
-ECO now reads its parasitics first. The stages that both levels share still
-read the SDC first, so the flow's final report still reads the top's port
-paths against the register picked without wires; changing them rebuilds
-both levels, and sign-off's reading stands meanwhile.
+The top has not been rebuilt from the mended RTL yet. Its layout
+(shim-route-14), its sign-off (shim-signoff-9, SIGNOFF OPEN on ir and levels
+with 28 checks passed) and every top, flat-timing and own-check figure in
+the table below are of the RTL before the mends and of phy-route-5's views.
+The committed views of the top, and the manifest in `views/`, are the same
+shim-route-14 ones, while the partition's views in `views/` are
+phy-route-6's. On shim-route-14, sign-off's drop check joins each
+partition's supply pins at one node at its centre (2.10%, 1.96% and 1.97%),
+so that row is pending with a reason that starts with 'tool:', and the
+project's own check, `make ir-top`, stands in (0.85%, 0.74% and 1.11%
+against 1.8%).
+
+Every stage after the tree now reads its SDC again on its own wires, as
+sign-off reads it: the SDC's port budgets count from the register nearest
+the mean clock arrival, as the timer holds the arrivals when the SDC is
+read, and read on a tree without wires the flow had picked a register 15.5
+ps early at the top's SS (flow notes, Port budgets and parasitics).
 
 Open beyond sign-off: hold at the top is mended by 2,092 cells in
 chains (shim-route-14), most of them on input port paths and at scan
@@ -73,34 +67,48 @@ setup miss at global route (f341838); in `cal_switch.sv` cause 7, which ends a
 switch when the set of active PHYs changes before the transmit page moves,
 from the failing run `cal_unpowered_late` (458d0e6); and in `reset_ctrl.sv`
 and `iso_clamp.sv` an enable register for each clamp group, from the port
-register skew of the single isolation enable in shim-signoff-2 (a480820). The
-partition's RTL is unchanged.
+register skew of the single isolation enable in shim-signoff-2 (a480820).
+
+Five defects seen at the ports were then mended, each with a bench test that
+fails on the RTL before its mend: the error control block is the clause 49
+one, in `flexe_pkg.sv` (33bf6e7, `workload`); a transmit sequencer that has
+not started follows `pg_tx_sel` with both of its pages, in `slot_map_tx.sv`
+(4d06693, `join_switch`); the join wait refuses only the joiners that it
+waited for, in `grp_align.sv` (f18c5d0, `join_pair`); the APB answer
+registers in `cfg_bridge.sv` have no reset (8109c63, `apb_core_reset`); and
+the calendar switch checks, loads and asks for a page of its own in each
+direction, in `cal_switch.sv` (523bf45, `switch_split` and `reset_one_end`,
+review item I6). The first two change the partition.
 
 ## Targets and results
 
+The top's figures are of shim-route-14 and its sign-off, built from the RTL before the mends (eb93d2b).
+The partition's are of phy-route-6 and phy-signoff-13, built from the mended RTL, wherever those runs
+are named.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-12, shim-signoff-9 |
-| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-12, shim-signoff-9 |
-| Cells, partition and top | 22,000 and 12,000 planned | 22,092 synthesized (20,423 without buffers and ties) and 11,854 logic cells (13,167 synthesized) | phy-signoff-12, shim-signoff-9 (eb93d2b) |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.2 ps at SS, +55.2 ps at TT (sign-off, extracted) | phy-signoff-12 (eb93d2b), as phy-signoff-11 |
+| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-13, shim-signoff-9 |
+| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-13, shim-signoff-9 |
+| Cells, partition and top | 22,000 and 12,000 planned | 22,115 synthesized (20,445 without buffers and ties) and 11,854 logic cells (13,167 synthesized; 13,160 on the mended RTL, not yet laid out) | phy-signoff-13 (b442c3f), shim-signoff-9 (eb93d2b) |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +10.5 ps at SS, +48.8 ps at TT (sign-off, extracted) | phy-signoff-13 on phy-route-6 (b442c3f) |
 | Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +11.0 ps at SS, +142.6 ps at TT (sign-off, extracted; +11.0 ps in the flow's final report) | shim-signoff-9 on shim-route-14 (eb93d2b) |
-| Hold at SS, TT and FF | 0 ps | partition +27.3, +11.5, +3.6 ps; top +8.5, +6.4, +2.0 ps | phy-signoff-12, shim-signoff-9 |
-| Clock pin slew at TT | at most 60 ps | partition 36.6 ps; top 19.0 ps | phy-signoff-12, shim-signoff-9 |
+| Hold at SS, TT and FF | 0 ps | partition +25.7, +14.7, +5.2 ps; top +8.5, +6.4, +2.0 ps | phy-signoff-13, shim-signoff-9 |
+| Clock pin slew at TT | at most 60 ps | partition 38.1 ps; top 19.0 ps | phy-signoff-13, shim-signoff-9 |
 | SLVT share, each level | at most 25% | partition 0.70%, top 0.95% | `make check-targets` (shim-route-14, eb93d2b) |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` (shim-route-14, eb93d2b) |
-| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.534% (3.74 mV, phy-signoff-11 and phy-signoff-12); top 0.85% VDD, 0.74% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-14); both levels at 1.25 times: 1.73%, 1.60%, 2.00%; sign-off reads 2.10%, 1.96%, 1.97% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-12, shim-signoff-9, `make ir-top` (eb93d2b) |
-| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (175 of the top's 874 windows and 36 of the partition's 121 in each run; the rest unchecked) | phy-route-5, shim-route-14, phy-signoff-12, shim-signoff-9 |
-| TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top) | `make check-tmr` (release-run-2, dc2cc21) |
-| SEU upset of each TMR copy | no loss or misroute | 243 copies, in traffic and during a switch | `make seu` (release-run-2, dc2cc21) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-9); partition 25 of 30 and 17 of 20 with its extra bench, 24 and 15 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-9, phy-signoff-12, phy-release-2 |
-| Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.7% | phy-signoff-12, shim-signoff-9 |
+| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.661% on VSS (4.63 mV, over its limit, phy-signoff-13; 0.534% on phy-route-5); top 0.85% VDD, 0.74% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-14); both levels at 1.25 times, with phy-route-5: 1.73%, 1.60%, 2.00%; sign-off reads 2.10%, 1.96%, 1.97% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-13 (b442c3f), shim-signoff-9, `make ir-top` (eb93d2b) |
+| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (175 of the top's 874 windows and 36 of the partition's 121 in each run; the rest unchecked) | phy-route-6, shim-route-14, phy-signoff-13, shim-signoff-9 |
+| TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top, 30 flops) | `make check-tmr` on the mended RTL (b442c3f) |
+| SEU upset of each TMR copy | no loss or misroute | 246 copies, in traffic and during a switch | `make seu` on the mended RTL (b442c3f) |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-9); partition 25 of 30 and 17 of 20 with its extra bench, 24 and 15 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-9, phy-signoff-13, phy-release-2 |
+| Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.7% | phy-signoff-13, shim-signoff-9 |
 | Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` (shim-route-14, eb93d2b) |
 | No unknown control output after reset | none | none at either level | `make reset-x` (eb93d2b) |
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` (shim-route-14, eb93d2b) |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +16.7 / +164.9 / +215.2 ps and hold +8.5 / +6.4 / +2.0 ps at SS / TT / FF (func; func_200g and shift also met; least hold at a partition boundary +6.8 ps at FF) | `make flat-timing` (shim-route-14, eb93d2b) |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (mutants), 28 passed; top OPEN (ir 'tool:', levels), 28 passed | phy-signoff-12, shim-signoff-9 (eb93d2b) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition FAIL (ir), mutants open, 27 passed; top OPEN (ir 'tool:', levels), 28 passed, on the RTL before the mends | phy-signoff-13 (b442c3f), shim-signoff-9 (eb93d2b) |
 | Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench), 29 passed; top FAIL (ir, levels), 29 passed; not run since release 1.0 | phy-release-2, shim-release-2 (release-run-2, dc2cc21) |
 
 ## Building and testing
