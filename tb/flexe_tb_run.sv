@@ -162,18 +162,20 @@ package flexe_tb_run_pkg;
       end
     endtask
 
-    task check_copies(int phy, int page);
+    task check_copy(int phy, int dir, int page);
       logic [31:0] data;
-      for (int dir = 0; dir < 2; dir++) begin
-        for (int word = 0; word < 5; word++) begin
-          logic [31:0] expected;
-          for (int i = 0; i < 4; i++) expected[8 * i +: 8] = copy_byte(mem_model[dir][page][4 * (4 * word + i) + phy]);
-          apb_read(phy_reg(phy, (dir ? TX_PAGE_A : RX_PAGE_A) + 8'(page * 32 + 4 * word)), data);
-          if (data != expected)
-            fail($sformatf("PHY %0d %s copy of page %0d word %0d is %h, expected %h", phy, dir ? "transmit" : "receive",
-                           page, word, data, expected));
-        end
+      logic [31:0] expected;
+      for (int word = 0; word < 5; word++) begin
+        for (int i = 0; i < 4; i++) expected[8 * i +: 8] = copy_byte(mem_model[dir][page][4 * (4 * word + i) + phy]);
+        apb_read(phy_reg(phy, (dir ? TX_PAGE_A : RX_PAGE_A) + 8'(page * 32 + 4 * word)), data);
+        if (data != expected)
+          fail($sformatf("PHY %0d %s copy of page %0d word %0d is %h, expected %h", phy, dir ? "transmit" : "receive",
+                         page, word, data, expected));
       end
+    endtask
+
+    task check_copies(int phy, int page);
+      for (int dir = 0; dir < 2; dir++) check_copy(phy, dir, page);
     endtask
 
     // WAITING
@@ -1598,6 +1600,10 @@ package flexe_tb_run_pkg;
       links_off(0);
       pulse_resets(1, 0);
       wait_cycles(RESET_SETTLE);
+      resume_traffic();
+    endtask
+
+    task resume_traffic();
       configure_core(1);
       wire_checks = 1;
       bus_checks = 1;
@@ -1676,15 +1682,7 @@ package flexe_tb_run_pkg;
       if (refused == 0 || answered == 0) fail("the sweep does not reach both outcomes");
 
       // traffic afterwards
-      configure_core(1);
-      wire_checks = 1;
-      bus_checks = 1;
-      write_page(1, 1, "c16mix");
-      write_page(0, 1, "c16mix");
-      go_live();
-      wait_cycles(1500);
-      check_clients_served();
-      expect_clean_counters();
+      resume_traffic();
     endtask
 
     // TRANSMIT READY PHASE AND DRIFT
@@ -2050,22 +2048,130 @@ package flexe_tb_run_pkg;
       end
     endtask
 
+    function int group_latency();
+      return max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+    endfunction
+
+    // PHYs 2 and 3 in 200G, their far-end streams copies of PHY 0
+    task bring_up_join(int skews[PHYS], int r);
+      int skips[PHYS] = '{1, 1, 0, 0};
+      int phases[PHYS] = '{0, 0, 0, 0};
+      int lags[PHYS] = '{0, 0, 0, 0};
+
+      configure_links(skews, skips, phases, lags);
+      for (int n = 2; n < PHYS; n++) begin
+        far_ends[n].following = 1;
+        far_ends[0].followers.push_back(far_ends[n]);
+      end
+      bring_up("c200a", "c200a", r);
+    endtask
+
+    // The group after a join. Latest is the lag of the latest member, members
+    // the joiners whose FIFO levels are checked, and pause_blocks the longest
+    // client-bus pause allowed, in blocks.
+    task check_join(int lags[PHYS], int latest, bit [1:0] members, bit [1:0] joined, int settle, int latency_alone,
+                    int longest_gap, int pause_blocks);
+      int hold;
+      int latency_joined;
+      logic [31:0] state;
+      logic [31:0] events;
+      logic [31:0] level[PHYS];
+
+      // events and FIFO faults of PHYs 0 and 1
+      apb_read(REG_EVENTS, events);
+      if (events[EV_ALIGN_LOST]) fail($sformatf("EVENTS %h: the join disturbed the receive group", events));
+      if (events != 0) begin
+        apb_write(REG_EVENTS, events);
+        check_events_cleared(events);
+      end
+      for (int n = 0; n < 2; n++) begin
+        apb_read(phy_reg(n, PHY_STATUS), state);
+        if (state[7:6] != 2'b00) fail($sformatf("PHY %0d PHY_STATUS %h: FIFO overflow or fault during the join", n,
+                                                state));
+      end
+
+      // FIFO levels follow the lags, so every PHY joined on the right interval
+      reset_latency();
+      wait_cycles(settle);
+      latency_joined = group_latency();
+      for (int n = 0; n < PHYS; n++) apb_read(phy_reg(n, FIFO_LEVEL), level[n]);
+      for (int n = 0; n < PHYS; n++) begin
+        int want;
+        if (n >= 2 && !members[n - 2]) continue;
+        want = latest - lags[n];
+        if (int'(level[n][9:0]) < want - 12 || int'(level[n][9:0]) > want + 12)
+          fail($sformatf("lags %0d and %0d: PHY %0d FIFO holds %0d blocks, about %0d expected", lags[2], lags[3], n,
+                         level[n][9:0], want));
+      end
+
+      // the group waits 0.72 cycles a block for the latest member
+      hold = (latest * 36 + 49) / 50;
+      note($sformatf("lags %0d and %0d: joined %b; FIFO_LEVEL %0d %0d %0d %0d; group latency %0d then %0d cycles, step %0d against %0d expected; longest client-bus pause %0d cycles",
+                     lags[2], lags[3], joined, level[0][9:0], level[1][9:0], level[2][9:0], level[3][9:0],
+                     latency_alone, latency_joined, latency_joined - latency_alone, hold, longest_gap));
+      if (latency_joined - latency_alone < hold - 4 || latency_joined - latency_alone > hold + 4)
+        fail($sformatf("lags %0d and %0d: group latency steps from %0d to %0d cycles, about %0d more expected", lags[2],
+                       lags[3], latency_alone, latency_joined, hold));
+      if (longest_gap > (pause_blocks * 36 + 49) / 50 + 8)
+        fail($sformatf("lags %0d and %0d: the client bus pauses for %0d cycles", lags[2], lags[3], longest_gap));
+    endtask
+
+    // The wait for the joiners, with the client bus watched. When staggered,
+    // first_gap is the longest pause before PHY 3's stream starts.
+    task watch_join(int lags[PHYS], bit [1:0] expected, bit staggered, int skew3, output bit [1:0] joined,
+                    output int longest_gap, output int first_gap);
+      int gap;
+      int first;
+      longint unsigned last_pause;
+      bit watching;
+      logic [31:0] state;
+
+      gap = 0;
+      first = 0;
+      last_pause = 0;
+      watching = 1;
+      fork
+        watch_bus(watching, gap, last_pause);
+        begin
+          if (staggered) begin
+            wait_lock(4'h7, 4);
+            wait_joined(2'b01, cycle + 3 * interval_cycles() + 600, joined);
+            first = gap;
+            gap = 0;
+            start_join_link(3, skew3);
+          end
+          wait_lock(4'hF, 4);
+          wait_joined(expected, cycle + 3 * interval_cycles() + 600, joined);
+
+          // a refused PHY is waited for once and then left out
+          if (expected != 2'b11) begin
+            wait_cycles(4 * interval_cycles());
+            for (int n = 2; n < PHYS; n++) begin
+              apb_read(phy_reg(n, PHY_STATE), state);
+              joined[n - 2] = state[2];
+            end
+            if (last_pause + 2 * interval_cycles() > cycle)
+              fail($sformatf("lags %0d and %0d: the client bus still pauses at cycle %0d after a PHY was refused",
+                             lags[2], lags[3], last_pause));
+          end
+          watching = 0;
+        end
+      join
+      longest_gap = gap;
+      first_gap = first;
+    endtask
+
     // With staggered set, PHY 3's stream starts only once PHY 2 has joined.
     task join_at(int lag2, int lag3, bit staggered = 0);
       int skews[PHYS];
       int lags[PHYS];
       int latest;
-      int hold;
       int latency_alone;
-      int latency_joined;
       int longest_gap;
       longint unsigned last_pause;
       bit watching;
       bit [1:0] joined;
       bit [1:0] expected;
-      logic [31:0] state;
-      logic [31:0] events;
-      logic [31:0] level[PHYS];
       string order;
       int first_gap;
       int room;
@@ -2077,7 +2183,6 @@ package flexe_tb_run_pkg;
         if (lags[n] > latest && lags[n] < JOIN_LIMIT) latest = lags[n];
       end
       expected = {lag3 < JOIN_LIMIT, lag2 < JOIN_LIMIT};
-      hold = (latest * 36 + 49) / 50;
       order = staggered ? "PHY 3 after PHY 2" : "together";
       note($sformatf("PHYs 2 and 3 join at lags %0d and %0d blocks, OH_SPACING %0d, %s", lag2, lag3, spacing, order));
 
@@ -2096,7 +2201,7 @@ package flexe_tb_run_pkg;
       clear_counters();
       reset_latency();
       wait_cycles(600);
-      latency_alone = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+      latency_alone = group_latency();
 
       write_control(spacing, 0);
       for (int n = 2; n < PHYS; n++) begin
@@ -2107,36 +2212,7 @@ package flexe_tb_run_pkg;
       start_join_link(2, skews[2]);
       if (!staggered) start_join_link(3, skews[3]);
 
-      longest_gap = 0;
-      last_pause = 0;
-      watching = 1;
-      fork
-        watch_bus(watching, longest_gap, last_pause);
-        begin
-          if (staggered) begin
-            wait_lock(4'h7, 4);
-            wait_joined(2'b01, cycle + 3 * interval_cycles() + 600, joined);
-            first_gap = longest_gap;
-            longest_gap = 0;
-            start_join_link(3, skews[3]);
-          end
-          wait_lock(4'hF, 4);
-          wait_joined(expected, cycle + 3 * interval_cycles() + 600, joined);
-
-          // a refused PHY is waited for once and then left out
-          if (expected != 2'b11) begin
-            wait_cycles(4 * interval_cycles());
-            for (int n = 2; n < PHYS; n++) begin
-              apb_read(phy_reg(n, PHY_STATE), state);
-              joined[n - 2] = state[2];
-            end
-            if (last_pause + 2 * interval_cycles() > cycle)
-              fail($sformatf("lags %0d and %0d: the client bus still pauses at cycle %0d after a PHY was refused", lag2,
-                             lag3, last_pause));
-          end
-          watching = 0;
-        end
-      join
+      watch_join(lags, expected, staggered, skews[3], joined, longest_gap, first_gap);
       if (joined != expected)
         fail($sformatf("PHYs 2 and 3 at lags %0d and %0d blocks: joined %b, %b expected", lag2, lag3, joined, expected));
 
@@ -2151,39 +2227,8 @@ package flexe_tb_run_pkg;
         if (first_gap > longest_gap) longest_gap = first_gap;
       end
 
-      apb_read(REG_EVENTS, events);
-      if (events[EV_ALIGN_LOST]) fail($sformatf("EVENTS %h: the join disturbed the receive group", events));
-      if (events != 0) begin
-        apb_write(REG_EVENTS, events);
-        check_events_cleared(events);
-      end
-      for (int n = 0; n < 2; n++) begin
-        apb_read(phy_reg(n, PHY_STATUS), state);
-        if (state[7:6] != 2'b00) fail($sformatf("PHY %0d PHY_STATUS %h: FIFO overflow or fault during the join", n,
-                                                state));
-      end
-
-      // FIFO levels follow the lags, so every PHY joined on the right interval
-      reset_latency();
-      wait_cycles(800);
-      latency_joined = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
-      for (int n = 0; n < PHYS; n++) apb_read(phy_reg(n, FIFO_LEVEL), level[n]);
-      for (int n = 0; n < PHYS; n++) begin
-        int want;
-        if (n >= 2 && !expected[n - 2]) continue;
-        want = latest - lags[n];
-        if (int'(level[n][9:0]) < want - 12 || int'(level[n][9:0]) > want + 12)
-          fail($sformatf("lags %0d and %0d: PHY %0d FIFO holds %0d blocks, about %0d expected", lag2, lag3, n,
-                         level[n][9:0], want));
-      end
-      note($sformatf("lags %0d and %0d: joined %b; FIFO_LEVEL %0d %0d %0d %0d; group latency %0d then %0d cycles, step %0d against %0d expected; longest client-bus pause %0d cycles",
-                     lag2, lag3, joined, level[0][9:0], level[1][9:0], level[2][9:0], level[3][9:0], latency_alone,
-                     latency_joined, latency_joined - latency_alone, hold, longest_gap));
-      if (latency_joined - latency_alone < hold - 4 || latency_joined - latency_alone > hold + 4)
-        fail($sformatf("lags %0d and %0d: group latency steps from %0d to %0d cycles, about %0d more expected", lag2, lag3,
-                       latency_alone, latency_joined, hold));
-      if (longest_gap > (expected == 2'b11 ? hold : (JOIN_LIMIT * 36 + 49) / 50) + 8)
-        fail($sformatf("lags %0d and %0d: the client bus pauses for %0d cycles", lag2, lag3, longest_gap));
+      check_join(lags, latest, expected, joined, 800, latency_alone, longest_gap,
+                 expected == 2'b11 ? latest : JOIN_LIMIT);
       check_clients_served(800);
       expect_group_counters();
     endtask
@@ -2228,16 +2273,8 @@ package flexe_tb_run_pkg;
 
     task test_join_lag();
       int skews[PHYS] = '{JOIN_SKEW, JOIN_SKEW, JOIN_SKEW, JOIN_SKEW};
-      int skips[PHYS] = '{1, 1, 0, 0};
-      int phases[PHYS] = '{0, 0, 0, 0};
-      int lags[PHYS] = '{0, 0, 0, 0};
 
-      configure_links(skews, skips, phases, lags);
-      for (int n = 2; n < PHYS; n++) begin
-        far_ends[n].following = 1;
-        far_ends[0].followers.push_back(far_ends[n]);
-      end
-      bring_up("c200a", "c200a", 1);
+      bring_up_join(skews, 1);
 
       // OH_SPACING 1 allows less than 10 blocks of skew
       join_at(0, 7);
@@ -2276,20 +2313,12 @@ package flexe_tb_run_pkg;
 
       configure_links(skews, skips, phases, lags);
       for (int n = 2; n < PHYS; n++) begin
-        link_off[n] = 1;
-        ready_random[n] = 1;
-        far_ends[n].offline = 1;
-        far_ends[n].disturbed = 1;
         far_ends[n].following = 1;
         far_ends[0].followers.push_back(far_ends[n]);
       end
 
       // 200G group on page B
-      spacing = JOIN_SWITCH_SPACING;
-      power_on_reset();
-      configure_core(spacing, 1);
-      wire_checks = 1;
-      bus_checks = 1;
+      start_200g(JOIN_SWITCH_SPACING);
       write_page(1, 1, "c200a");
       write_page(0, 1, "c200a");
       go_live();
@@ -2397,19 +2426,13 @@ package flexe_tb_run_pkg;
       string kinds[4] = '{"from a frame start", "from a multiframe start", "running through 200G", "looped back"};
       int lags[PHYS];
       int latest;
-      int hold;
       int longest_gap;
-      int latency_joined;
-      longint unsigned last_pause;
-      bit watching;
+      int first_gap;
       bit [1:0] joined;
       logic [31:0] state;
-      logic [31:0] events;
-      logic [31:0] level[PHYS];
 
       lags = '{0, -PAIR_AHEAD, lag2, lag3};
       latest = lag2 > lag3 ? lag2 : lag3;
-      hold = (latest * 36 + 49) / 50;
       note($sformatf("PHYs 2 and 3 join at lags %0d and %0d blocks, streams %s", lag2, lag3, kinds[stream]));
 
       // streams of the far end
@@ -2433,17 +2456,7 @@ package flexe_tb_run_pkg;
         if (stream != STREAM_CONTINUOUS) start_join_link(n, PAIR_SKEW + lags[n]);
       end
 
-      longest_gap = 0;
-      last_pause = 0;
-      watching = 1;
-      fork
-        watch_bus(watching, longest_gap, last_pause);
-        begin
-          wait_lock(4'hF, 4);
-          wait_joined(2'b11, cycle + 3 * interval_cycles() + 600, joined);
-          watching = 0;
-        end
-      join
+      watch_join(lags, 2'b11, 0, 0, joined, longest_gap, first_gap);
       if (joined != 2'b11) begin
         for (int n = 2; n < PHYS; n++) begin
           apb_read(phy_reg(n, PHY_STATE), state);
@@ -2452,63 +2465,23 @@ package flexe_tb_run_pkg;
         end
       end
 
-      apb_read(REG_EVENTS, events);
-      if (events[EV_ALIGN_LOST]) fail($sformatf("EVENTS %h: the join disturbed the receive group", events));
-      if (events != 0) begin
-        apb_write(REG_EVENTS, events);
-        check_events_cleared(events);
-      end
-      for (int n = 0; n < 2; n++) begin
-        apb_read(phy_reg(n, PHY_STATUS), state);
-        if (state[7:6] != 2'b00) fail($sformatf("PHY %0d PHY_STATUS %h: FIFO overflow or fault during the join", n,
-                                                state));
-      end
-
-      // the group waits 0.72 cycles a block for the later joiner
-      reset_latency();
-      wait_cycles(400);
-      latency_joined = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
-      for (int n = 0; n < PHYS; n++) apb_read(phy_reg(n, FIFO_LEVEL), level[n]);
-      for (int n = 0; n < PHYS; n++) begin
-        int want;
-        if (n >= 2 && !joined[n - 2]) continue;
-        want = latest - lags[n];
-        if (int'(level[n][9:0]) < want - 12 || int'(level[n][9:0]) > want + 12)
-          fail($sformatf("lags %0d and %0d: PHY %0d FIFO holds %0d blocks, about %0d expected", lag2, lag3, n,
-                         level[n][9:0], want));
-      end
-      note($sformatf("lags %0d and %0d: joined %b; FIFO_LEVEL %0d %0d %0d %0d; group latency step %0d against %0d expected; longest client-bus pause %0d cycles",
-                     lag2, lag3, joined, level[0][9:0], level[1][9:0], level[2][9:0], level[3][9:0],
-                     latency_joined - latency_alone, hold, longest_gap));
-      if (latency_joined - latency_alone < hold - 4 || latency_joined - latency_alone > hold + 4)
-        fail($sformatf("lags %0d and %0d: group latency steps from %0d to %0d cycles, about %0d more expected", lag2, lag3,
-                       latency_alone, latency_joined, hold));
-      if (longest_gap > hold + 8)
-        fail($sformatf("lags %0d and %0d: the client bus pauses for %0d cycles", lag2, lag3, longest_gap));
+      check_join(lags, latest, joined, joined, 400, latency_alone, longest_gap, latest);
       expect_group_counters();
     endtask
 
     task test_join_pair();
       int skews[PHYS] = '{PAIR_SKEW, PAIR_SKEW - PAIR_AHEAD, PAIR_SKEW, PAIR_SKEW};
-      int skips[PHYS] = '{1, 1, 0, 0};
-      int phases[PHYS] = '{0, 0, 0, 0};
-      int lags[PHYS] = '{0, 0, 0, 0};
       int near[16] = '{1, 1, 1, 2, 2, 2, 3, 3, 3, 0, 0, 0, 2, 3, 4, 5};
       int far[16] = '{7, 8, 9, 8, 9, 10, 9, 10, 11, 6, 7, 8, 16, 14, 12, 6};
       int stream;
       int latency_alone;
 
-      configure_links(skews, skips, phases, lags);
-      for (int n = 2; n < PHYS; n++) begin
-        far_ends[n].following = 1;
-        far_ends[0].followers.push_back(far_ends[n]);
-      end
-      bring_up("c200a", "c200a", 4);
+      bring_up_join(skews, 4);
 
       // PHYs 2 and 3 level with PHY 0 give the group the latency of PHYs 0 and 1 alone
       reset_latency();
       wait_cycles(400);
-      latency_alone = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+      latency_alone = group_latency();
       enter_200g();
       wait_cycles(300);
       pair_trial(2, 10, STREAM_MULTIFRAME, 0, latency_alone);
@@ -2626,6 +2599,15 @@ package flexe_tb_run_pkg;
       end
     endtask
 
+    task stop_upper_links();
+      for (int n = 2; n < PHYS; n++) begin
+        link_off[n] = 1;
+        ready_random[n] = 1;
+        far_ends[n].offline = 1;
+        far_ends[n].disturbed = 1;
+      end
+    endtask
+
     task leave_200g();
       leave_cycle = cycle;
       write_control(spacing, 0);
@@ -2734,12 +2716,7 @@ package flexe_tb_run_pkg;
       bad = bad_input();
       power_checks = 1;
       configure_links(skews, skips, phases, lags);
-      for (int n = 2; n < PHYS; n++) begin
-        link_off[n] = 1;
-        ready_random[n] = 1;
-        far_ends[n].offline = 1;
-        far_ends[n].disturbed = 1;
-      end
+      stop_upper_links();
 
       // a 200G board: VDD_SW off from power-up, 200G traffic
       rail(0);
@@ -2929,12 +2906,7 @@ package flexe_tb_run_pkg;
     // receive page that the far end announces the same calendar.
 
     task start_200g(int r);
-      for (int n = 2; n < PHYS; n++) begin
-        link_off[n] = 1;
-        ready_random[n] = 1;
-        far_ends[n].offline = 1;
-        far_ends[n].disturbed = 1;
-      end
+      stop_upper_links();
       spacing = r;
       power_on_reset();
       configure_core(r, 1);
@@ -2970,16 +2942,23 @@ package flexe_tb_run_pkg;
       end
     endtask
 
-    task check_copy(int phy, int dir, int page);
-      logic [31:0] data;
-      logic [31:0] expected;
-      for (int word = 0; word < 5; word++) begin
-        for (int i = 0; i < 4; i++) expected[8 * i +: 8] = copy_byte(mem_model[dir][page][4 * (4 * word + i) + phy]);
-        apb_read(phy_reg(phy, (dir ? TX_PAGE_A : RX_PAGE_A) + 8'(page * 32 + 4 * word)), data);
-        if (data != expected)
-          fail($sformatf("PHY %0d %s copy of page %0d word %0d is %h, expected %h", phy, dir ? "transmit" : "receive",
-                         page, word, data, expected));
-      end
+
+    // order checkers and transmit copies for the switch to the target pages
+    task allow_pages(int tx_target, int rx_target);
+      copy_known[tx_target] = 1;
+      for (int s = 0; s < SLOTS; s++) copy_tx[tx_target][s] = mem_model[1][tx_target][s];
+      tx_order.load(tx_target, tx_sequence(page_name[1][tx_target]));
+      rx_order.load(rx_target, rx_sequence(page_name[0][rx_target]));
+      tx_order.allow(tx_target);
+      rx_order.allow(rx_target);
+    endtask
+
+    task settle_pages(int tx_target, int rx_target);
+      expect_read(REG_STATUS, {30'h0, 1'(rx_target), 1'(tx_target)}, 32'h1F);
+      cur_page = tx_target;
+      wait_frames(2);
+      tx_order.settle(tx_target);
+      rx_order.settle(rx_target);
     endtask
 
     // The switch steps at both ends: the far end requests, then we do. Both
@@ -2991,12 +2970,7 @@ package flexe_tb_run_pkg;
       longint unsigned requested;
       longint unsigned bound;
 
-      copy_known[tx_target] = 1;
-      for (int s = 0; s < SLOTS; s++) copy_tx[tx_target][s] = mem_model[1][tx_target][s];
-      tx_order.load(tx_target, tx_sequence(page_name[1][tx_target]));
-      rx_order.load(rx_target, rx_sequence(page_name[0][rx_target]));
-      tx_order.allow(tx_target);
-      rx_order.allow(rx_target);
+      allow_pages(tx_target, rx_target);
       if (first) begin
         tx_order.start(tx_target);
         rx_order.start(rx_target);
@@ -3016,11 +2990,18 @@ package flexe_tb_run_pkg;
       else if (cycle > requested + bound)
         fail($sformatf("the switches end %0d cycles after the later request, beyond %0d", cycle - requested, bound));
       else note($sformatf("both switches ended within %0d cycles of the later request", cycle - requested));
-      expect_read(REG_STATUS, {30'h0, 1'(rx_target), 1'(tx_target)}, 32'h1F);
-      cur_page = tx_target;
-      wait_frames(2);
-      tx_order.settle(tx_target);
-      rx_order.settle(rx_target);
+      settle_pages(tx_target, rx_target);
+    endtask
+
+    // Transmit page tx_target and receive page rx_target along with both
+    // directions on loaded pages, their copies checked.
+    task switch_to_split(int tx_target, int rx_target, bit first = 0);
+      switch_both_ends(tx_target, rx_target, first);
+      for (int n = 0; n < 2; n++) begin
+        check_copy(n, 1, tx_target);
+        check_copy(n, 0, rx_target);
+      end
+      check_loaded_traffic();
     endtask
 
     // Both directions of both ends on loaded pages: clean counters and
@@ -3037,6 +3018,29 @@ package flexe_tb_run_pkg;
         fail($sformatf("the far end's receiver flipped %0d times to copies not loaded", far_model.unarmed_flips));
     endtask
 
+    // PHYs 0 and 1 in 200G against the far shim
+    task start_far_shim(int skews[PHYS], int phases[PHYS]);
+      int skips[PHYS] = '{1, 1, 1, 1};
+      int lags[PHYS] = '{0, 1, 1, 2};
+
+      configure_links(skews, skips, phases, lags);
+      far_independent = 1;
+      far_model.reset();
+      start_200g(1);
+      wait_lock(4'h3, 10);
+      wait_mf_lock(4'h3, 40);
+    endtask
+
+    task expect_unarmed_take();
+      logic [31:0] events;
+
+      wait_receive_settled(8);
+      expect_read(REG_STATUS, 32'h2, 32'h1F);
+      apb_read(REG_EVENTS, events);
+      if (!events[EV_RX_UNARMED]) fail($sformatf("EVENTS %h: our receiver took page B without RX_UNARMED", events));
+      apb_write(REG_EVENTS, events);
+    endtask
+
     // The far end's transmit page flips to B alone. A request then checks
     // and loads transmit page B and receive page A, acknowledges the far
     // end's CR = A, and ends with both directions on loaded pages. Last, a
@@ -3045,25 +3049,14 @@ package flexe_tb_run_pkg;
     // second far-end flip.
     task test_switch_split();
       int skews[PHYS] = '{8, 12, 10, 12};
-      int skips[PHYS] = '{1, 1, 1, 1};
       int phases[PHYS] = '{0, 11, 20, 30};
-      int lags[PHYS] = '{0, 1, 1, 2};
       logic [31:0] events;
 
-      configure_links(skews, skips, phases, lags);
-      far_independent = 1;
-      far_model.reset();
-      start_200g(1);
-      wait_lock(4'h3, 10);
-      wait_mf_lock(4'h3, 40);
+      start_far_shim(skews, phases);
 
       far_model.take_page(1);
       wait_frames(6);
-      wait_receive_settled(8);
-      expect_read(REG_STATUS, 32'h2, 32'h1F);
-      apb_read(REG_EVENTS, events);
-      if (!events[EV_RX_UNARMED]) fail($sformatf("EVENTS %h: our receiver took page B without RX_UNARMED", events));
-      apb_write(REG_EVENTS, events);
+      expect_unarmed_take();
 
       write_page(1, 1, "c200a");
       write_page(0, 0, "c200a");
@@ -3071,22 +3064,12 @@ package flexe_tb_run_pkg;
       tx_order.reacquire = 1;
       rx_order.reacquire = 1;
       rx_error_ok = 1;
-      switch_both_ends(1, 0, 1);
-      for (int n = 0; n < 2; n++) begin
-        check_copy(n, 1, 1);
-        check_copy(n, 0, 0);
-      end
-      check_loaded_traffic();
+      switch_to_split(1, 0, 1);
 
       // cancel, then the far end's flip while we are idle
       write_page(1, 0, "c200a");
       write_page(0, 1, "c200a");
-      copy_known[0] = 1;
-      for (int s = 0; s < SLOTS; s++) copy_tx[0][s] = mem_model[1][0][s];
-      tx_order.load(0, tx_sequence(page_name[1][0]));
-      rx_order.load(1, rx_sequence(page_name[0][1]));
-      tx_order.allow(0);
-      rx_order.allow(1);
+      allow_pages(0, 1);
       apb_write(REG_SWITCH, 32'h1);
       wait_switch_state(3, 12);
       wait_frames(2);
@@ -3104,11 +3087,7 @@ package flexe_tb_run_pkg;
       wait_events(32'h7, events, 20);
       if (!events[EV_DONE]) fail($sformatf("the request after the cancel ends with EVENTS %h", events));
       while (far_model.busy() && cycle < 150000) @(posedge vif.clk);
-      expect_read(REG_STATUS, 32'h2, 32'h1F);
-      cur_page = 0;
-      wait_frames(2);
-      tx_order.settle(0);
-      rx_order.settle(1);
+      settle_pages(0, 1);
       wait_cycles(1500);
       check_clients_served();
       expect_group_counters();
@@ -3121,17 +3100,9 @@ package flexe_tb_run_pkg;
     // second switch at both ends loses no block.
     task test_reset_one_end();
       int skews[PHYS] = '{8, 14, 10, 12};
-      int skips[PHYS] = '{1, 1, 1, 1};
       int phases[PHYS] = '{0, 10, 20, 30};
-      int lags[PHYS] = '{0, 1, 1, 2};
-      logic [31:0] events;
 
-      configure_links(skews, skips, phases, lags);
-      far_independent = 1;
-      far_model.reset();
-      start_200g(1);
-      wait_lock(4'h3, 10);
-      wait_mf_lock(4'h3, 40);
+      start_far_shim(skews, phases);
       write_page(1, 1, "c200a");
       write_page(0, 1, "c200a");
       switch_both_ends(1, 1, 1);
@@ -3144,11 +3115,7 @@ package flexe_tb_run_pkg;
       configure_core(spacing, 1);
       wait_lock(4'h3, 10);
       wait_mf_lock(4'h3, 40);
-      wait_receive_settled(8);
-      expect_read(REG_STATUS, 32'h2, 32'h1F);
-      apb_read(REG_EVENTS, events);
-      if (!events[EV_RX_UNARMED]) fail($sformatf("EVENTS %h: our receiver took page B without RX_UNARMED", events));
-      apb_write(REG_EVENTS, events);
+      expect_unarmed_take();
       if (far_model.rx_use != 0 || far_model.unarmed_flips != 1)
         fail($sformatf("the far end's receiver is on page %0d after %0d flips to copies not loaded, page A after one expected",
                        far_model.rx_use, far_model.unarmed_flips));
@@ -3157,12 +3124,7 @@ package flexe_tb_run_pkg;
       // the switch steps at both ends, with a new calendar in the inactive pages
       write_page(1, 1, "c200b");
       write_page(0, 0, "c200b");
-      switch_both_ends(1, 0);
-      for (int n = 0; n < 2; n++) begin
-        check_copy(n, 1, 1);
-        check_copy(n, 0, 0);
-      end
-      check_loaded_traffic();
+      switch_to_split(1, 0);
 
       // a second switch at both ends, directions still on different pages
       write_page(1, 0, "c200b");
