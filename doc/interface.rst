@@ -380,7 +380,7 @@ same cycle in each direction.
 We acknowledge a far-end request for page ``P`` (CR = ``P`` in ``RX_OVERHEAD``
 of every active PHY, with or without frame lock) by sending CA = ``P`` once a
 request of ours has loaded our receive copies of ``P``, until the next receive
-flip or the end of that switch. A request loads receive page not-``R``, so it
+flip or until that switch is done. A request loads receive page not-``R``, so it
 acknowledges the far end's request for not-``R``. Otherwise CA repeats the
 receive page in use, so when the far end withdraws its request our CA returns
 to the page in use.
