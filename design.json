@@ -90,7 +90,7 @@
       "+test=pages",
       "+test=lock_counters",
       "+test=join_lag,join_pair",
-      "+test=join_switch",
+      "+test=join_switch,join_switch_b",
       "+test=switch_split,reset_one_end"
     ]
   },

@@ -77,7 +77,7 @@
       "+test=ready_phase,lanes",
       "+test=pages",
       "+test=lock_counters",
-      "+test=join_switch"
+      "+test=join_switch,join_switch_b"
     ],
     "instance": "dut.u_phy0"
   },

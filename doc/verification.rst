@@ -70,7 +70,7 @@ stimulus whether it runs alone or after others.
 
 The design keeps its memory contents from one test to the next, as it does
 across a core reset, and the few registers without a reset keep theirs. No
-test relies on fresh contents: run in one simulation, the seventeen tests
+test relies on fresh contents: run in one simulation, the eighteen tests
 print line for line what each prints alone.
 
 PCS and far end
@@ -244,9 +244,9 @@ switch controller. The cycles are those of sign-off's runs, which add
      - ``join_lag``, ``join_pair``
      - 167,334
      - no
-   * - ``join_switch``
-     - ``join_switch``
-     - 77,187
+   * - ``join_switch,join_switch_b``
+     - ``join_switch``, ``join_switch_b``
+     - 154,374
      - yes
    * - ``switch_split,reset_one_end``
      - ``switch_split``, ``reset_one_end``
@@ -322,6 +322,10 @@ Tests
      - About 77,000 cycles. OH_SPACING 10, a 200G group on page B; MODE_200G written 0 in frame 10 of a multiframe, with the far end running PHYs 2 and 3 already, so they join at the OMF change half a multiframe before their transmit sequencers start; then page A of both directions holds a four-PHY calendar and is switched to, the far end holding CA on page B until frame 27 so that PHYs 0 and 1 flip at the multiframe start at which PHYs 2 and 3 start to transmit
      - after the join, no pair from PHYs 2 and 3 and both of their transmit pages on page B in PHY_STATE; in state 3, every partition's copies of page A as written; in state 4, both transmit pages of PHYs 2 and 3 on page A; their first frame at the multiframe start with C = A and its first period on page A; DONE; from the flip on the request order of the four-PHY calendar, a block of its client in every slot of PHYs 2 and 3 and no error block, every client served, no loss, clean counters
      - 200G to 400G, copies loaded into joined partitions
+   * - ``join_switch_b``
+     - About 77,000 cycles. As ``join_switch`` with the pages swapped: the 200G group stays on page A from reset with no switch, so no client has a slot until the flip; page B of both directions holds the four-PHY calendar and is switched to, the far end holding CA on page A until frame 27
+     - after the join, both transmit pages of PHYs 2 and 3 on page A in PHY_STATE; in state 3, every partition's copies of page B as written; in state 4, both transmit pages of PHYs 2 and 3 on page B; their first frame at the multiframe start with C = B and its first period on page B; DONE; from the flip on the request order of the four-PHY calendar, a block of its client in every slot of PHYs 2 and 3 and no error block, every client served, no loss, clean counters
+     - 200G to 400G, a transmit sequencer started on page B
    * - ``join_pair``
      - About 80,000 cycles. OH_SPACING 4, PHY 1 three blocks ahead of PHY 0. PHYs 2 and 3 leave 200G together with streams on one far-end timeline: first at 2 and 10 blocks behind PHY 0 from a multiframe start; then 16 times from a frame start or with streams that run on through 200G, one PHY level or 1 to 5 blocks behind and the other 6 to 16, most of them with the later PHY 6 to 8 blocks behind the earlier, where its lock can rise as the wait for the earlier one ends; last at 2 and 10 blocks as the loopback of our own transmitters, followed by a switch to a calendar over four PHYs. Each of the 16 leaves comes at a point of a frame drawn from the simulator seed (``+verilator+seed+N``)
      - both PHYs in the group within three intervals of lock; no loss or reorder of PHYs 0 and 1, no ALIGN_LOST, no FIFO overflow; FIFO levels within 12 blocks of the lags; latency of PHYs 0 and 1 up by 0.72 cycles a block of the larger lag, within 4 cycles; client-bus pause no longer than that step plus 8 cycles; after the switch, client blocks received on PHYs 2 and 3 on ``cl_rx`` and clean counters
@@ -335,9 +339,10 @@ Tests
      - after the reset, STATUS.RX_PAGE 1 with RX_UNARMED and the far end's receiver on A; each switch ends at both ends within 15 frames of the later request plus 1,200 cycles, with the pages and copies expected; traffic both ways with no block lost from the recovery on and through the second switch, clean counters
      - I6, reset rules
 
-No test starts a transmit sequencer while page B is selected. ``join_switch``
-starts the sequencers of PHYs 2 and 3 on page A, which is also the reset page,
-so it would pass with a first period sent on the reset page.
+The transmit sequencers of PHYs 2 and 3 start on page A in ``join_switch``
+and on page B in ``join_switch_b``. Page A is also the reset page, so only
+``join_switch_b`` tells a first period sent on the selected page from one sent
+on the reset page.
 
 Refusal causes 3 and 4 are not made by any test. The controller reads
 multiframe lock before the entries, and a PHY without frame lock has no
@@ -564,9 +569,10 @@ Runtime
 -------
 
 The RTL simulates at about 20,000 cycles a second in Verilator with traffic
-on all four PHYs. The twelve sign-off runs hold seventeen tests and take
-about 757,000 cycles, from 31,719 (``workload``) to 167,334
-(``join_lag,join_pair``), and about 37 s together in sign-off's bench check.
+on all four PHYs. The twelve sign-off runs hold eighteen tests and take
+about 835,000 cycles, from 31,719 (``workload``) to 167,334
+(``join_lag,join_pair``), and about 56 s together when run one after another
+in Verilator on a loaded machine.
 Most of ``lock_counters`` is the 51,000 cycles that the counters need to
 saturate.
 

@@ -51,7 +51,8 @@ package flexe_tb_run_pkg;
         "lanes": test_lanes();
         "lock_counters": test_lock_counters();
         "join_lag": test_join_lag();
-        "join_switch": test_join_switch();
+        "join_switch": test_join_switch(0);
+        "join_switch_b": test_join_switch(1);
         "join_pair": test_join_pair();
         "mode_down": test_mode_down();
         "mode_up": test_mode_up();
@@ -563,13 +564,19 @@ package flexe_tb_run_pkg;
       return mode_200g ? 4'h3 : 4'hF;
     endfunction
 
-    task go_live();
+    // Without to_page_b the group stays on page A as reset, which cannot be
+    // written while in use, so no client has a slot.
+    task go_live(bit to_page_b = 1);
       wait_lock(powered(), 10);
       wait_mf_lock(powered(), 40);
-      prepare_target(1);
-      tx_order.start(1);
-      rx_order.start(1);
-      switch_pages(1);
+      if (to_page_b) begin
+        prepare_target(1);
+        tx_order.start(1);
+        rx_order.start(1);
+        switch_pages(1);
+      end else begin
+        steady = 1;
+      end
       clear_counters();
       latency_on = 1;
     endtask
@@ -2290,38 +2297,49 @@ package flexe_tb_run_pkg;
     // SWITCH BEFORE THE JOINERS TRANSMIT
     // PHYs 2 and 3 leave 200G at OH_SPACING 10 early in a multiframe and join
     // at its OMF change, half a multiframe before their transmit sequencers
-    // start. In between, page A of both directions gets a four-PHY calendar
-    // and is switched to. The far end holds CA on page B until frame 27, so
-    // PHYs 0 and 1 flip at the multiframe start at which PHYs 2 and 3 start to
-    // transmit. Until then the far end's PHYs 2 and 3 copy PHY 0's frames, and
-    // from there on it loops back their own streams.
+    // start. In between, the target page of both directions gets a four-PHY
+    // calendar and is switched to. The far end holds CA on the old page until
+    // frame 27, so PHYs 0 and 1 flip at the multiframe start at which PHYs 2
+    // and 3 start to transmit. Until then the far end's PHYs 2 and 3 copy
+    // PHY 0's frames, and from there on it loops back their own streams. For
+    // target A the group runs on page B first. For target B it stays on the
+    // reset page A, which holds no client.
 
-    localparam int JOIN_SWITCH_SPACING = 10;  // at 4, page A's writes outlast frame 27
+    localparam int JOIN_SWITCH_SPACING = 10;  // at 4, the target page's writes outlast frame 27
     localparam int JOIN_SWITCH_LEAVE = 10;   // frame of the multiframe at which MODE_200G is written 0
-    localparam int JOIN_SWITCH_CA = 27;      // last frame whose CA the far end holds on page B
+    localparam int JOIN_SWITCH_CA = 27;      // last frame whose CA the far end holds on the old page
 
-    task test_join_switch();
+    function bit leaves_unassigned(int dir, int page, int phy);
+      for (int s = phy; s < SLOTS; s += PHYS) if (!mem_model[dir][page][s][8]) return 1;
+      return 0;
+    endfunction
+
+    task test_join_switch(int target);
       int skews[PHYS] = '{JOIN_SKEW, JOIN_SKEW, JOIN_SKEW, JOIN_SKEW};
       int skips[PHYS] = '{1, 1, 0, 0};
       int phases[PHYS] = '{0, 9, 18, 27};
       int lags[PHYS] = '{0, 1, 2, 2};
+      int old;
       logic [31:0] state;
       logic [31:0] events;
       bit [1:0] joined;
       int limit;
       longint unsigned start_cycle;
 
+      old = 1 - target;
       configure_links(skews, skips, phases, lags);
       for (int n = 2; n < PHYS; n++) begin
         far_ends[n].following = 1;
         far_ends[0].followers.push_back(far_ends[n]);
       end
 
-      // 200G group on page B
+      // 200G group on the old page
       start_200g(JOIN_SWITCH_SPACING);
-      write_page(1, 1, "c200a");
-      write_page(0, 1, "c200a");
-      go_live();
+      if (old == 1) begin
+        write_page(1, 1, "c200a");
+        write_page(0, 1, "c200a");
+      end
+      go_live(old == 1);
 
       // leave 200G; PHYs 2 and 3 join before the next multiframe start
       wait_frame_index(0, JOIN_SWITCH_LEAVE);
@@ -2339,36 +2357,42 @@ package flexe_tb_run_pkg;
       for (int n = 2; n < PHYS; n++) begin
         if (pairs_received[n] != 0) fail($sformatf("PHY %0d transmits before the multiframe start", n));
         apb_read(phy_reg(n, PHY_STATE), state);
-        if (state[4:3] != 2'b11)
-          fail($sformatf("PHY %0d PHY_STATE %h: transmit pages in use and announced %0d and %0d before its sequencer starts, page 1 selected",
-                         n, state, state[3], state[4]));
+        if (state[4:3] != {2{1'(old)}})
+          fail($sformatf("PHY %0d PHY_STATE %h: transmit pages in use and announced %0d and %0d before its sequencer starts, page %0d selected",
+                         n, state, state[3], state[4], old));
       end
 
-      // page A over four PHYs, checked and loaded while CA stays on page B
-      write_page(1, 0, "c16mix");
-      write_page(0, 0, "c16mix");
+      // target page over four PHYs, checked and loaded while CA stays on the old page
+      write_page(1, target, "c16mix");
+      write_page(0, target, "c16mix");
       for (int n = 0; n < PHYS; n++) begin
         far_ends[n].ca_forced = 1;
-        far_ends[n].ca_value = 1;
+        far_ends[n].ca_value = old;
       end
-      prepare_target(0);
-      note("switch to page 0 requested");
+      prepare_target(target);
+
+      // an empty page A gives the order checkers nothing to follow into page B
+      if (target == 1) begin
+        tx_order.start(1);
+        rx_order.start(1);
+      end
+      note($sformatf("switch to page %0d requested", target));
       apb_write(REG_SWITCH, 32'h1);
       wait_switch_state(3, 8);
       if (far_ends[0].frame_index < JOIN_SWITCH_LEAVE || far_ends[0].frame_index >= JOIN_SWITCH_CA)
         fail($sformatf("the load ends in frame %0d, not before frame %0d", far_ends[0].frame_index, JOIN_SWITCH_CA));
-      for (int n = 0; n < PHYS; n++) check_copies(n, 0);
+      for (int n = 0; n < PHYS; n++) check_copies(n, target);
 
-      // CA on page A from frame 28, so the flip falls on the multiframe start
+      // CA on the target page from frame 28, so the flip falls on the multiframe start
       wait_frame_index(0, JOIN_SWITCH_CA);
       for (int n = 0; n < PHYS; n++) far_ends[n].ca_forced = 0;
       wait_frame_index(0, 31);
       for (int n = 2; n < PHYS; n++) far_ends[n].takeover = 1;
-      expect_read(REG_STATUS, 32'h12, 32'h1F);
-      for (int n = 2; n < PHYS; n++) expect_read(phy_reg(n, PHY_STATE), 32'h0, 32'h18);
+      expect_read(REG_STATUS, {27'h0, 3'd4, 1'(old), 1'(target)}, 32'h1F);
+      for (int n = 2; n < PHYS; n++) expect_read(phy_reg(n, PHY_STATE), {27'h0, {2{1'(target)}}, 3'h0}, 32'h18);
       clear_counters();
 
-      // first period of PHYs 2 and 3 on page A
+      // first period of PHYs 2 and 3 on the target page
       limit = 2 * frame_cycles();
       while (far_ends[2].frames == 0 && limit > 0) begin
         @(posedge vif.clk);
@@ -2380,23 +2404,27 @@ package flexe_tb_run_pkg;
         if (far_ends[n].frames == 0 || far_ends[n].frame_index != 0)
           fail($sformatf("PHY %0d starts to transmit in frame %0d of the multiframe, frame 0 expected", n,
                          far_ends[n].frame_index));
-        else if (far_ends[n].c_previous != 0 || far_ends[n].page != 0)
-          fail($sformatf("PHY %0d sends its first period with C %0d on page %0d, page 0 expected", n,
-                         far_ends[n].c_previous, far_ends[n].page));
+        else if (far_ends[n].c_previous != target || far_ends[n].page != target)
+          fail($sformatf("PHY %0d sends its first period with C %0d on page %0d, page %0d expected", n,
+                         far_ends[n].c_previous, far_ends[n].page, target));
       end
       wait_events(32'h7, events, 4);
-      if (!events[EV_DONE]) fail($sformatf("switch to page 0 ends with EVENTS %h", events));
-      note("switch to page 0 done");
-      cur_page = 0;
+      if (!events[EV_DONE]) fail($sformatf("switch to page %0d ends with EVENTS %h", target, events));
+      note($sformatf("switch to page %0d done", target));
+      cur_page = target;
 
-      // Until the flip, PHYs 2 and 3 received error blocks in slots that page
-      // B leaves unassigned, so their RX_DROPPED restarts here.
-      for (int n = 2; n < PHYS; n++) apb_read(phy_reg(n, RX_DROPPED), state);
+      // Until the flip, error blocks went out on PHYs 0 and 1 and came in on
+      // every PHY in the slots that the old pages leave unassigned, so those
+      // counters restart here.
+      for (int n = 0; n < PHYS; n++) begin
+        if (n < 2 && leaves_unassigned(1, old, n)) apb_read(phy_reg(n, TX_ERRORS), state);
+        if (leaves_unassigned(0, old, n)) apb_read(phy_reg(n, RX_DROPPED), state);
+      end
       check_clients_served(int'(start_cycle + 2 * frame_cycles() + 100 - cycle));
       if (far_ends[2].frame_index != 2) fail($sformatf("PHY 2 is in frame %0d, 2 expected", far_ends[2].frame_index));
-      tx_order.settle(0);
-      rx_order.settle(0);
-      expect_read(REG_STATUS, 32'h0, 32'h1F);
+      tx_order.settle(target);
+      rx_order.settle(target);
+      expect_read(REG_STATUS, {30'h0, 1'(target), 1'(target)}, 32'h1F);
       expect_clean_counters();
       for (int n = 2; n < PHYS; n++) begin
         if (far_ends[n].error_blocks != 0)
