@@ -73,7 +73,7 @@ Five defects seen at the ports were then mended, each with a bench test that
 fails on the RTL before its mend: the error control block is the clause 49
 one, in `flexe_pkg.sv` (33bf6e7, `workload`); a transmit sequencer that has
 not started follows `pg_tx_sel` with both of its pages, in `slot_map_tx.sv`
-(4d06693, `join_switch`); the join wait refuses only the joiners that it
+(4d06693, `join_switch`, and `join_switch_b` for a start on page B); the join wait refuses only the joiners that it
 waited for, in `grp_align.sv` (f18c5d0, `join_pair`); the APB answer
 registers in `cfg_bridge.sv` have no reset (8109c63, `apb_core_reset`); and
 the calendar switch checks, loads and asks for a page of its own in each
