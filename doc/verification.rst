@@ -571,8 +571,9 @@ Runtime
 The RTL simulates at about 20,000 cycles a second in Verilator with traffic
 on all four PHYs. The twelve sign-off runs hold eighteen tests and take
 about 835,000 cycles, from 31,719 (``workload``) to 167,334
-(``join_lag,join_pair``), and about 56 s together when run one after another
-in Verilator on a loaded machine.
+(``join_lag,join_pair``). Sign-off's bench check reads 43 s for all of them
+together, a little over the 40 s that it asks for, since gate simulation and
+the mutants repeat every run.
 Most of ``lock_counters`` is the 51,000 cycles that the counters need to
 saturate.
 
