@@ -371,7 +371,7 @@ PHY_STATUS bit 8. The first data block after each
 boundary carries this announcement through the deskew FIFO, and
 ``grp_rx_c`` shows it with ``grp_rx_mark`` when that word is the oldest.
 When the group reads such a word, the top sets ``pg_rx_sel`` to the announced
-page in the same cycle as ``grp_rx_rd`` if every valid announcement of the
+page one cycle after ``grp_rx_rd`` if every valid announcement of the
 active PHYs agrees (when they differ it keeps the page and sets
 ``EVENTS.C_MISMATCH``), and each partition adopts ``pg_rx_sel`` when that
 word's first block reaches its slot lookup. All four partitions flip on the

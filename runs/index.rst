@@ -339,6 +339,26 @@ did not measure it.
      - 0 markers
      - 4,088 + 2,623 macros
      - ``phy_route_6.rst``
+   * - shim-route-15
+     - 36b2942
+     - trial of the top on phy-route-6's views to global route: -74.6 ps at ``u_switch``'s handshake and ``pg_rx_sel`` copies, from the clamped ``grp_rx_c`` of PHY 3 through the receive flip; stopped in detailed route
+     - -74.6
+     - -4,240
+     - --
+     - --
+     - --
+     - --
+     - ``shim_route_15.rst``
+   * - shim-route-16
+     - 014313c with the flip registered
+     - the same trial with the receive flip registered: no ``u_switch`` endpoint below 0; worst at a crossbar gate enable from the core reset
+     - -68.4
+     - -233
+     - +11.3 (SS), -5.2 (FF)
+     - 0
+     - --
+     - --
+     - ``shim_route_15.rst``
    * - shim-route-10
      - 7eb2b13
      - the top's ECO again on shim-route-8's routed database, final database, GDS and views: the same edits in name order; 0 router markers, no pin over its slew limit

@@ -251,8 +251,11 @@ and CA leave from single flops, so an upset there lasts one cycle.
 
 ``pg_rx_sel`` changes only when ``grp_align`` issues a group read of a
 marked word and the valid announcements (``grp_rx_c``) of the partitions
-read in that cycle agree. The new value is registered on the same edge as
-``grp_rx_rd``. When two valid announcements differ, the page is kept and
+read in that cycle agree. ``grp_align`` registers the flip on the same edge
+as ``grp_rx_rd``, and the switch takes it into ``pg_rx_sel`` on the next. A
+partition looks the word's first block up four cycles after ``grp_rx_rd``,
+through its own register of ``pg_rx_sel``, so the page arrives two cycles
+before it is needed. When two valid announcements differ, the page is kept and
 C_MISMATCH is set. A flip to a page that is not armed raises RX_UNARMED,
 and every flip clears ARMED.
 

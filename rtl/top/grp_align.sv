@@ -14,7 +14,7 @@ module grp_align
   input  logic [PHYS-1:0]           rx_fault,    // one-cycle alignment fault pulse
   output logic [PHYS-1:0]           rx_go,
   output logic [PHYS-1:0]           rx_rd,
-  output logic                      flip,        // pg_rx_sel takes flip_page at the next edge
+  output logic                      flip,        // registered: pg_rx_sel takes flip_page an edge after grp_rx_rd
   output logic                      flip_page,
   output logic                      aligned,
   output logic                      align_lost,
@@ -275,8 +275,21 @@ module grp_align
   assign announce_one = |(announce_valid & announce_page);
   assign announce_zero = |(announce_valid & ~announce_page);
   assign announce_clash = announce_one & announce_zero;
-  assign flip = marked_read & ~hold & (announce_one ^ announce_zero);
-  assign flip_page = announce_one;
+
+  // The flip is registered here, at the end of the heads' path from the far
+  // end of the band, so the switch's next state starts from a register. With
+  // the switch's logic behind it the path missed setup by 74.6 ps at SS at
+  // global route. A partition adopts pg_rx_sel only when the word's first
+  // block reaches its lookup, four cycles after grp_rx_rd.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flip <= 1'b0;
+      flip_page <= 1'b0;
+    end else begin
+      flip <= marked_read & ~hold & (announce_one ^ announce_zero);
+      flip_page <= announce_one;
+    end
+  end
 
   // TRANSMIT ADVANCE
   // Two intervals are 20 R + 1 pairs, so a multiframe is 128 of them. The
