@@ -80,6 +80,11 @@ the calendar switch checks, loads and asks for a page of its own in each
 direction, in `cal_switch.sv` (523bf45, `switch_split` and `reset_one_end`,
 review item I6). The first two change the partition.
 
+A top trial of the mended RTL then missed setup by 74.6 ps at global route
+at the switch's handshake copies, through the receive flip from the far end
+of the band, so `grp_align.sv` registers the flip (18856b2,
+`runs/shim_route_15.rst`).
+
 ## Targets and results
 
 The top's figures are of shim-route-14 and its sign-off, built from the RTL before the mends (eb93d2b).
