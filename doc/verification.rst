@@ -42,6 +42,8 @@ Testbench
      - files written by the reference model (``python3 model/flexe_ref.py``)
    * - ``tests/seu/``
      - SEU injection into every TMR copy, outside the sign-off bench (``make seu``)
+   * - ``tests/phy_bench/``
+     - the partition's extra bench: a copy of the shim with ports of ``u_phy0`` opened, and upsets in ``u_phy0``'s deskew FIFO (see Mutation check)
 
 Bring-up after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,18 +458,20 @@ At the partition level the sign-off bench catches 24 of the 30 mutants drawn
 over all modules, against a bar of 26, and 15 of the 20 in control logic,
 against 14. It drives only the ports of ``flexe_shim`` and may not reach
 inside it, so the partition sees only what the top makes of its inputs. The
-partition's extra bench (``tests/phy_bench``) drives two things at
-``u_phy0``'s own ports that the top never does: one copy of ``pg_rx_sel``
-inverted until the bring-up switch has flipped (``+select_copy=1`` and
-``2``), and in every run a group read before alignment, while
-``grp_rx_avail`` is low, which must be ignored and give exactly one cycle of
-``grp_rx_fault``. The shim there is a copy with those ports opened, written
-by ``make_upset_bench.py``, which CI checks against the RTL. With it the
-partition catches 25 of 30 and 17 of 20 (the mutants run of the extra bench,
-listed in ``signoff/pending``). Sign-off counts an extra bench only outside a
-release. Of the eight survivors that the shim's ports leave, five show after
-an upset inside the design, and the SEU script runs an upset for each
-(``make seu``, outside sign-off).
+partition's extra bench (``tests/phy_bench``) does three things to
+``u_phy0`` that the top never does. At its own ports it drives one copy of
+``pg_rx_sel`` inverted until the bring-up switch has flipped
+(``+select_copy=1`` and ``2``), and in every run a group read before
+alignment, while ``grp_rx_avail`` is low, which must be ignored and give
+exactly one cycle of ``grp_rx_fault``. The shim there is a copy with those
+ports opened, written by ``make_upset_bench.py``, which CI checks against the
+RTL. A third run (``+slice_upset=4``) upsets stored words in slice 2 of its
+deskew FIFO, described below. With the extra bench the partition catches
+26 of 30 and 17 of 20, which meets both bars. Sign-off counts an extra bench
+only outside a release, so a release run still reads 24 and 15. Of the eight
+survivors that the shim's ports leave, five show after an upset inside the
+design, and the SEU script runs an upset for each (``make seu``, outside
+sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +486,7 @@ an upset inside the design, and the SEU script runs an upset for each
      - As above
      - ``stored``
    * - ``deskew_fifo.sv``: ``slice_good[2]`` stuck at 1 in ``block_good[1]`` (all)
-     - Every slice is written with its own parity and read only after that write
+     - Every slice is written with its own parity and read only after that write. Caught by the extra bench's ``+slice_upset=4``
      - ``stored``
    * - ``tmr_vote.sv`` of ``u_regs.u_vote_rx_select``: ``copy_a`` stuck at 1 in ``copy_a & copy_c`` (all)
      - The top drives the three copies of ``pg_rx_sel`` from one next-state value, so they differ only after an upset. Caught by the extra bench's ``+select_copy=2``
@@ -534,6 +538,42 @@ With the RTL as it stands every upset run passes. With each of the five
 mutants above written into a copy of the RTL, its upset run fails: the two
 queue mutants and the slice mutant give blocks that no client sent, and the
 two voter mutants lose the blocks of PHY 0 after the bring-up switch.
+
+The extra bench's ``+slice_upset=4`` run repeats the deskew part of
+``stored`` inside sign-off, whose mutation check flattens the partition, so
+no hierarchical path into it holds. ``ram_upset.sv`` is bound into every
+``fakeram7_128x64`` and acts only in the instance whose path holds
+``u_phy0`` and ``g_slice[2]``. The run is ``soak`` with no switch after
+bring-up, so ``c16mix`` stays in use and every slot of PHY 0 has a client.
+From 2,500 cycles into aligned traffic the module inverts bit 8 of every
+eighth word written to that macro, four words in all, about 24 cycles apart.
+It takes the address at the write edge and inverts the bit 1 ps later, after
+the macro's own write. Each slice holds 56 bits of the 280-bit word and their
+parity, and block 1 spans slices 1 and 2, so the bit is word bit 120, a
+payload bit of block 1.
+
+On the read the parity of slice 2 fails, and blocks 1 and 2 of the word both
+touch that slice, so both must leave as error blocks. That is the right
+output, because the FIFO cannot tell which of the slice's bits is wrong. The
+receive scoreboard takes an error block in place of its client's next block
+only while the run has allowed one more. Only the upsets raise that
+allowance, by two for each word, so the other runs judge error blocks as
+before. 400 cycles after the last upset the run checks that exactly eight
+error blocks reached the client bus, and a run that ends before that check
+fails. With ``slice_good[2]`` stuck at 1 in ``block_good[1]``, block 1
+leaves with its bit inverted and its check word no longer matches, so the
+scoreboard reports a block that no client sent and counts only four error
+blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra bench run, flattened partition
+     - Result
+   * - ``+slice_upset=4``, no mutant
+     - pass, 8 error blocks, 17,340 cycles, 1 s
+   * - ``+slice_upset=4``, mutant 24 (``slice_good[2]`` in ``block_good[1]``)
+     - fail, 4 blocks that no client sent, 4 error blocks
 
 Coverage
 --------

@@ -40,7 +40,8 @@ workload = "test=workload"
 
 # The partition's ports as the top never drives them: unequal copies of u_phy0's pg_rx_sel through the
 # bring-up switch, and a group read before alignment. The shim is a copy with those ports opened,
-# written by tests/phy_bench/make_upset_bench.py.
+# written by tests/phy_bench/make_upset_bench.py. ram_upset.sv is bound into the deskew macros and
+# upsets stored words in u_phy0's slice 2.
 [[extra_bench]]
 top = "flexe_phy_upset_tb"
 files = ["rtl/top/apb_regs.sv", "rtl/top/cal_pages.sv", "rtl/top/cal_switch.sv", "rtl/top/cfg_bridge.sv",
@@ -48,8 +49,9 @@ files = ["rtl/top/apb_regs.sv", "rtl/top/cal_pages.sv", "rtl/top/cal_switch.sv",
   "rtl/top/lane_select.sv", "rtl/top/reset_ctrl.sv", "rtl/top/slot_xbar_rx.sv", "rtl/top/slot_xbar_tx.sv",
   "rtl/top/top_regs.sv", "tests/phy_bench/flexe_shim_upset.sv", "tb/flexe_tb_if.sv", "tb/flexe_tb_pkg.sv",
   "tb/flexe_tb_run.sv", "tb/flexe_tb_pcs.sv", "tb/flexe_tb_client.sv", "tb/flexe_tb_apb.sv",
-  "tests/phy_bench/flexe_tb_upset.sv", "tests/phy_bench/flexe_phy_upset_tb.sv"]
-plusargs = ["+test=soak +soak_switches=0 +select_copy=1", "+test=soak +soak_switches=0 +select_copy=2"]
+  "tests/phy_bench/ram_upset.sv", "tests/phy_bench/flexe_tb_upset.sv", "tests/phy_bench/flexe_phy_upset_tb.sv"]
+plusargs = ["+test=soak +soak_switches=0 +select_copy=1", "+test=soak +soak_switches=0 +select_copy=2",
+  "+test=soak +soak_switches=0 +slice_upset=4"]
 
 [[timing.port]]
 name = "phy_*"
