@@ -96,6 +96,7 @@ def main():
     parser.add_argument("layout", help="the layout's facts from flow/targets.tcl (die and block outlines)")
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--supply", type=float, required=True, help="the net's supply in volts (0 for a ground)")
+    parser.add_argument("--rail", type=float, help="the supply that the drop is a share of; default --supply")
     parser.add_argument("--net", help="net name for the title; default from the file name")
     arguments = parser.parse_args()
     net = arguments.net or os.path.basename(arguments.voltages).split(".")[0]
@@ -177,8 +178,9 @@ def main():
 
     # TITLE AND SCALE
     share = ""
-    if arguments.supply:
-        share = f" ({worst[3] / 10 / arguments.supply:.2f}% of {arguments.supply:.2f} V)"
+    rail = arguments.rail or arguments.supply
+    if rail:
+        share = f" ({worst[3] / 10 / rail:.2f}% of {rail:.2f} V)"
     # The font has capitals only, so the unit is spelled out rather than read as MV.
     text(image, f"{layout['design']} {net} static IR drop: worst {worst[3]:.2f} millivolts{share}", left, 12, pixels=16)
     text(image, f"worst at the red cross ({worst[1]:.1f}, {worst[2]:.1f} um); die {die_width:.2f} x "

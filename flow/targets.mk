@@ -46,6 +46,8 @@ IR_MAPS_DIR ?= doc/images
 ir-maps: $(PHY_TARGETS_JSON) $(SHIM_TARGETS_JSON)
 	$(KLAYOUT_PYTHON) flow/ir_map.py $(IR_PHY_DIR)/VDD.voltage.csv $(PHY_TARGETS_JSON) \
 		$(IR_MAPS_DIR)/ir_flexe_phy_VDD.png --supply $(IR_SUPPLY_V)
+	$(KLAYOUT_PYTHON) flow/ir_map.py $(IR_PHY_DIR)/VSS.voltage.csv $(PHY_TARGETS_JSON) \
+		$(IR_MAPS_DIR)/ir_flexe_phy_VSS.png --supply 0 --rail $(IR_SUPPLY_V)
 	$(KLAYOUT_PYTHON) flow/ir_map.py $(IR_SHIM_DIR)/VDD.voltage.csv $(SHIM_TARGETS_JSON) \
 		$(IR_MAPS_DIR)/ir_flexe_shim_VDD.png --supply $(IR_SUPPLY_V)
 	$(KLAYOUT_PYTHON) flow/ir_map.py $(IR_SHIM_DIR)/VDD_SW.voltage.csv $(SHIM_TARGETS_JSON) \
