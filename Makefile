@@ -33,6 +33,7 @@ flexe_phy_BLOCK_LEFS =
 flexe_phy_BLOCK_LIBS =
 flexe_phy_PLACE_DENSITY = 0.60
 flexe_phy_PLACE_ROUTABILITY = 0
+flexe_phy_MAX_FANOUT = 32
 
 # The top routes signals up to M7 and times the partitions by their slow-corner model.
 flexe_shim_RTL = $(SHIM_RTL)
@@ -45,6 +46,7 @@ flexe_shim_BLOCK_LEFS = $(BUILD)/flexe_phy/flexe_phy.lef
 flexe_shim_BLOCK_LIBS = $(BUILD)/flexe_phy/flexe_phy_ss.lib
 flexe_shim_PLACE_DENSITY = 0.30
 flexe_shim_PLACE_ROUTABILITY = 1
+flexe_shim_MAX_FANOUT =
 
 stage_env = DESIGN=$* RESULTS=$(BUILD)/$* MACROS="$($*_MACROS)" BLACKBOXES="$($*_BLACKBOXES)" \
 	RTL="$($*_RTL)" SDC=$($*_SDC) ASYNC_INPUTS="$($*_ASYNC)" \
@@ -97,7 +99,8 @@ $(BUILD)/%/global_place.odb: $(BUILD)/%/grid.odb $$($$*_SDC) $$($$*_BLOCK_LIBS) 
 
 $(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb $$($$*_SDC) $$($$*_BLOCK_LIBS) flow/detail_place.tcl \
 		flow/fences.tcl flow/views.tcl flow/trace.tcl flow/report.tcl FORCE
-	$(call stage,place,CLOCK_LAYERS,$(stage_env) $(place_env) $(TIMED) $(OPENROAD) flow/detail_place.tcl)
+	$(call stage,place,CLOCK_LAYERS $*_MAX_FANOUT,$(stage_env) $(place_env) MAX_FANOUT=$($*_MAX_FANOUT) $(TIMED) \
+		$(OPENROAD) flow/detail_place.tcl)
 
 # The layout picture is drawn off screen.
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl FORCE

@@ -205,12 +205,19 @@ lands over the logic it serves. Tracks under the M5 supply straps are left free.
 Power grid
 ----------
 
-M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) in VDD and VSS pairs stand on
-a 5.4 um pitch over the whole core, and the M6 straps are the block's supply pins. Over each memory a grid
-of its own puts wide M5 straps (0.216 um) on a 1.08 um pitch, which pick up the memory's M4 supply bars and
-join every M6 strap that crosses the memory. A register file draws about 10 mA in sign-off's power
-analysis. With only the core's straps over it (one VDD strap across its 6.08 um) that current came up
-through three M5 to M6 vias, and the block dropped 3.2% against its share of 0.6%. Signals route on M1 to M6. Taps stand every 25 um in each row
+M1 and M2 rails follow the rows. M5 straps (0.216 um) and M6 straps (0.288 um) in VDD and VSS pairs stand on
+a 2.7 um pitch over the whole core, and the M6 straps are the block's supply pins. At that pitch every pin
+channel between facing memories holds a strap of each net. Over each memory a grid of its own puts wide M5
+straps (0.216 um) on a 1.08 um pitch, which pick up the memory's M4 supply bars and join every M6 strap that
+crosses the memory. A register file draws about 10 mA in sign-off's power analysis. With only the core's
+straps over it (one VDD strap across its 6.08 um) that current came up through three M5 to M6 vias, and the
+block dropped 3.2% against its share of 0.6%.
+
+The memory grid keeps the core grid 0.54 um from each memory, half the placement halo. With the two equal,
+the core's M5 straps stopped one rail short of the memory's edge, and the rail along the halo's outer edge
+ran the memory's width (up to 17 um) on M1 and M2 alone. Phy-route-6 read its worst drop there, 0.661% on
+VSS under a deskew memory. At 0.54 um the core straps land a via stack on that rail every 2.7 um.
+Signals route on M1 to M6. Taps stand every 25 um in each row
 and at both ends of every row that a macro cuts, so no cell is more than 12.5 um from a tap, within the
 kit's 30 um.
 
@@ -289,9 +296,15 @@ view read at both corners, and saves its database.
 - Global routing uses an adjustment of 0.3 on M2 to M6. The kit's usual 0.5 left overflow around the
   memories' pins after 100 extra iterations. On the routed wires, slew, setup and hold are repaired again
   and the design is then routed again from the start. The incremental router stopped with GRT-0228 (an
-  edge usage of 65,530) at both levels, so it is not used. At the top, slew is then repaired twice more,
-  each time on the new route with a 20% margin and followed by setup and hold repair, since 99 pins of
-  long band nets stayed over the limit after the first repair in shim-route-3 (2 in shim-route-4). Hold keeps 12 ps in hand there. Extraction took 11 ps of
+  edge usage of 65,530) at both levels, so it is not used. Slew is then repaired again on the new route
+  with a 20% margin, followed by setup and hold repair: twice at the top, since 99 pins of long band nets
+  stayed over the limit after the first repair in shim-route-3 (2 in shim-route-4), and once in the
+  partition, where placement also caps fanout at 32. Phy-route-7's route had 17 nets within 30 ps of the
+  limit (two receive queue nets of 88 and 100 loads, and deskew nets of one load 53 to 70 um long). Their
+  ECO buffers stopped the detailed router with DRT-1231 (a pin without an access point, at a flop that no
+  buffer or swap had touched), and without them the final report read up to 334.6 ps on the two queue
+  nets, whose slew the ECO's own reading had put under the limit. With the slew pass alone (phy-route-8)
+  three nets stayed within 30 ps, and the ECO's route of their buffers stopped the same way. Hold keeps 12 ps in hand there. Extraction took 11 ps of
   hold at FF off the global-route figure in phy-route-2, and flat timing at the top reads a block's hold a
   few ps worse again.
 - Detailed routing runs on eight threads and stops after 20 passes. ``check_antennas`` follows; the kit has
@@ -308,8 +321,8 @@ view read at both corners, and saves its database.
   unless that takes its own hold slack below the margin. Judged on the design's worst hold instead, all
   104 such swaps at the top were undone in shim-route-3.
 - In the partition, ``eco_apply.tcl`` then places a slew buffer beside the driver of each net with a pin
-  still within 30 ps of the limit at SS, for the loads beyond half the furthest, and routes again
-  (phy-route-5: 8 buffers, 47 minutes of detailed routing on four threads, 0 markers). The detailed router
+  still over the limit at SS, for the loads beyond half the furthest, and routes again (phy-route-5,
+  with a margin of 30 ps then: 8 buffers, 47 minutes of detailed routing on four threads, 0 markers). The detailed router
   passes over the whole die three times however few nets changed, and reroutes some 150 untouched nets.
 - At the top, ``eco_apply.tcl`` places no buffers, since its legalization with the fences in place stopped
   ``check_placement`` with a range error after shim-route-5's 126 buffers. The top's own ECO script,

@@ -25,8 +25,11 @@ flexe_shim_GRT_ADJUSTMENT = 0.3
 
 # The top's global route left 99 pins over the slew limit at SS after its repair and new route
 # (shim-route-3), on band nets of 150 to 350 um from single gates and clamps. There slew is repaired again
-# on each new route, with a margin for the detailed router's detours.
-flexe_phy_SLEW_PASSES = 0
+# on each new route, with a margin (in percent) for the detailed router's detours. The partition does it
+# once: phy-route-7's routed database held 17 nets within 30 ps of the limit (two receive queue nets of 88
+# and 100 loads, and deskew nets of one load 53 to 70 um long), and its final report read up to 334.6 ps.
+flexe_phy_SLEW_PASSES = 1
+flexe_phy_SLEW_MARGIN = 20
 flexe_shim_SLEW_PASSES = 2
 flexe_shim_SLEW_MARGIN = 20
 
@@ -55,12 +58,16 @@ export ECO_HOLD_MARGIN_PS = 2
 
 # Pins within this margin of the slew limit at SS after the ECO's swaps get a buffer beside their driver
 # (in ps). The detailed router lengthens long nets past what global route's repair saw (u_rx/u_deskew/
-# _09909_/B2 at 330 ps in phy-signoff-8, u_xbar_tx/_5968_/A1 at 382.7 ps in shim-signoff-2).
+# _09909_/B2 at 330 ps in phy-signoff-8, u_xbar_tx/_5968_/A1 at 382.7 ps in shim-signoff-2). The partition's
+# margin is 0, so its ECO places a buffer only for a pin over the limit: in phy-route-7 and phy-route-8 the
+# detailed route of 17 and three such buffers stopped with DRT-1231 (a pin without an access point) at a
+# flop that no buffer or swap had touched. Its long nets are buffered before routing instead (fanout cap,
+# slew pass).
 # eco_apply.tcl places no slew buffers at the top (a margin no pin can meet): with fences in the design,
 # its check_placement stopped with a range error after placing shim-route-5's 126 buffers, the fault that
 # report.tcl avoids by lifting the fences for the check. The top's own ECO, eco_flexe_shim.tcl, places
 # them with the fences taken off, and mends hold and setup by cells beside the pins.
-flexe_phy_ECO_SLEW_MARGIN = 30
+flexe_phy_ECO_SLEW_MARGIN = 0
 flexe_shim_ECO_SLEW_MARGIN = -10000
 
 # A level with a script of its own (flow/eco_LEVEL.tcl) runs it last, on eco_apply.tcl's database.

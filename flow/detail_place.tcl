@@ -62,6 +62,13 @@ repair_tie_fanout -separation 0.54 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.54 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# A level may cap fanout here. Neither the Liberty nor the SDC limits it, and two receive queue nets of
+# the partition kept 88 and 100 loads to the end, where the ECO read their slew under the limit and the
+# final report read 334.6 ps (phy-route-7).
+if {$::env(MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect

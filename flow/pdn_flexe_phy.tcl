@@ -26,7 +26,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Their supply pins are M4 bars. A register file draws about 10 mA, and through the core's M5 straps alone
 # (one pair over its 6 um) it fed on three M5 to M6 vias and dropped 3.2%. Wide M5 straps on a 1.08 um
 # pitch over each memory spread that over every M6 strap that crosses it.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $::env(MACROS) -halo {1.08 1.08 1.08 1.08}
+# The grid's halo is half the placement halo (1.08 um). With the two equal, the core's M5 straps stopped at
+# the rail below the outermost one along a memory's edge, and that rail ran the memory's width with no via
+# stack: phy-signoff-13 read its worst VSS drop there (0.661%). At 0.54 um the core straps reach that rail.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $::env(MACROS) -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.216 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
