@@ -15,9 +15,9 @@ shim-route-13 and shim-route-14: the kit's hold buffers at the tree stage,
 both levels' timing models with their derates in their check arcs, bumps
 drawn as 16 um pads, and a top ECO that reads its parasitics before its SDC
 and puts repeaters on the long wires into the partitions' scan inputs. The
-partition's layout is still phy-route-5's. The shim is not signed off. The
-last whole sign-off runs are phy-signoff-12 for the partition, with the new
-models, SIGNOFF OPEN on its mutants, and shim-signoff-9 for the top on
+partition's layout is phy-route-9's, built from the mended RTL. The shim is
+not signed off. The last whole sign-off runs are phy-signoff-14 for the
+partition, SIGNOFF FAIL on gate simulation alone, and shim-signoff-9 for the top on
 shim-route-14, SIGNOFF OPEN on the static drop and on levels (see Open
 items). Figures of release 1.0 name release-run-2 or its runs; every figure
 below names the run it comes from.
@@ -541,23 +541,24 @@ memories count only what their Liberty states.
      - Sum at the workload's power
      - Sum at 1.25 times (limit 3%)
    * - VDD
-     - 0.534% (3.74 mV at ``clkbuf_memory_10``, 71.98, 59.13 um)
+     - 0.570% (3.99 mV at ``clkbuf_memory_10``, 71.98, 58.59 um)
      - 0.85% (5.96 mV at ``clkbuf_gate_438``, 240.84, 139.59 um)
-     - 1.39%
-     - 1.73%
+     - 1.42%
+     - 1.78%
    * - VDD_SW
-     - 0.534% (the partition's VDD, as above)
+     - 0.570% (the partition's VDD, as above)
      - 0.74% (5.20 mV at ``u_phy2``'s strap pin, 322.33, 115.92 um)
-     - 1.28%
-     - 1.60%
+     - 1.31%
+     - 1.64%
    * - VSS
-     - 0.489% (3.43 mV at ``clkbuf_4_7__f_clk_regs``, 78.08, 44.28 um)
+     - 0.447% (3.13 mV at ``clkbuf_memory_8``, 33.91, 103.68 um)
      - 1.11% (7.78 mV at ``u_phy0``'s strap pin, 9.56, 50.73 um)
-     - 1.60%
-     - 2.00%
+     - 1.56%
+     - 1.95%
 
-The partition's figures are sign-off's (phy-signoff-11, on phy-route-5, and
-phy-signoff-12 alike). The top's are the project's own analysis, ``make
+The partition's figures are sign-off's (phy-signoff-14, on phy-route-9). The
+top's column is of shim-route-14, built on phy-route-5's partition, so the sums
+mix the two layouts until the top is rebuilt. The top's are the project's own analysis, ``make
 ir-top`` on shim-route-14, whose bumps are 16 um pads (1.39%, 1.55% and
 1.76% on release 1.0's layout, with one pin a bump): sign-off joins a
 partition's supply pins at one node at the partition's centre, so its drop
@@ -567,7 +568,7 @@ partition strap into pins of about 10.8 um, among which the partition's
 current is shared as it flows in the partition. The sum of the two levels is
 taken at their worst points, which do not coincide, so it is an upper bound.
 Every rail is under 3% at 1.25 times the workload's power, with VSS the
-closest (2.00%).
+closest (1.95%).
 
 The maps below are drawn by ``make ir-maps``, from the partition's sign-off
 run and from ``make ir-top``. Each tile shows its worst node; a partition
@@ -580,6 +581,9 @@ shows the drop at its strap pins (its own drop comes on top).
    :width: 100%
 
 .. image:: images/ir_flexe_phy_VDD.png
+   :width: 60%
+
+.. image:: images/ir_flexe_phy_VSS.png
    :width: 60%
 
 Scan and test
@@ -664,8 +668,8 @@ Open items
 ----------
 
 Neither level has passed sign-off. The partition's last whole run,
-phy-signoff-12 on phy-route-5 with the models of shim-route-13, is SIGNOFF
-OPEN on its mutants alone, with the figures of phy-signoff-11. The top's,
+phy-signoff-14 on phy-route-9, is SIGNOFF FAIL on gate simulation alone (one
+run on the final netlist, below). The top's,
 shim-signoff-9 on shim-route-14, is SIGNOFF OPEN on its levels check, which
 waits for the partition, and on the static drop, whose row is a tool fault.
 Its other 28 checks pass, slack, clocks, electrical, drc and mutants
@@ -681,20 +685,24 @@ pending list with its figure until a run clears it.
      - Figure
      - Cause and state
    * - ``flexe_phy``
-     - mutants
-     - 25 of 30 caught against 26 with the partition's extra bench, 24 with
-       the shim's bench alone (phy-signoff-12, as phy-signoff-11)
-     - The five survivors lie in state that only an upset reaches (parity
-       and address bits of a receive queue macro, a slice check and a
-       staged-write flush in the deskew FIFO) or need group reads in
-       consecutive cycles, which the interface rules out (an inverted deskew
-       macro clock). The sign-off bench may not reach inside the design. The
-       injected-upset runs of the SEU script catch three of them. The extra
-       bench counts only outside a release.
+     - gate simulation
+     - ``join_switch`` fails on the final netlist from two of its three random
+       starts (phy-signoff-14): PHY 2 sends pairs before its first
+       multiframe start after leaving 200G
+     - Not analysed yet. The same run passes on the synthesized netlist and
+       on phy-route-6's final netlist, so a register without a reset that
+       reaches the transmit valid is the first suspect.
+   * - ``flexe_phy``
+     - mutants at a release
+     - 24 of 30 with the shim's bench alone; 26 of 30 with the partition's
+       extra bench, which sign-off counts outside a release (phy-signoff-14)
+     - The survivors lie in state that only an upset reaches or need group
+       reads in consecutive cycles, which the interface rules out. The extra
+       bench's ``+slice_upset=4`` run upsets stored deskew words.
    * - ``flexe_shim``
      - levels
-     - partition not PASS (phy-signoff-12)
-     - The top can pass only once the partition's mutants item is closed.
+     - partition not PASS (phy-signoff-14)
+     - The top can pass only once the partition passes.
    * - ``flexe_shim``
      - static drop
      - 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS against 1.8% (shim-signoff-9, with the pads' 1,168 source

@@ -339,6 +339,46 @@ did not measure it.
      - 0 markers
      - 4,088 + 2,623 macros
      - ``phy_route_6.rst``
+   * - phy-route-7
+     - e64e4b2's grid, slew pass off, ECO margin 30 ps
+     - the partition from its grid stage with the memory grid's halo at 0.54 um; the ECO's route of 17 slew buffers stopped with DRT-1231, and without them the final report read 23 pins over the slew limit (334.6 ps, two receive queue nets of 88 and 100 loads)
+     - +10.6
+     - 0
+     - +24.1 (SS), +5.0 (FF)
+     - --
+     - 0 markers (router)
+     - --
+     - ``phy_route_7.rst``
+   * - phy-route-8
+     - e64e4b2 without the fanout cap, ECO margin 30 ps
+     - phy-route-7 with a slew pass on the new global route (20%): three nets still within 30 ps of the slew limit, and the ECO's route of their buffers stopped with DRT-1231
+     - +13.8
+     - 0
+     - +23.5 (SS), +6.1 (FF)
+     - --
+     - 0 markers (router)
+     - --
+     - ``phy_route_7.rst``
+   * - phy-route-9
+     - e64e4b2
+     - phy-route-8 with the partition's fanout capped at 32 at placement and its ECO buffering only pins over the slew limit: final database, GDS and views; no ECO buffer or swap, no pin over a limit, 0 router markers
+     - +12.3
+     - 0
+     - +26.6 (SS), +4.1 (FF)
+     - --
+     - 0 markers (router)
+     - --
+     - ``phy_route_7.rst``
+   * - phy-signoff-14
+     - e64e4b2 (layout of phy-route-9)
+     - whole ``signoff run --record`` of the partition: SIGNOFF FAIL on gatesim (``join_switch`` on the final netlist from two random starts), 28 passed, ir (0.570% VDD, 0.447% VSS) and mutants (26 of 30) among them
+     - +12.7
+     - 0
+     - +26.2 (SS), +16.2 (TT), +4.0 (FF)
+     - --
+     - 0 markers
+     - 3,996 + 2,623 macros
+     - ``phy_route_7.rst``
    * - shim-route-15
      - 36b2942
      - trial of the top on phy-route-6's views to global route: -74.6 ps at ``u_switch``'s handshake and ``pg_rx_sel`` copies, from the clamped ``grp_rx_c`` of PHY 3 through the receive flip; stopped in detailed route

@@ -25,23 +25,26 @@ of shim-route-13 and shim-route-14 (`runs/shim_route_13.rst`,
 `runs/shim_route_14.rst`), and the RTL five mends of defects seen at the
 ports (RTL freeze, below), two of them in the partition.
 
-The partition has been rebuilt from the mended RTL as phy-route-6
-(`runs/phy_route_6.rst`). Its sign-off, phy-signoff-13, is SIGNOFF FAIL on
-ir, with 27 checks passed, slack (setup +10.5 ps at SS, hold +5.2 ps at FF)
-among them. Its static drop is 0.661% on VSS against 0.6%, at a row rail
-under the halo of a deskew macro that takes its first via stack 19 um
-away, and the grid script is to be mended for it. Mutants stay open at 25
-of 30 against 26 with the partition's extra bench (24 with the shim's bench
-alone); the five survivors show only after an upset inside the design or
-under a group read that the interface rules out.
+The partition has been rebuilt from the mended RTL with its grid and slew
+mended, as phy-route-9 (`runs/phy_route_7.rst`). The memory grid's halo is
+half the placement halo, so the core's straps reach the row rail along each
+memory's edge, where phy-signoff-13 had read 0.661% on VSS. Placement caps
+fanout at 32 and global route repairs slew once more, since the ECO's routes
+of slew buffers stopped twice with DRT-1231 and two receive queue nets of 88
+and 100 loads reached 334.6 ps without them. Its sign-off is phy-signoff-14
+(SIGNOFF FAIL on gatesim alone, 28 checks passed, ir and mutants among them: `join_switch` fails on the final netlist from two of its three random starts, with PHY 2 sending before its first multiframe start; not analysed yet). The mutants item passes with the partition's extra bench,
+whose new run upsets stored deskew words (26 of 30 and 17 of 20); a release,
+which counts the shim's bench alone, still reads 24 of 30.
 
-The top has not been rebuilt from the mended RTL yet. Its layout
+The top has not been rebuilt from the mended RTL yet. Two trials to global route on
+phy-route-6's views (shim-route-15 and shim-route-16) led to the registered
+receive flip above. Its layout
 (shim-route-14), its sign-off (shim-signoff-9, SIGNOFF OPEN on ir and levels
 with 28 checks passed) and every top, flat-timing and own-check figure in
 the table below are of the RTL before the mends and of phy-route-5's views.
 The committed views of the top, and the manifest in `views/`, are the same
 shim-route-14 ones, while the partition's views in `views/` are
-phy-route-6's. On shim-route-14, sign-off's drop check joins each
+phy-route-9's. On shim-route-14, sign-off's drop check joins each
 partition's supply pins at one node at its centre (2.10%, 1.96% and 1.97%),
 so that row is pending with a reason that starts with 'tool:', and the
 project's own check, `make ir-top`, stands in (0.85%, 0.74% and 1.11%
@@ -88,32 +91,32 @@ of the band, so `grp_align.sv` registers the flip (18856b2,
 ## Targets and results
 
 The top's figures are of shim-route-14 and its sign-off, built from the RTL before the mends (eb93d2b).
-The partition's are of phy-route-6 and phy-signoff-13, built from the mended RTL, wherever those runs
+The partition's are of phy-route-9 and phy-signoff-14, built from the mended RTL, wherever those runs
 are named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-13, shim-signoff-9 |
-| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-13, shim-signoff-9 |
-| Cells, partition and top | 22,000 and 12,000 planned | 22,115 synthesized (20,445 without buffers and ties) and 11,854 logic cells (13,167 synthesized; 13,160 on the mended RTL, not yet laid out) | phy-signoff-13 (b442c3f), shim-signoff-9 (eb93d2b) |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +10.5 ps at SS, +48.8 ps at TT (sign-off, extracted) | phy-signoff-13 on phy-route-6 (b442c3f) |
+| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-14, shim-signoff-9 |
+| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-14, shim-signoff-9 |
+| Cells, partition and top | 22,000 and 12,000 planned | 22,115 synthesized (20,445 without buffers and ties) and 11,854 logic cells (13,167 synthesized; 13,160 on the mended RTL, not yet laid out) | phy-signoff-14 (e64e4b2), shim-signoff-9 (eb93d2b) |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.7 ps at SS, +53.5 ps at TT (sign-off, extracted) | phy-signoff-14 on phy-route-9 (e64e4b2) |
 | Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +11.0 ps at SS, +142.6 ps at TT (sign-off, extracted; +11.0 ps in the flow's final report) | shim-signoff-9 on shim-route-14 (eb93d2b) |
-| Hold at SS, TT and FF | 0 ps | partition +25.7, +14.7, +5.2 ps; top +8.5, +6.4, +2.0 ps | phy-signoff-13, shim-signoff-9 |
-| Clock pin slew at TT | at most 60 ps | partition 38.1 ps; top 19.0 ps | phy-signoff-13, shim-signoff-9 |
-| SLVT share, each level | at most 25% | partition 0.70%, top 0.95% | `make check-targets` (shim-route-14, eb93d2b) |
+| Hold at SS, TT and FF | 0 ps | partition +26.2, +16.2, +4.0 ps; top +8.5, +6.4, +2.0 ps | phy-signoff-14, shim-signoff-9 |
+| Clock pin slew at TT | at most 60 ps | partition 32.1 ps; top 19.0 ps | phy-signoff-14, shim-signoff-9 |
+| SLVT share, each level | at most 25% | partition 0.71% (phy-route-9), top 0.95% (shim-route-14) | `make check-targets` (e64e4b2, eb93d2b) |
 | Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
 | Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` (shim-route-14, eb93d2b) |
-| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.661% on VSS (4.63 mV, over its limit, phy-signoff-13; 0.534% on phy-route-5); top 0.85% VDD, 0.74% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-14); both levels at 1.25 times, with phy-route-5: 1.73%, 1.60%, 2.00%; sign-off reads 2.10%, 1.96%, 1.97% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-13 (b442c3f), shim-signoff-9, `make ir-top` (eb93d2b) |
-| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (175 of the top's 874 windows and 36 of the partition's 121 in each run; the rest unchecked) | phy-route-6, shim-route-14, phy-signoff-13, shim-signoff-9 |
+| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.570% on VDD and 0.447% on VSS (phy-signoff-14; 0.661% on VSS in phy-signoff-13 before the grid's mend); top 0.85% VDD, 0.74% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-14); both levels at 1.25 times, phy-route-9 with shim-route-14: 1.78%, 1.64%, 1.95%; sign-off reads 2.10%, 1.96%, 1.97% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-14 (e64e4b2), shim-signoff-9, `make ir-top` (eb93d2b) |
+| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (175 of the top's 874 windows and 36 of the partition's 121 in each run; the rest unchecked) | phy-route-9, shim-route-14, phy-signoff-14, shim-signoff-9 |
 | TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top, 30 flops) | `make check-tmr` on the mended RTL (b442c3f) |
 | SEU upset of each TMR copy | no loss or misroute | 246 copies, in traffic and during a switch | `make seu` on the mended RTL (b442c3f) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-9); partition 25 of 30 and 17 of 20 with its extra bench, 24 and 15 with the shim's bench alone (open, `runs/mutants_2.rst`) | shim-signoff-9, phy-signoff-13, phy-release-2 |
-| Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.7% | phy-signoff-13, shim-signoff-9 |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-9); partition 26 of 30 and 17 of 20 with its extra bench, whose `+slice_upset=4` run upsets stored deskew words; 24 and 15 with the shim's bench alone, which is what a release counts | shim-signoff-9, sign-off's mutants check alone on c86690f's partition bench |
+| Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.7% | phy-signoff-14, shim-signoff-9 |
 | Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` (shim-route-14, eb93d2b) |
 | No unknown control output after reset | none | none at either level | `make reset-x` (eb93d2b) |
 | Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` (shim-route-14, eb93d2b) |
 | Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +16.7 / +164.9 / +215.2 ps and hold +8.5 / +6.4 / +2.0 ps at SS / TT / FF (func; func_200g and shift also met; least hold at a partition boundary +6.8 ps at FF) | `make flat-timing` (shim-route-14, eb93d2b) |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition FAIL (ir), mutants open, 27 passed; top OPEN (ir 'tool:', levels), 28 passed, on the RTL before the mends | phy-signoff-13 (b442c3f), shim-signoff-9 (eb93d2b) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition FAIL (gatesim: `join_switch` on the final netlist from two random starts), 28 passed; top OPEN (ir 'tool:', levels), 28 passed, on the RTL before the mends | phy-signoff-14 (e64e4b2), shim-signoff-9 (eb93d2b) |
 | Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench), 29 passed; top FAIL (ir, levels), 29 passed; not run since release 1.0 | phy-release-2, shim-release-2 (release-run-2, dc2cc21) |
 
 ## Building and testing
