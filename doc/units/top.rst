@@ -115,7 +115,10 @@ The 528-bit registers (client-bus receive outputs, transmit answer port and
 transmit returns) run on one ``clock_gate`` per lane. Each enable is known a
 cycle ahead from the pipeline's own registers, and it is also forced on
 during reset, when every select is 0, so the registers load 0 there and
-need no reset term. ``test_enable`` is ``scan_en``.
+need no reset term. The force comes from a register of each crossbar that
+follows the reset one cycle late, so that no enable path starts at the
+core's reset synchronizer; the first edge after the release still loads 0.
+``test_enable`` is ``scan_en``.
 
 A first mapping to ASAP7 RVT at SS without wires or buffering gives these
 logic delays (estimates, from flop clock to flop D, 888 ps period):

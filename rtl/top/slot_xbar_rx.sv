@@ -75,6 +75,15 @@ module slot_xbar_rx
   // STAGE 2, ONE AND-OR MUX AND GATED OUTPUT REGISTER PER LANE
   // The gates also open during reset, when every select is 0, so the
   // registers load 0 there and hold no unknown value without a reset term.
+  // They take the reset from a register of their own, one cycle late, so
+  // that each gate's enable path starts beside the gates and not at the
+  // core's reset synchronizer; the edge after the release still loads 0.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= ~rst_n;
+  end
+
   for (genvar j = 0; j < LANES; j++) begin : g_out
     logic [LANES:j][CLIENT_BITS-1:0] client_chain;
     logic [LANES:j][BLOCK_BITS-1:0]  data_chain;
@@ -91,7 +100,7 @@ module slot_xbar_rx
       assign data_chain[i] = data_chain[i+1] | (data_q[i] & {BLOCK_BITS{select_q[j][i]}});
     end
 
-    assign gate_enable = busy_q[j] | ~rst_n;
+    assign gate_enable = busy_q[j] | gate_reset_q;
 
     clock_gate u_gate (
       .clk         (clk),

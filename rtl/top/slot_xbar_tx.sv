@@ -122,6 +122,17 @@ module slot_xbar_tx
 
   assign cl_tx_req = req_q;
 
+  // GATE RESET
+  // The clock gates also open during reset. They take the reset from a
+  // register of their own, one cycle late, so that each gate's enable path
+  // starts beside the gates and not at the core's reset synchronizer; the
+  // edge after the release still loads 0 in the return registers.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= ~rst_n;
+  end
+
   // ANSWER PORT
   // The answer is registered at the port, on a clock that runs only in the
   // cycle in which the lane's answer is due.
@@ -139,7 +150,7 @@ module slot_xbar_tx
     logic gate_enable;
     logic gated_clk;
 
-    assign gate_enable = answer_q[CLIENT_RESPONSE_CYCLES-1][j] | ~rst_n;
+    assign gate_enable = answer_q[CLIENT_RESPONSE_CYCLES-1][j] | gate_reset_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -176,7 +187,7 @@ module slot_xbar_tx
     end
 
     assign return_valid[i] = valid_chain[i+1];
-    assign gate_enable = |return_select[i] | ~rst_n;
+    assign gate_enable = |return_select[i] | gate_reset_q;
 
     clock_gate u_gate (
       .clk         (clk),
