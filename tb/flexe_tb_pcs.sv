@@ -56,7 +56,9 @@ module flexe_tb_pcs #(
         fail($sformatf("PHY %0d: phy_tx_data changes from %h to %h with phy_tx_valid low", PHY, last_data,
                        phy_tx_data));
     end
-    if (!link_off[PHY] && phy_tx_valid) begin
+    // Pairs count once the first reset has acted: before it the outputs come
+    // from the core's power-up state (random in gate simulation).
+    if (outputs_checked && !link_off[PHY] && phy_tx_valid) begin
       pairs_received[PHY]++;
       far.push(phy_tx_data[65:0], cycle);
       far.push(phy_tx_data[131:66], cycle);
