@@ -381,6 +381,43 @@ if {[llength $edits]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $results/eco_top_drc.rpt -droute_end_iter 20 -verbose 1
+  # DRT-1231
+  # An ECO's detailed route on a routed design can stop with DRT-1231 ("Pin ... does not have access
+  # point") at a pin of a net that the ECO did not touch: phy-route-7's and phy-route-8's ECOs stopped so
+  # in their second optimization pass. The net of that pin then loses its wire too and the route runs
+  # again, twice at the most; any other error, or a third stop, ends the stage.
+  # The error's Tcl message is its code alone, so the route's messages are copied to a file for the pin.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $results/eco_top_route.log
+    set failed [catch {detailed_route -output_drc $results/eco_top_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set channel [open $results/eco_top_route.log]
+    set route_log [read $channel]
+    close $channel
+    if {$attempt > 2 || $message ne "DRT-1231" ||
+        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin of DRT-1231, $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      error "eco: no net at the pin of DRT-1231, $pin_name"
+    }
+    puts "eco: DRT-1231 at $pin_name, route [expr {$attempt + 1}] with the wire of [$net getName] taken off"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 write_db $results/eco.odb
