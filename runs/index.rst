@@ -379,6 +379,16 @@ did not measure it.
      - 0 markers
      - 3,996 + 2,623 macros
      - ``phy_route_7.rst``
+   * - phy-signoff-15
+     - 9c5658d (layout of phy-route-9)
+     - whole ``signoff run --record`` of the partition after the bench's pair count was mended: SIGNOFF PASS, 29 passed
+     - +12.7
+     - 0
+     - +26.2 (SS), +16.2 (TT), +4.0 (FF)
+     - --
+     - 0 markers
+     - 3,996 + 2,623 macros
+     - ``phy_route_7.rst``
    * - shim-route-15
      - 36b2942
      - trial of the top on phy-route-6's views to global route: -74.6 ps at ``u_switch``'s handshake and ``pg_rx_sel`` copies, from the clamped ``grp_rx_c`` of PHY 3 through the receive flip; stopped in detailed route

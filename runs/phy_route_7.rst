@@ -105,3 +105,24 @@ copied to ``views/``): SIGNOFF FAIL on gatesim, 28 checks passed.
 
 Not run here: the partition's scan flush, four-state reset and domain-off runs, which run with the
 top's. ``make check-targets`` on the partition alone passes 4 of 4 (SLVT 0.71%, utilization 60.9%).
+
+phy-signoff-15
+--------------
+
+The gatesim miss of phy-signoff-14 was the bench's. A monitor bound into a copy of the gate
+simulation showed no ``phy_tx_valid`` from PHY 2 between its link turning on (cycle 48,837) and the
+join (cycle 56,358); the pair was counted at the run's first clock edge, from the random power-up
+state, before the test turned the upper links off. RTL simulation never counted it, since the output
+is unknown there. The PCS model now counts pairs and feeds its far end only once the first reset has
+acted (9c5658d). Sign-off's gatesim alone on the same layout then passed 20 of 20.
+
+phy-signoff-15 (``signoff run signoff/flexe_phy.toml -j 3 --record`` on 9c5658d, signoff 1.6d, the
+layout and views of phy-route-9): **SIGNOFF PASS**, 29 checks passed; frozen, antenna, levels,
+faults and record not applicable. Its figures equal phy-signoff-14's, and its record wrote the same
+15 figures to ``runs/signoff.csv``:
+
+- slack: setup +12.7 / +53.5 ps at SS / TT, hold +26.2 / +16.2 / +4.0 ps at SS / TT / FF; clock pin
+  slew at TT 32.1 ps;
+- ir: 0.570% on VDD and 0.447% on VSS;
+- mutants: 26 of 30 and 17 of 20 (80.0% by the shim's bench alone, which is what a release counts);
+- gatesim 20 of 20; the deck passed on its 36 of the 121 windows, the rest unchecked.

@@ -145,6 +145,18 @@ which is the project's sign-off.
 `build/` holds every result and is rebuilt from the committed files; a stage
 reruns when the content of its inputs changes.
 
+Trial patches of the flow kept beside their run records are not in the flow,
+in `make` or in CI. Each applies (`git apply`) at the commit named here, where
+its record's run was made:
+
+| Patch | Applies at | Record |
+|---|---|---|
+| `runs/shim_route_9.patch` | 18b9ab8 | `runs/shim_route_9.rst` |
+| `runs/shim_route_11.patch` | ac00df2 | `runs/shim_route_11.rst` |
+| `runs/shim_route_12.patch` | ac00df2, after `shim_route_11.patch` | `runs/shim_route_12.rst` |
+| `runs/model_derates.patch` | ac00df2 | `runs/shim_route_12.rst` |
+| `runs/shim_route_13.patch` | f3d4287 | `runs/shim_route_13.rst` |
+
 ## Documents
 
 - `doc/specification.rst`: the design, its budgets, floorplan and clocking
