@@ -16,8 +16,8 @@ both levels' timing models with their derates in their check arcs, bumps
 drawn as 16 um pads, and a top ECO that reads its parasitics before its SDC
 and puts repeaters on the long wires into the partitions' scan inputs. The
 partition's layout is phy-route-9's, built from the mended RTL. The shim is
-not signed off. The last whole sign-off runs are phy-signoff-14 for the
-partition, SIGNOFF FAIL on gate simulation alone, and shim-signoff-9 for the top on
+not signed off. The last whole sign-off runs are phy-signoff-15 for the
+partition, SIGNOFF PASS, and shim-signoff-9 for the top on
 shim-route-14, SIGNOFF OPEN on the static drop and on levels (see Open
 items). Figures of release 1.0 name release-run-2 or its runs; every figure
 below names the run it comes from.
@@ -556,7 +556,7 @@ memories count only what their Liberty states.
      - 1.56%
      - 1.95%
 
-The partition's figures are sign-off's (phy-signoff-14, on phy-route-9). The
+The partition's figures are sign-off's (phy-signoff-15, on phy-route-9). The
 top's column is of shim-route-14, built on phy-route-5's partition, so the sums
 mix the two layouts until the top is rebuilt. The top's are the project's own analysis, ``make
 ir-top`` on shim-route-14, whose bumps are 16 um pads (1.39%, 1.55% and
@@ -667,9 +667,8 @@ passed all 48 chains (8 in the partition alone and 40 at the top).
 Open items
 ----------
 
-Neither level has passed sign-off. The partition's last whole run,
-phy-signoff-14 on phy-route-9, is SIGNOFF FAIL on gate simulation alone (one
-run on the final netlist, below). The top's,
+The partition has passed sign-off: phy-signoff-15 on phy-route-9 is SIGNOFF
+PASS. The top's,
 shim-signoff-9 on shim-route-14, is SIGNOFF OPEN on its levels check, which
 waits for the partition, and on the static drop, whose row is a tool fault.
 Its other 28 checks pass, slack, clocks, electrical, drc and mutants
@@ -685,24 +684,17 @@ pending list with its figure until a run clears it.
      - Figure
      - Cause and state
    * - ``flexe_phy``
-     - gate simulation
-     - ``join_switch`` fails on the final netlist from two of its three random
-       starts (phy-signoff-14): PHY 2 sends pairs before its first
-       multiframe start after leaving 200G
-     - Not analysed yet. The same run passes on the synthesized netlist and
-       on phy-route-6's final netlist, so a register without a reset that
-       reaches the transmit valid is the first suspect.
-   * - ``flexe_phy``
      - mutants at a release
      - 24 of 30 with the shim's bench alone; 26 of 30 with the partition's
-       extra bench, which sign-off counts outside a release (phy-signoff-14)
+       extra bench, which sign-off counts outside a release (phy-signoff-15)
      - The survivors lie in state that only an upset reaches or need group
        reads in consecutive cycles, which the interface rules out. The extra
        bench's ``+slice_upset=4`` run upsets stored deskew words.
    * - ``flexe_shim``
      - levels
-     - partition not PASS (phy-signoff-14)
-     - The top can pass only once the partition passes.
+     - partition not PASS when shim-signoff-9 ran (phy-signoff-12)
+     - The partition passes from phy-signoff-15 on; the top's next sign-off
+       judges levels again.
    * - ``flexe_shim``
      - static drop
      - 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS against 1.8% (shim-signoff-9, with the pads' 1,168 source
