@@ -360,6 +360,16 @@ view read at both corners, and saves its database.
   memory addresses, they came in another order in each run: release-run-1's ECO on a routed database
   byte for byte shim-route-8's put the same 120 hold buffer sites in another order, with other net names
   and wires, so that the top's views differed from the committed ones (``runs/release_run_1.rst``).
+  Since shim-route-18 the script also takes, on the worst path into each partition input that misses
+  setup by its margin, every buffer below BUFx6f that drives a load more than 50 um away to the BUFx6f of
+  its own threshold flavour, since such an input has no clock pin at the top to delay. On shim-route-17
+  ``u_phy3/oh_spacing[3]`` read -3.3 ps at SS in the final report, through two BUFx3 over spans of 113 and
+  90 um; with both swapped the final report of shim-route-18 reads +15.5 ps for the whole top and more
+  at that input. Its slew buffers and their repeaters are of the SL flavour, since the paths through
+  them read hopeful in the ECO's own session (new wires unextracted): on shim-route-17
+  ``u_phy1/scan_in[4]`` read +4.6 ps in the final report through two BUFx6f of the L flavour, and +17.7
+  ps in shim-route-18 with the SL ones. Its detailed route, stopped by DRT-1231 at a pin, runs again with
+  that pin's net unrouted, twice at the most (``runs/shim_route_17.rst``).
 - ``finish.tcl`` reads the ECO's database, fills every row with FILLER and FILLERxp5 cells (the kit's decap cells carry M1 shapes
   that can break spacing to routed wires), writes the database, DEF and netlist, and only then extracts
   parasitics with the kit's rules, since extraction drops the router's patches. Both corners read the one

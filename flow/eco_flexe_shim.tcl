@@ -7,6 +7,8 @@
 # - a register that misses setup while the paths that it launches and the hold checks at its inputs
 #   have room gets its clock pin delayed by buffer stages (shim-route-6: -31.7 ps at SS at cal_switch's
 #   handshake copies, whose leaf the routed tree clocks 59 ps before the port registers' mean);
+# - each short buffer on the worst path into a partition input that misses setup, where it drives a long
+#   span, takes a stronger size (shim-route-17: -3.3 ps at u_phy3/oh_spacing[3]);
 # - then a register or partition input that misses hold gets delay buffers in front of it (shim-route-6:
 #   -13.5 ps at FF at the transmit crossbar's return-client registers, whose gated branch the swaps
 #   cannot reach), the scan inputs behind the delayed clock pins among them.
@@ -48,7 +50,11 @@ set hold_stage_ff 9.0
 set hold_stage_ss 30.0
 set max_stages 3
 set max_hold_stages 6
-set slew_buffer BUFx6f_ASAP7_75t_L
+# The slew buffers and their repeaters take the fastest flavour: those beside partition inputs sit on
+# paths that this session reads hopeful, their new wires unextracted. On shim-route-17 the final report
+# read +4.6 ps at u_phy1/scan_in[4] through two BUFx6f_ASAP7_75t_L where this session read 109.5 ps, and
+# +17.7 ps with both in the SL flavour.
+set slew_buffer BUFx6f_ASAP7_75t_SL
 set hold_buffer BUFx2_ASAP7_75t_R
 set skew_buffer BUFx4_ASAP7_75t_L
 
@@ -212,6 +218,64 @@ if {[dict size $spans]} {
   }
 }
 
+# DRIVERS ON PATHS INTO PARTITIONS
+# A partition input that misses setup by the margin has no clock pin here to delay, so each buffer below
+# BUFx6f on its worst path that drives a load more than drive_span um away takes the BUFx6f of its own
+# threshold flavour: on shim-route-17 u_phy3/oh_spacing[3] read -3.3 ps at SS in the final report, its
+# path through two BUFx3 driving spans of 113 and 90 um, and the same swap on the final database read
+# +27.1 ps there (the wires as extracted). A repeater was tried on such a span before and read worse
+# (LONG WIRES INTO PARTITIONS above). The swapped cells are legalized with the new ones.
+set drive_span 50.0
+set resized {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port] || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set endpoint [get_full_name $pin]
+  set swaps {}
+  foreach point [[$path_end path] pins] {
+    if {[$point is_top_level_port] || [get_property $point direction] ne "output" ||
+        [get_property $point is_clock]} {
+      continue
+    }
+    set inst [$point instance]
+    if {![regexp {^BUFx([0-9]+)f?_(ASAP7_75t_\w+)$} [get_property $inst ref_name] -> drive flavour] ||
+        $drive >= 6} {
+      continue
+    }
+    lassign [pin_location $point] x y
+    set span 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $point] -filter "direction == input"] {
+      lassign [pin_location $load] load_x load_y
+      set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$span > $drive_span} {
+      lappend swaps [list $inst BUFx6f_$flavour $span]
+    }
+  }
+  foreach swap $swaps {
+    lassign $swap inst master span
+    set name [get_full_name $inst]
+    if {[dict exists $resized $name]} continue
+    set from [get_property $inst ref_name]
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    dict set resized $name $master
+    lappend edits [list drive $name $master $from [format %.1f $span]]
+    puts [format "eco: %s from %s to %s, a span of %.1f um on the path to %s (setup %.1f ps)" $name $from \
+      $master $span $endpoint [expr {[$path_end slack] * 1e12}]]
+  }
+}
+if {[dict size $resized]} {
+  sta::find_requireds
+}
+
 # CLOCK SKEW
 # Registers that miss setup get clock stages in rounds, one stage each a round, all at once, since
 # registers that feed each other (triplicated copies through their voters) lose no hold to each other by
@@ -344,7 +408,7 @@ foreach name [lsort [dict keys $hold_pins]] {
 }
 
 set channel [open $results/eco_top.txt w]
-puts $channel "# Written by flow/eco_flexe_shim.tcl: kind, cell name, master, net, loads"
+puts $channel "# Written by flow/eco_flexe_shim.tcl: kind, cell name, master, net, loads (drive: kind, cell name, new master, old master, span in um)"
 foreach edit $edits {
   puts $channel $edit
 }
@@ -356,7 +420,9 @@ report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {sl
 
 if {[llength $edits]} {
   foreach inst $locked {
-    $inst setPlacementStatus LOCKED
+    if {![dict exists $resized [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
   detailed_placement
   foreach inst $locked {
