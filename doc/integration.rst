@@ -10,16 +10,16 @@ must do. Port and register details are in the interface specification.
 Release 1.0 is made from release-run-2, a ``make signoff`` from an empty
 build folder at commit dc2cc21. It rebuilt both levels byte for byte as their
 recorded layouts, the partition as phy-route-5 and the top as shim-route-10.
-Since release 1.0 the top has been built again with the changes of
-shim-route-13 and shim-route-14: the kit's hold buffers at the tree stage,
-both levels' timing models with their derates in their check arcs, bumps
-drawn as 16 um pads, and a top ECO that reads its parasitics before its SDC
-and puts repeaters on the long wires into the partitions' scan inputs. The
-partition's layout is phy-route-9's, built from the mended RTL. The shim is
-not signed off. The last whole sign-off runs are phy-signoff-15 for the
-partition, SIGNOFF PASS, and shim-signoff-9 for the top on
-shim-route-14, SIGNOFF OPEN on the static drop and on levels (see Open
-items). Figures of release 1.0 name release-run-2 or its runs; every figure
+Since release 1.0 both levels have been built again from the mended RTL,
+with the kit's hold buffers at the top's tree stage, both levels' timing
+models with their derates in their check arcs, bumps drawn as 16 um pads,
+and a top ECO that reads its parasitics before its SDC, puts repeaters on
+the long wires into the partitions' inputs and gives stronger drivers to
+the long spans of a partition input's setup path. The partition's layout is
+phy-route-9's and the top's shim-route-18's. The last whole sign-off runs
+are phy-signoff-15 for the partition, SIGNOFF PASS, and shim-signoff-11
+for the top, SIGNOFF OPEN on the static drop alone, whose row is a tool
+fault (see Open items). Figures of release 1.0 name release-run-2 or its runs; every figure
 below names the run it comes from.
 
 Pin map and port budgets
@@ -542,27 +542,26 @@ memories count only what their Liberty states.
      - Sum at 1.25 times (limit 3%)
    * - VDD
      - 0.570% (3.99 mV at ``clkbuf_memory_10``, 71.98, 58.59 um)
-     - 0.85% (5.96 mV at ``clkbuf_gate_438``, 240.84, 139.59 um)
-     - 1.42%
-     - 1.78%
+     - 0.71% (4.99 mV at ``clkbuf_partition_trunk``, 216.59, 121.23 um)
+     - 1.28%
+     - 1.60%
    * - VDD_SW
      - 0.570% (the partition's VDD, as above)
-     - 0.74% (5.20 mV at ``u_phy2``'s strap pin, 322.33, 115.92 um)
-     - 1.31%
-     - 1.64%
+     - 0.78% (5.44 mV at ``u_phy2``'s strap pin, 269.44, 116.52 um)
+     - 1.35%
+     - 1.69%
    * - VSS
      - 0.447% (3.13 mV at ``clkbuf_memory_8``, 33.91, 103.68 um)
-     - 1.11% (7.78 mV at ``u_phy0``'s strap pin, 9.56, 50.73 um)
+     - 1.11% (7.74 mV at ``u_phy0``'s strap pin, 9.56, 50.73 um)
      - 1.56%
      - 1.95%
 
 The partition's figures are sign-off's (phy-signoff-15, on phy-route-9). The
-top's column is of shim-route-14, built on phy-route-5's partition, so the sums
-mix the two layouts until the top is rebuilt. The top's are the project's own analysis, ``make
-ir-top`` on shim-route-14, whose bumps are 16 um pads (1.39%, 1.55% and
+top's are the project's own analysis, ``make ir-top`` on shim-route-18, built
+on phy-route-9's partition, whose bumps are 16 um pads (1.39%, 1.55% and
 1.76% on release 1.0's layout, with one pin a bump): sign-off joins a
 partition's supply pins at one node at the partition's centre, so its drop
-at the top (2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS in shim-signoff-9) reads the whole partition current
+at the top (1.86% on VDD, 1.82% on VDD_SW and 1.72% on VSS in shim-signoff-11) reads the whole partition current
 entering there, and is a pending row whose reason starts with 'tool:'. ``make ir-top`` splits each
 partition strap into pins of about 10.8 um, among which the partition's
 current is shared as it flows in the partition. The sum of the two levels is
@@ -571,7 +570,7 @@ Every rail is under 3% at 1.25 times the workload's power, with VSS the
 closest (1.95%).
 
 The maps below are drawn by ``make ir-maps``, from the partition's sign-off
-run and from ``make ir-top``. Each tile shows its worst node; a partition
+run (phy-signoff-15) and from ``make ir-top`` on shim-route-18. Each tile shows its worst node; a partition
 shows the drop at its strap pins (its own drop comes on top).
 
 .. image:: images/ir_flexe_shim_VDD.png
@@ -661,18 +660,17 @@ synchronous and the scan path has no reset term.
   into always-on logic.
 
 ``make scan-flush`` shifts a pseudo-random stream through every chain at
-10 ns on the gate netlists of both levels. It last ran in release-run-2 and
-passed all 48 chains (8 in the partition alone and 40 at the top).
+10 ns on the gate netlists of both levels. On phy-route-9 and
+shim-route-18 it passed all 48 chains (8 in the partition alone and 40 at
+the top).
 
 Open items
 ----------
 
 The partition has passed sign-off: phy-signoff-15 on phy-route-9 is SIGNOFF
-PASS. The top's,
-shim-signoff-9 on shim-route-14, is SIGNOFF OPEN on its levels check, which
-waits for the partition, and on the static drop, whose row is a tool fault.
-Its other 28 checks pass, slack, clocks, electrical, drc and mutants
-among them. Each sign-off item stays listed in the sign-off configuration's
+PASS. The top's, shim-signoff-11 on shim-route-18, is SIGNOFF OPEN on the
+static drop alone, whose row is a tool fault. Its other 29 checks pass,
+levels, slack, clocks, electrical, drc and mutants among them. Each sign-off item stays listed in the sign-off configuration's
 pending list with its figure until a run clears it.
 
 .. list-table::
@@ -691,28 +689,24 @@ pending list with its figure until a run clears it.
        reads in consecutive cycles, which the interface rules out. The extra
        bench's ``+slice_upset=4`` run upsets stored deskew words.
    * - ``flexe_shim``
-     - levels
-     - partition not PASS when shim-signoff-9 ran (phy-signoff-12)
-     - The partition passes from phy-signoff-15 on; the top's next sign-off
-       judges levels again.
-   * - ``flexe_shim``
      - static drop
-     - 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS against 1.8% (shim-signoff-9, with the pads' 1,168 source
-       points), a pending row whose reason starts with 'tool:'
+     - 1.86% on VDD and 1.82% on VDD_SW against 1.8%, 1.72% on VSS (shim-signoff-11, with the pads' 1,168
+       source points), a pending row whose reason starts with 'tool:'
      - Sign-off joins each partition's supply pins at one node at its
        centre, so a partition's whole current enters its straps there. The
        project's own check, ``make ir-top``, spreads the partitions' current
        along their straps and stands in (Power delivery, above).
 
-Setup and hold (shim-signoff-9: slack passes 54 of 54 items, setup +11.0 ps
-at SS, hold +2.0 ps at FF), the clock checks (port register skew and clock
-pin slew) and slew at every corner pass on shim-route-14. Flat timing of both
+Setup and hold (shim-signoff-11: slack passes 54 of 54 items, setup +15.5 ps
+at SS, hold +2.7 ps at FF), the clock checks (port register skew and clock
+pin slew) and slew at every corner pass on shim-route-18. Flat timing of both
 levels' final netlists and SPEF passes at SS, TT and FF in every mode on
-shim-route-14 (setup +16.7 ps at SS, hold +2.0 ps at FF).
+phy-route-9 and shim-route-18 (setup +7.0 ps at SS, at a partition boundary,
+hold +2.7 ps at FF).
 
 Open outside sign-off:
 
-- Hold at the top is mended by 2,092 cells in chains (shim-route-14),
+- Hold at the top is mended by 1,970 cells in chains (shim-route-18),
   most of them on input port paths and at scan inputs, where the minimum
   input delay of 0 ps from the mean clock arrival meets the 5% derates on
   about 600 ps of insertion. The tree stage may use the kit's hold buffers
@@ -720,20 +714,14 @@ Open outside sign-off:
   (shim-route-10, release 1.0). Ordering the scan chains by clock arrival
   saved about 540 in a trial (shim-route-9) that missed setup by 1.5 ps in
   flat timing and is not in the flow.
-- The flow's stages that both levels share read their SDC before their
-  parasitics, so their port budgets count from a register picked on a tree
-  without wires (flow notes, Port budgets and parasitics): at the top's SS
-  15.5 ps early against sign-off's on shim-route-13. The top's ECO reads
-  them the other way from shim-route-14 on; the shared stages wait for
-  both levels' next rebuild, and until then the top's final report reads
-  its port paths that way.
 - Sign-off's deck runs on a draw of the die's 10 um windows (175 of the
-  top's 874 in shim-signoff-9, 36 of the partition's 121 in
-  phy-signoff-12). Three draws of each level pass (shim-route-8 and
+  top's 874 in shim-signoff-11, 36 of the partition's 121 in
+  phy-signoff-15). Three draws of each level pass (shim-route-8 and
   phy-route-5, ``runs/shim_route_8.rst``); the windows that no draw reached
   are unchecked. The kit's deck as installed did not get past one of its
   active-layer rules in an hour over either level's whole GDS.
 - Release 1.0 is made from release-run-2 (``runs/release_run_2.rst``).
   ``signoff run --release`` fails there on the pending items: the partition
   on its mutants, 24 of 30 without the extra bench, and the top on the
-  static drop and levels.
+  static drop and levels. The release bars have not been run on the
+  rebuilt levels.

@@ -409,6 +409,46 @@ did not measure it.
      - --
      - --
      - ``shim_route_15.rst``
+   * - shim-route-17
+     - e86b5e3
+     - ``make gds-shim THREADS=12`` from the floorplan on the mended RTL with phy-route-9's views: final report -3.3 ps at ``u_phy3/oh_spacing[3]``, through two BUFx3 over spans of 113 and 90 um, which the ECO left alone as a partition input
+     - -3.3
+     - -3.3
+     - +15.6 (SS), +1.9 (FF)
+     - 0
+     - 0 markers (router)
+     - --
+     - ``shim_route_17.rst``
+   * - shim-route-18
+     - accc832
+     - the ECO stage and all after it again on shim-route-17's routed database, the ECO giving BUFx6f to short buffers over long spans on a partition input's setup path and the SL flavour to its slew buffers and repeaters: 72 cells, 0 router markers, no pin over its slew limit
+     - +15.5
+     - 0
+     - +15.6 (SS), +1.9 (FF)
+     - 0
+     - 0 markers (router)
+     - 3,143 + partitions and macros
+     - ``shim_route_17.rst``
+   * - shim-signoff-10
+     - accc832 (layout of shim-route-18)
+     - whole ``signoff run --record`` of the top: SIGNOFF FAIL on levels alone, whose pending row no longer had anything to hold (the partition passes); ir open on its tool row (1.86% VDD, 1.82% VDD_SW), 28 passed
+     - +15.5
+     - 0
+     - +15.8 (SS), +10.2 (TT), +2.7 (FF)
+     - --
+     - pass on its windows (175 of 874)
+     - 3,143 + partitions and macros
+     - ``shim_route_17.rst``
+   * - shim-signoff-11
+     - accc832 (layout of shim-route-18), levels row taken out of the pending list
+     - whole ``signoff run --record`` of the top: SIGNOFF OPEN on ir alone (the tool row: 1.86% VDD, 1.82% VDD_SW, VSS 1.72% within 1.8%), 29 passed, levels, slack, drc and mutants among them
+     - +15.5
+     - 0
+     - +15.8 (SS), +10.2 (TT), +2.7 (FF)
+     - --
+     - pass on its windows (175 of 874)
+     - 3,143 + partitions and macros
+     - ``shim_route_17.rst``
    * - shim-route-10
      - 7eb2b13
      - the top's ECO again on shim-route-8's routed database, final database, GDS and views: the same edits in name order; 0 router markers, no pin over its slew limit

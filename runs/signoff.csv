@@ -17,16 +17,16 @@ flexe_phy,wire_length_um,172978
 flexe_shim,bench_blocks_per_kcycle,5555
 flexe_shim,bench_cycles,31719
 flexe_shim,bench_rx_latency_cycles,15
-flexe_shim,cell_area_um2,3109.99
+flexe_shim,cell_area_um2,3143.39
 flexe_shim,core_area_um2,82447.9
 flexe_shim,die_area_um2,85209.9
 flexe_shim,excepted_endpoints,502
 flexe_shim,exceptions,20
-flexe_shim,hold_slack_ns,0.001996
+flexe_shim,hold_slack_ns,0.002658
 flexe_shim,max_delays_ns,14.888
 flexe_shim,period_ns,0.888
-flexe_shim,power_mw,380.404
-flexe_shim,setup_slack_ns,0.010988
-flexe_shim,synth_cells,13167
-flexe_shim,timed_endpoints,27350
-flexe_shim,wire_length_um,476616
+flexe_shim,power_mw,380.798
+flexe_shim,setup_slack_ns,0.015496
+flexe_shim,synth_cells,13126
+flexe_shim,timed_endpoints,27416
+flexe_shim,wire_length_um,477687

@@ -11,56 +11,54 @@ isolation of PHYs 2 and 3 on their switched rail VDD_SW).
 
 ![Routed top flexe_shim](doc/images/flexe_shim_final.png)
 
-*The routed top (run shim-route-14): the four partitions in a row along the
+*The routed top (run shim-route-18): the four partitions in a row along the
 south edge over the strip of PHY port buffers and clamps, the band with the
 crossbar, the two calendar memories at its middle and the APB at the west,
 client bus pins on the north edge.*
 
-**Status: not signed off.** Release 1.0 (tag `v1.0`, commit 8f4cf26) is
-both levels as `make signoff` rebuilt them from an empty build folder in
-release-run-2, the partition as phy-route-5 and the top as shim-route-10.
-Its contents, figures and open items are in `doc/release_1.0.rst`, and the
-run in `runs/release_run_2.rst`. Since then the flow has taken the changes
-of shim-route-13 and shim-route-14 (`runs/shim_route_13.rst`,
-`runs/shim_route_14.rst`), and the RTL five mends of defects seen at the
-ports (RTL freeze, below), two of them in the partition.
+**Status: the partition is signed off; the top is SIGNOFF OPEN on one
+pending row whose reason starts with 'tool:'.** Both levels are built from
+the RTL with the five mends of defects seen at the ports (RTL freeze,
+below). Release 1.0 (tag `v1.0`, commit 8f4cf26) is the layout before
+them, as `make signoff` rebuilt it in release-run-2; its contents, figures
+and open items are in `doc/release_1.0.rst` and `runs/release_run_2.rst`.
 
-The partition has been rebuilt from the mended RTL with its grid and slew
-mended, as phy-route-9 (`runs/phy_route_7.rst`). The memory grid's halo is
-half the placement halo, so the core's straps reach the row rail along each
-memory's edge, where phy-signoff-13 had read 0.661% on VSS. Placement caps
-fanout at 32 and global route repairs slew once more, since the ECO's routes
-of slew buffers stopped twice with DRT-1231 and two receive queue nets of 88
-and 100 loads reached 334.6 ps without them. Its sign-off is phy-signoff-14
-(SIGNOFF FAIL on gatesim alone, 28 checks passed, ir and mutants among them: `join_switch` fails on the final netlist from two of its three random starts, with PHY 2 sending before its first multiframe start; not analysed yet). The mutants item passes with the partition's extra bench,
-whose new run upsets stored deskew words (26 of 30 and 17 of 20); a release,
-which counts the shim's bench alone, still reads 24 of 30.
+The partition is phy-route-9 (`runs/phy_route_7.rst`). The memory grid's
+halo is half the placement halo, so the core's straps reach the row rail
+along each memory's edge, placement caps fanout at 32, and global route
+repairs slew once more before routing. Its sign-off, phy-signoff-15, is
+SIGNOFF PASS with 29 checks passed. The mutants item passes with the
+partition's extra bench, whose `+slice_upset=4` run upsets stored deskew
+words (26 of 30 and 17 of 20); a release, which counts the shim's bench
+alone, reads 24 of 30.
 
-The top has not been rebuilt from the mended RTL yet. Two trials to global route on
-phy-route-6's views (shim-route-15 and shim-route-16) led to the registered
-receive flip above. Its layout
-(shim-route-14), its sign-off (shim-signoff-9, SIGNOFF OPEN on ir and levels
-with 28 checks passed) and every top, flat-timing and own-check figure in
-the table below are of the RTL before the mends and of phy-route-5's views.
-The committed views of the top, and the manifest in `views/`, are the same
-shim-route-14 ones, while the partition's views in `views/` are
-phy-route-9's. On shim-route-14, sign-off's drop check joins each
-partition's supply pins at one node at its centre (2.10%, 1.96% and 1.97%),
-so that row is pending with a reason that starts with 'tool:', and the
-project's own check, `make ir-top`, stands in (0.85%, 0.74% and 1.11%
-against 1.8%).
+The top is shim-route-18 (`runs/shim_route_17.rst`): `make gds-shim` on
+phy-route-9's views built shim-route-17, whose final report missed setup
+by 3.3 ps at SS at a partition input, through two small buffers over
+spans of 113 and 90 um; the top's ECO now gives such buffers a stronger
+drive, and its slew buffers and repeaters the fastest threshold flavour,
+and was run again on shim-route-17's routed database. Its sign-off,
+shim-signoff-11, is SIGNOFF OPEN on ir alone, with 29 checks passed,
+levels, slack, drc and mutants among them. Sign-off's drop check joins each
+partition's supply pins at one node at its centre and reads 1.86% on VDD
+and 1.82% on VDD_SW beside the centres of `u_phy0` and `u_phy2` (1.72% on
+VSS) against 1.8%, so that row is pending with a reason that starts with
+'tool:', and the project's own check, `make ir-top`, with each partition's
+current along its straps, stands in (0.71%, 0.78% and 1.11%). The
+committed views in `views/` and their manifest are of phy-route-9 and
+shim-route-18.
 
-Every stage after the tree now reads its SDC again on its own wires, as
+Every stage after the tree reads its SDC again on its own wires, as
 sign-off reads it: the SDC's port budgets count from the register nearest
 the mean clock arrival, as the timer holds the arrivals when the SDC is
 read, and read on a tree without wires the flow had picked a register 15.5
 ps early at the top's SS (flow notes, Port budgets and parasitics).
 
-Open beyond sign-off: hold at the top is mended by 2,092 cells in
-chains (shim-route-14), most of them on input port paths and at scan
-inputs, with the kit's hold buffers at the tree stage but not by a tree
-designed for hold. Sign-off's deck runs on a draw of 175 of the top's 874
-windows and 36 of the partition's 121.
+Open beyond sign-off: hold at the top is mended by 1,970 cells in chains
+(shim-route-18), most of them on input port paths and at scan inputs, with
+the kit's hold buffers at the tree stage but not by a tree designed for
+hold. Sign-off's deck runs on a draw of 175 of the top's 874 windows and 36
+of the partition's 121; the rest is unchecked.
 
 **RTL freeze.** The RTL was frozen at commit d8fe92e. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -86,37 +84,39 @@ review item I6). The first two change the partition.
 A top trial of the mended RTL then missed setup by 74.6 ps at global route
 at the switch's handshake copies, through the receive flip from the far end
 of the band, so `grp_align.sv` registers the flip (18856b2,
-`runs/shim_route_15.rst`).
+`runs/shim_route_15.rst`). The next trial missed by 68.4 ps at a transmit
+crossbar's clock gate enable, from the core reset synchronizer, so the
+crossbars' clock gates take their reset term from a register beside them,
+one cycle late, in `slot_xbar_tx.sv` and `slot_xbar_rx.sv` (7b9b3b8).
 
 ## Targets and results
 
-The top's figures are of shim-route-14 and its sign-off, built from the RTL before the mends (eb93d2b).
-The partition's are of phy-route-9 and phy-signoff-14, built from the mended RTL, wherever those runs
-are named.
+The partition's figures are of phy-route-9 and phy-signoff-15, the top's of shim-route-18 and
+shim-signoff-11, both built from the mended RTL, wherever those runs are named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-14, shim-signoff-9 |
-| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-14, shim-signoff-9 |
-| Cells, partition and top | 22,000 and 12,000 planned | 22,115 synthesized (20,445 without buffers and ties) and 11,854 logic cells (13,167 synthesized; 13,160 on the mended RTL, not yet laid out) | phy-signoff-14 (e64e4b2), shim-signoff-9 (eb93d2b) |
-| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.7 ps at SS, +53.5 ps at TT (sign-off, extracted) | phy-signoff-14 on phy-route-9 (e64e4b2) |
-| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +11.0 ps at SS, +142.6 ps at TT (sign-off, extracted; +11.0 ps in the flow's final report) | shim-signoff-9 on shim-route-14 (eb93d2b) |
-| Hold at SS, TT and FF | 0 ps | partition +26.2, +16.2, +4.0 ps; top +8.5, +6.4, +2.0 ps | phy-signoff-14, shim-signoff-9 |
-| Clock pin slew at TT | at most 60 ps | partition 32.1 ps; top 19.0 ps | phy-signoff-14, shim-signoff-9 |
-| SLVT share, each level | at most 25% | partition 0.71% (phy-route-9), top 0.95% (shim-route-14) | `make check-targets` (e64e4b2, eb93d2b) |
-| Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 61.6% routed | phy-route-3 |
-| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` (shim-route-14, eb93d2b) |
-| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.570% on VDD and 0.447% on VSS (phy-signoff-14; 0.661% on VSS in phy-signoff-13 before the grid's mend); top 0.85% VDD, 0.74% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-14); both levels at 1.25 times, phy-route-9 with shim-route-14: 1.78%, 1.64%, 1.95%; sign-off reads 2.10%, 1.96%, 1.97% at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-14 (e64e4b2), shim-signoff-9, `make ir-top` (eb93d2b) |
-| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (175 of the top's 874 windows and 36 of the partition's 121 in each run; the rest unchecked) | phy-route-9, shim-route-14, phy-signoff-14, shim-signoff-9 |
-| TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top, 30 flops) | `make check-tmr` on the mended RTL (b442c3f) |
-| SEU upset of each TMR copy | no loss or misroute | 246 copies, in traffic and during a switch | `make seu` on the mended RTL (b442c3f) |
-| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-9); partition 26 of 30 and 17 of 20 with its extra bench, whose `+slice_upset=4` run upsets stored deskew words; 24 and 15 with the shim's bench alone, which is what a release counts | shim-signoff-9, sign-off's mutants check alone on c86690f's partition bench |
-| Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.7% | phy-signoff-14, shim-signoff-9 |
-| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` (shim-route-14, eb93d2b) |
-| No unknown control output after reset | none | none at either level | `make reset-x` (eb93d2b) |
-| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,353 top flops known, 24,536 blocks, 0 mismatches) | `make domain-off` (shim-route-14, eb93d2b) |
-| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +16.7 / +164.9 / +215.2 ps and hold +8.5 / +6.4 / +2.0 ps at SS / TT / FF (func; func_200g and shift also met; least hold at a partition boundary +6.8 ps at FF) | `make flat-timing` (shim-route-14, eb93d2b) |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition FAIL (gatesim: `join_switch` on the final netlist from two random starts), 28 passed; top OPEN (ir 'tool:', levels), 28 passed, on the RTL before the mends | phy-signoff-14 (e64e4b2), shim-signoff-9 (eb93d2b) |
+| Group throughput, full-rate workload | at least 5555 blocks per 1000 cycles | 5555 | phy-signoff-15, shim-signoff-11 |
+| Receive latency at minimum FIFO fill | at most 18 cycles | 15 | phy-signoff-15, shim-signoff-11 |
+| Cells, partition and top | 22,000 and 12,000 planned | 22,115 synthesized (20,445 without buffers and ties) and 11,824 logic cells (13,126 synthesized) | phy-signoff-15 (9c5658d), shim-signoff-11 |
+| Core clock at SS with OCV, partition | 888 ps, setup slack >= 0 | +12.7 ps at SS, +53.5 ps at TT (sign-off, extracted) | phy-signoff-15 on phy-route-9 |
+| Core clock at SS with OCV, top | 888 ps, setup slack >= 0 | +15.5 ps at SS, +125.4 ps at TT, +187.0 ps at FF (sign-off, extracted; +15.5 ps in the flow's final report) | shim-signoff-11 on shim-route-18 (accc832) |
+| Hold at SS, TT and FF | 0 ps | partition +26.2, +16.2, +4.0 ps; top +15.8, +10.2, +2.7 ps | phy-signoff-15, shim-signoff-11 |
+| Clock pin slew at TT | at most 60 ps | partition 32.1 ps; top 16.2 ps | phy-signoff-15, shim-signoff-11 |
+| SLVT share, each level | at most 25% | partition 0.71%, top 0.90% | `make check-targets` on phy-route-9 and shim-route-18 |
+| Partition outline at 56% starting utilization | at most 12,000 um2 | 109.08 x 109.08 um die (11,898 um2) at 55.6% starting utilization, 60.9% with taps as placed | phy-route-3, `make check-targets` on phy-route-9 |
+| Top channels between partitions | at most 10 um | 5.4 um | `make check-targets` on shim-route-18 |
+| Static IR drop | 0.6% partition, 1.8% top; 3% per rail at 1.25 times the workload's power | partition 0.570% on VDD and 0.447% on VSS (phy-signoff-15); top 0.71% VDD, 0.78% VDD_SW, 1.11% VSS with the partitions' current along their straps (the project's check, `make ir-top` on shim-route-18); both levels at 1.25 times: 1.60%, 1.69%, 1.95%; sign-off reads 1.86% VDD, 1.82% VDD_SW, 1.72% VSS at the top with each partition's current at its centre (pending, 'tool:') | phy-signoff-15, `make ir-top`, shim-signoff-11 |
+| Routing markers | none | partition 0, top 0 (router); the kit's deck passes on the windows that sign-off draws (175 of the top's 874 windows and 36 of the partition's 121 in each run; the rest unchecked) | phy-route-9, shim-route-18, phy-signoff-15, shim-signoff-11 |
+| TMR copies in the netlist | three each | 9 of 9 registers (partition), 3 of 3 (top, 30 flops) | `make check-tmr` on the mended RTL |
+| SEU upset of each TMR copy | no loss or misroute | 246 copies, in traffic and during a switch | `make seu` on the mended RTL |
+| Mutants (sign-off) | 26 of 30, 14 of 20 control | top 28 and 18 (shim-signoff-11); partition 26 of 30 and 17 of 20 with its extra bench, whose `+slice_upset=4` run upsets stored deskew words; 24 and 15 with the shim's bench alone, which is what a release counts | shim-signoff-11, phy-signoff-15; the shim's bench alone: sign-off's mutants check alone on c86690f's partition bench |
+| Coverage (sign-off) | 90% lines and branches | partition 100% and 99.6%, top 99.1% and 98.6% | phy-signoff-15, shim-signoff-11 |
+| Scan flush, every chain | all chains pass | 48 of 48 on the final netlists | `make scan-flush` (phy-route-9, shim-route-18) |
+| No unknown control output after reset | none | none at either level | `make reset-x` on the mended RTL |
+| Domain off (PHYs 2 and 3 unknown) | clamps and top flops known, 200G passes | passes on the final netlists (0 unknown clamp outputs, 3,364 top flops known, 24,528 blocks, 0 mismatches) | `make domain-off` (shim-route-18) |
+| Flat timing, both levels' final netlists and SPEF | setup and hold >= 0 | setup +7.0 / +145.9 / +203.6 ps and hold +15.6 / +9.9 / +2.7 ps at SS / TT / FF (func; func_200g and shift also met; the least setup is at a partition boundary) | `make flat-timing` (phy-route-9, shim-route-18) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS, 29 passed; top OPEN on ir (the 'tool:' row), 29 passed | phy-signoff-15 (9c5658d), shim-signoff-11 |
 | Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition FAIL (mutants 24 of 30 without the extra bench), 29 passed; top FAIL (ir, levels), 29 passed; not run since release 1.0 | phy-release-2, shim-release-2 (release-run-2, dc2cc21) |
 
 ## Building and testing
