@@ -742,6 +742,8 @@ The worst points stayed at the centres of PHYs 0, 1 and 2, where sign-off joins 
 pins (the pending ``tool:`` row of the top's ir). The pads were tried in shim-route-13 and are in the flow
 from shim-route-14 on. On shim-route-14 ``make ir-top`` reads 0.85% on VDD, 0.74% on VDD_SW and 1.11% on
 VSS, against 1.39%, 1.55% and 1.76% on release-run-2's layout, and sign-off 2.10% on VDD, 1.96% on VDD_SW and 1.97% on VSS (shim-signoff-9).
+On shim-route-18, with phy-route-9's partition, ``make ir-top`` reads 0.71%, 0.78% and 1.11%, and sign-off 1.86%,
+1.82% and 1.72% (shim-signoff-11), its worst points still beside the centres of PHYs 0 and 2.
 
 Power intent
 ------------
